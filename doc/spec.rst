@@ -1,0 +1,470 @@
+Raiatea-NPU specification
+=========================
+
+Raiatea-NPU is a compressed-weight CNN engine for the logic die of a stacked
+image sensor. It runs a small detection network on every frame, row by row,
+with all layers fused and every weight resident in its own weight store. The
+block is one flat level, ``raiatea_npu``, built in ASAP7 for a 900 MHz
+``core_clk``.
+
+Weights are loaded once at boot. For every output row of every layer, each
+lane's decoder expands the compressed filter of its current output channel into
+that lane's decoded-weight buffer, and the lane applies the filter to each
+8-pixel word of the output row. The ``LANES`` lanes work on ``LANES`` output
+channels of one layer at the same time. All channels that share the lanes are
+pruned with one zero pattern, so every lane needs the same input pixels in the
+same cycle and one feature-row word is broadcast to all of them. Requantized
+results are written back to the feature rows as the next layer's input rows,
+and the last layer's rows leave on the result stream.
+
+``LANES`` is a parameter of the top level. It was set from the first synthesis
+as described in `Size and lane count`_.
+
+
+Network and frame
+-----------------
+
+A frame is ``H`` rows of ``W`` pixels in ``C0`` input channels. ``W`` is a
+multiple of 8, so a row of one channel is ``G = W / 8`` words of 8 pixels.
+
+==========================  ===============  =====================================
+Quantity                    Range            Notes
+==========================  ===============  =====================================
+``G`` (words per row)       1 to 8           ``W`` = 8 to 64 pixels
+``H`` (rows per frame)      1 to 1024
+``C0`` (pixel channels)     1 to 16
+layers ``L``                1 to 8
+kernel ``K``                1 or 3           stride 1, zero padding at every edge
+``C_in`` of a layer         1 to 256         ``C0`` for layer 1, else ``C_out`` of
+                                             the layer before
+``C_out`` of a layer        ``LANES`` to     a multiple of ``LANES``
+                            256
+nonzeros per filter         0 to 192
+image size                  8 to 4096 words
+==========================  ===============  =====================================
+
+Every layer keeps the frame's ``W`` and ``H``. The engine has no spatial
+downsampling.
+
+Arithmetic
+~~~~~~~~~~
+
+Pixels, activations and weights are INT8 (two's complement). Pixel ``x`` of a
+word sits in bits ``[8j+7:8j]`` with ``j = x mod 8``, so pixel 0 is the low
+byte.
+
+For output channel ``o`` of a layer, at output pixel ``(y, x)``, the
+accumulator starts at the channel's 24-bit bias and takes one product per
+nonzero weight, in stream order::
+
+    acc = sat24(acc + a(c, y + ky - p, x + kx - p) * w)
+
+Here ``p = (K - 1) / 2``, ``a`` is the input activation of channel ``c`` (zero
+outside the frame) and ``sat24`` clamps to [-2^23, 2^23 - 1] after every
+addition. The result is then requantized with the layer's ``shift`` (0 to 23)
+and ``relu`` flag::
+
+    v   = acc                                   if shift = 0
+    v   = (acc + 2^(shift-1)) >> shift          otherwise (arithmetic, 25 bits)
+    out = clamp(v, -128, 127)
+    out = max(out, 0)                           if relu
+
+A filter with no nonzero weight (a fully pruned channel group) is run as one
+step with weight 0, so its output is the requantized bias.
+
+
+Weight image
+------------
+
+The weight store holds 4096 words of 32 data bits, each kept with 7 SECDED
+check bits. The image is loaded from word 0 upwards over the weight-load port.
+Word ``n`` lives in weight-store bank ``n mod 2`` at address ``n >> 1``.
+
+Header
+~~~~~~
+
+======  ========  ==========================================================
+Word    Bits      Field
+======  ========  ==========================================================
+0       [12:0]    ``N``, the number of words in the image, header included
+0       [15:13]   ``L - 1``
+0       [18:16]   ``G - 1``
+0       [28:19]   ``H - 1``
+0       [31:29]   zero
+1       [3:0]     ``C0 - 1``
+1       [31:4]    zero
+======  ========  ==========================================================
+
+Layer descriptors
+~~~~~~~~~~~~~~~~~
+
+Layer ``l`` (1 to ``L``) has two descriptor words, ``D0`` at ``2l`` and
+``D1`` at ``2l + 1``.
+
+======  ========  ==========================================================
+Word    Bits      Field
+======  ========  ==========================================================
+D0      [0]       ``K3``: 1 for a 3x3 kernel, 0 for 1x1
+D0      [1]       ``relu``
+D0      [6:2]     ``shift``
+D0      [7]       ``pair``: the bank pair of this layer's input rows (0 is
+                  banks 0 and 1, 1 is banks 2 and 3)
+D0      [15:8]    ``base``: first address of the input rows in both banks
+                  of the pair
+D0      [23:16]   ``C_in - 1``
+D0      [31:24]   ``C_out - 1``
+D1      [11:0]    ``T``, the word address of the layer's table
+D1      [31:12]   zero
+======  ========  ==========================================================
+
+Layer table
+~~~~~~~~~~~
+
+=============  ========================================================
+Words          Contents
+=============  ========================================================
+``T`` to       the codebook: entry ``e`` (0 to 15) is the INT8 in bits
+``T+3``        ``[8(e mod 4)+7 : 8(e mod 4)]`` of word ``T + e/4``
+``T+4``        code-length counts for lengths 1 to 6: the count of
+               length ``n`` is in bits ``[5(n-1)+4 : 5(n-1)]``
+``T+5``        counts for lengths 7 to 12, length ``n`` in bits
+               ``[5(n-7)+4 : 5(n-7)]``
+``T+6+f``      filter entry of output channel ``f``: bits ``[16:0]``
+               hold the filter's start bit address, ``[24:17]`` its
+               nonzero count, ``[31:25]`` are zero
+=============  ========================================================
+
+The codebook is stored in canonical order: entries with shorter codes come
+first, and the code of rank ``q`` belongs to entry ``q``. Codes are assigned
+in the usual canonical way. With ``code = 0`` and ``index = 0``, for each
+length ``n`` from 1 to 12 the codes of length ``n`` are ``code`` to
+``code + count(n) - 1``, for entries ``index`` to ``index + count(n) - 1``,
+after which ``code = (code + count(n)) << 1`` and ``index += count(n)``. A
+code is at most 12 bits. A layer with a single codebook entry uses one code of
+length 1 (``0``).
+
+Filter stream
+~~~~~~~~~~~~~
+
+Bit ``a`` of the image is bit ``31 - (a mod 32)`` of word ``a / 32``, so each
+word is read from its most significant bit. A filter's stream starts at its
+bit address with the 24-bit bias, most significant bit first. Symbols follow
+until the filter's nonzero count is reached. Each symbol begins with a 4-bit
+zero-run field ``r``:
+
+* ``r`` = 0 to 14: the position advances by ``r``, a nonzero weight sits at
+  the position, its Huffman code follows, and the position then advances by 1.
+* ``r`` = 15 is an escape: the position advances by 15 and no code follows.
+
+The position starts at 0. Position ``q`` stands for input channel
+``c = q / K^2``, kernel row ``ky = (q / K) mod K`` and kernel column
+``kx = q mod K``. Every nonzero lies below ``C_in * K^2``. Codes and fields
+are written most significant bit first. A symbol is at most 16 bits.
+
+The filters of channels ``j*LANES`` to ``j*LANES + LANES - 1`` (channel group
+``j``) have the same zero pattern and the same nonzero count. Their weights
+and codes differ.
+
+
+Feature rows
+------------
+
+The feature rows are four banks of 256 words of 64 bits. The input rows of
+layer ``l`` (the pixels for layer 1, else layer ``l-1``'s output) live in the
+layer's bank pair from its ``base`` address, in ``K + 1`` row slots for each
+input channel. Input row ``r`` uses slot ``s = r mod (K + 1)``. Word ``g`` of
+channel ``c`` in slot ``s`` has index ``i = (s * C_in + c) * G + g`` and is
+stored in bank ``2*pair + (i mod 2)`` at address ``base + i / 2``. Words that
+are neighbours in a row therefore sit in the two different banks of the pair,
+and one-word rows alternate between the banks by channel.
+
+Capacity
+~~~~~~~~
+
+A layer's rows take ``N_l = (K + 1) * C_in * G`` words, split between the two
+banks of its pair, with ``ceil(N_l / 2)`` words in the larger share. Each
+layer must satisfy ``base + ceil(N_l / 2) <= 256``, and the address ranges
+``[base, base + ceil(N_l / 2))`` of layers that share a pair must not overlap.
+So every bank holds at most 256 words and the whole network at most 1,024.
+The image generator rejects a network that breaks the rule, and the reference
+model checks it for every image that it reads.
+
+For example, with ``G = 8`` a 3x3 layer of 16 input channels takes
+4 x 16 x 8 = 512 words, exactly one pair. A 3x3 layer of 20 input channels
+(640 words) does not fit, even though the total with a one-channel first layer
+is only 672 words.
+
+
+Sequencing
+----------
+
+The work of a layer is split into units. A unit is one output row ``y`` of one
+channel group ``j``. For each word ``g`` of the row, and each nonzero ``k``
+of the filter in stream order, the engine makes one step, in which every lane
+applies one weight to eight pixels. A unit therefore takes
+``G * max(nnz, 1)`` steps. A row of layer ``l`` is the units ``j = 0`` to
+``C_out / LANES - 1`` in order.
+
+Rows are started by these rules.
+
+* Order. Output row ``y`` of layer ``l`` starts only when every input row
+  that it reads is complete: rows up to ``min(y + p, H - 1)`` of the layer
+  before (or of the pixels).
+* Slot. It also needs its destination slot: unless ``l`` is the last layer,
+  the row that held slot ``y mod (K' + 1)`` of layer ``l + 1`` before must
+  no longer be needed. With ``K'`` and ``p'`` of layer ``l + 1`` this is
+  ``done(l + 1) >= y - K' + p'``, where ``done`` counts a layer's complete
+  output rows in the frame. The same rule with layer 1 decides when pixel
+  row ``y`` may enter.
+* Priority. Of the rows that may start, the deepest layer's goes first.
+* Frame. The pixels of the next frame enter only once every layer has
+  finished the current frame.
+
+A row is complete when all its words are written to the feature-row banks,
+or, for the last layer, taken into the result buffer.
+
+The next unit is chosen when the current one starts to issue, so that the
+decoders can expand it into the other half of each decoded-weight buffer.
+Within a row the next unit is simply the next group.
+
+Drain
+~~~~~
+
+Write-backs and pixel words wait in a write buffer and enter a bank in a cycle
+in which that bank is not read. The buffer accepts one word from every lane in
+the same cycle. Before issuing the last weight of a word group, the sequencer
+reserves an entry for each lane, in the write buffer or, for the last layer, in
+the result buffer, and it stalls while none is free. Results already inside the
+lane pipeline are never held back, so no buffer entry is ever overwritten. A
+pixel word that has waited four cycles for its bank makes the sequencer skip one
+issue cycle.
+
+Consecutive layers are given different bank pairs by the image generator, so
+the write-backs of a running layer never meet its own reads. The pixel writes
+to layer 1's pair meet the reads of layers that read that pair. A 3x3 layer
+reads one bank only for its centre-column weights, and a 1x1 layer reads one
+bank for a whole word group when ``G`` is even, so those cycles carry the
+writes.
+
+
+Pipeline and cycle budgets
+--------------------------
+
+The clock period is 1.111 ns. The activation path is counted from the cycle in
+which the sequencer's feature-row address register changes (cycle 0).
+
+=====  ===================================================================
+Cycle  Stage
+=====  ===================================================================
+0      feature-row address register, beside the banks
+1      both banks of the pair capture the address
+2      read data, pixel align and zero padding, register beside the banks
+3      broadcast repeater registers, north and south of the keep-out
+4      each lane's operand register
+5      spare, used only where a lane is too far from its repeater
+=====  ===================================================================
+
+The weight for the same step is read from the lane's decoded-weight buffer
+ahead of the activation and delayed in the lane so that the two meet. The
+multiply and the saturating accumulate are separate stages. The decoder's
+symbol loop closes in one cycle.
+
+
+Ports
+-----
+
+Every data and handshake port is registered at the block boundary. A transfer
+happens on a rising edge of the port's clock at which valid and ready are both
+high.
+
+===================  =====  ======  ==========================================
+Port                 Dir    Width   Description
+===================  =====  ======  ==========================================
+``core_clk``         in     1       core clock, 1.111 ns
+``core_rst_n``       in     1       core reset, asserted low, asynchronous
+``ring_clk``         in     1       ring clock, 10 ns, asynchronous to core
+``ring_rst_n``       in     1       ring reset, asserted low, asynchronous
+``pix_data``         in     64      eight pixels, pixel 0 in the low byte
+``pix_first``        in     1       first word of a frame
+``pix_valid``        in     1
+``pix_ready``        out    1
+``wld_data``         in     32      weight image word
+``wld_first``        in     1       word 0 of an image
+``wld_valid``        in     1
+``wld_ready``        out    1
+``res_data``         out    64      eight result pixels
+``res_first``        out    1       first result word of a frame
+``res_valid``        out    1
+``res_ready``        in     1
+``ring_in_data``     in     8       ring byte in (``ring_clk``)
+``ring_in_valid``    in     1
+``ring_out_data``    out    8       ring byte out (``ring_clk``)
+``ring_out_valid``   out    1
+``test_mode``        in     1       scan test: reset synchronizers bypassed,
+                                    clock gates open
+``scan_enable``      in     1       scan shift
+``scan_in``          in     8       scan chain inputs
+``scan_out``         out    8       scan chain outputs
+``mbist_mode``       in     1       memory BIST owns the SRAMs
+``mbist_start``      in     1       starts the BIST run (``core_clk``)
+``mbist_done``       out    1       BIST run finished
+``mbist_fail``       out    1       BIST found a mismatch
+===================  =====  ======  ==========================================
+
+Pixels arrive row by row. Within a row come the ``C0`` channels in order, each
+as ``G`` words. The first word of a frame carries ``pix_first``. After a core
+reset, or while no image is loaded, words are taken and dropped until a word
+with ``pix_first`` arrives once the engine is loaded and running. A
+``pix_first`` on any other word of a frame is ignored and sets
+``STATUS.FRAME_ERR``.
+
+The weight image arrives as ``N`` words from word 0, which carries
+``wld_first``. Words before a ``wld_first`` are taken and dropped. A word with
+``wld_first`` always starts a new load and clears ``STATUS.LOADED``. The image
+is loaded when its ``N``-th word has been written, and further words are
+dropped until the next ``wld_first``. ``wld_ready`` is low while a frame is in
+progress.
+
+Results leave in the order in which they are made: for each row ``y`` of the
+last layer, for each channel group ``j``, for each word ``g``, for each lane
+``i`` from 0, the word of channel ``j*LANES + i``. The first word of each frame
+carries ``res_first``.
+
+
+Register ring
+-------------
+
+The block is one node of a daisy-chained register ring on ``ring_clk``. A
+packet is three bytes on consecutive cycles with ``ring_in_valid`` high:
+
+======  ===========================================================
+Byte    Contents
+======  ===========================================================
+0       bit 7 ``done``, bit 6 ``write``, bits [5:0] ``hop``
+1       register address
+2       data (write data, or the read value on the way back)
+======  ===========================================================
+
+Each byte leaves on ``ring_out`` one ``ring_clk`` cycle after it arrives. A
+packet with ``done`` set, or with ``hop`` other than 0, is passed on with
+``hop`` less one (when ``done`` is clear). A packet with ``done`` clear and
+``hop`` equal to 0 is for this node: it is executed and passed on with
+``done`` set, and for a read its data byte is replaced by the register value.
+Two write packets to this node must start at least eight ``ring_clk`` cycles
+apart. A write that arrives while the previous one is still crossing to the
+core is dropped and sets ``WDROP``.
+
+========  ==========  ======  =================================================
+Address   Name        Access  Bits
+========  ==========  ======  =================================================
+0x00      ``ID``      RO      0x52
+0x01      ``CONFIG``  RO      [3:0] ``LANES``
+0x02      ``CTRL``    RW      [0] ``RUN``, [1] ``ECC_INJ1``, [2] ``ECC_INJ2``,
+                              [3] ``CNT_CLR``
+0x03      ``STATUS``  RO      [0] ``LOADED``, [1] ``BUSY``, [2] ``ECC_DED``,
+                              [3] ``FRAME_ERR``, [4] ``MBIST_DONE``,
+                              [5] ``MBIST_FAIL``, [6] ``WDROP``
+0x04      ``ECC_CNT`` RO      corrected single-bit errors, saturating at 255
+0x05      ``FRAMES``  RO      completed frames, modulo 256
+========  ==========  ======  =================================================
+
+``CTRL`` lives in the core domain. A write crosses to the core by a toggle
+handshake with held data. Reads are answered from a copy of ``CTRL``,
+``STATUS``, ``ECC_CNT`` and ``FRAMES`` that the core sends to the ring domain
+over and over. ``WDROP`` lives in the ring domain. Other addresses read as 0,
+and writes to them or to read-only registers are ignored.
+
+``RUN`` lets pixels enter. ``ECC_INJ1`` flips data bit 0, and ``ECC_INJ2``
+data bits 0 and 1, of every word that the load port stores, after the check
+bits are computed. While ``CNT_CLR`` is 1, ``ECC_CNT``, ``FRAMES``,
+``ECC_DED``, ``FRAME_ERR`` and ``WDROP`` are held at 0. A corrected word is
+used as corrected. A word with a double error is used as read and sets
+``ECC_DED``.
+
+If an increment of a counter meets ``CNT_CLR`` in one cycle, the clear wins.
+
+
+Clocks, resets and modes
+------------------------
+
+=============  ===========================================  ===============
+Clock          Period                                       Domain
+=============  ===========================================  ===============
+``core_clk``   1.111 ns in ``func`` and ``mbist``,           all but the ring
+               10 ns in ``scan_shift``
+``ring_clk``   10 ns, asynchronous to ``core_clk``           ring node
+=============  ===========================================  ===============
+
+Each domain has its own reset input. It is asserted asynchronously and
+released through a two-flop synchronizer inside the block. All other flops
+reset synchronously, because the kit's scan flops have no asynchronous reset.
+A reset must last at least two cycles of its own clock. Every clock gate is
+enabled while its domain is in reset. In ``test_mode`` the synchronizers are
+bypassed from the reset pins.
+
+The ready and valid outputs (``pix_ready``, ``wld_ready``, ``res_valid``,
+``ring_out_valid``) are forced low by the asynchronously asserted internal
+reset after their boundary register, so no transfer completes at the first
+edge of a reset.
+
+=================  ===========================================================
+Reset              Effect
+=================  ===========================================================
+``core_rst_n``     The core stops at once. The loaded image, the frame in
+                   progress, ``CTRL``, the status bits and the counters are
+                   lost, and the image must be loaded again. The ring node goes
+                   on passing packets. Reads return the old copy until the
+                   core, once out of reset, sends the reset values. A write in
+                   flight to the core is dropped.
+``ring_rst_n``     The ring node and its copy of the core registers are reset,
+                   and ``WDROP`` is cleared. A packet in the node is lost. The
+                   core goes on with its frame and keeps ``CTRL``. A write in
+                   flight to the core is dropped, and no old write is ever
+                   applied again.
+=================  ===========================================================
+
+The ring has no ready. After ``ring_rst_n`` rises the node takes no byte for
+three ``ring_clk`` cycles (the quiet period). A packet that starts on the
+fourth edge or later is handled.
+
+The crossings use two-flop synchronizers for single bits and a toggle
+handshake with held data for words. A reset of either domain reaches the other
+end of every handshake: it is captured asynchronously there, and the near end
+is held in reset until the far end shows that it has been cleared. A transfer
+in flight is therefore dropped, and never replayed or invented, even for the
+shortest legal reset at any phase of the other clock.
+
+===============  ==============================================================
+Mode             Settings
+===============  ==============================================================
+``func``         ``test_mode`` 0, ``scan_enable`` 0, ``mbist_mode`` 0
+``scan_shift``   ``test_mode`` 1, ``scan_enable`` 1, ``mbist_mode`` 0,
+                 ``core_clk`` at 10 ns
+``mbist``        ``test_mode`` 0, ``scan_enable`` 0, ``mbist_mode`` 1
+===============  ==============================================================
+
+Clocks, raw resets and the static controls ``test_mode``, ``scan_enable`` and
+``mbist_mode`` go from their pins through buffers only.
+
+Memory BIST
+~~~~~~~~~~~
+
+With ``mbist_mode`` high, a rising ``mbist_start`` runs a March C- test over
+all ten SRAMs at once, each through the BIST multiplexer in its wrapper. When
+it ends, ``mbist_done`` rises and ``mbist_fail`` shows whether any read
+mismatched. Both hold until ``mbist_start`` falls. The functional ports are
+idle in this mode.
+
+Scan
+~~~~
+
+Full scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``.
+Chains 0 to 6 are on ``core_clk`` and chain 7 is on ``ring_clk``. The scan
+ports stand in the RTL, with ``scan_out`` driven low, and the chains are
+stitched after placement.
+
+
+Size and lane count
+-------------------
+
+To be completed from the first synthesis.

@@ -46,6 +46,14 @@ image size                  8 to 4096 words
 Every layer keeps the frame's ``W`` and ``H``. The engine has no spatial
 downsampling.
 
+An image must keep these rules, and the reference model rejects one that
+doesn't. Reserved bits are zero (including bits [31:30] of the two count
+words). ``shift`` is at most 23. A layer table lies in words ``2 + 2L`` to
+``N - 1``, and every filter stream ends within the ``N`` words. A table has at
+most 16 codes and its counts never oversubscribe a length. Zeros after a
+filter's last nonzero are not coded, and a gap of exactly 15 positions is an
+escape followed by ``r = 0``.
+
 Arithmetic
 ~~~~~~~~~~
 
@@ -239,8 +247,8 @@ lane pipeline are never held back, so no buffer entry is ever overwritten. A
 pixel word that has waited four cycles for its bank makes the sequencer skip one
 issue cycle.
 
-Consecutive layers are given different bank pairs by the image generator, so
-the write-backs of a running layer never meet its own reads. The pixel writes
+Consecutive layers must use different bank pairs, so the write-backs of a
+running layer never meet its own reads. The pixel writes
 to layer 1's pair meet the reads of layers that read that pair. A 3x3 layer
 reads one bank only for its centre-column weights, and a 1x1 layer reads one
 bank for a whole word group when ``G`` is even, so those cycles carry the
@@ -322,8 +330,9 @@ The weight image arrives as ``N`` words from word 0, which carries
 ``wld_first``. Words before a ``wld_first`` are taken and dropped. A word with
 ``wld_first`` always starts a new load and clears ``STATUS.LOADED``. The image
 is loaded when its ``N``-th word has been written, and further words are
-dropped until the next ``wld_first``. ``wld_ready`` is low while a frame is in
-progress.
+dropped until the next ``wld_first``. ``wld_ready`` is low while ``RUN`` is
+set or a frame is in progress, so a load never meets a frame. To load a new
+image, the host clears ``RUN`` and waits for ``STATUS.BUSY`` to fall.
 
 Results leave in the order in which they are made: for each row ``y`` of the
 last layer, for each channel group ``j``, for each word ``g``, for each lane
@@ -354,19 +363,19 @@ Two write packets to this node must start at least eight ``ring_clk`` cycles
 apart. A write that arrives while the previous one is still crossing to the
 core is dropped and sets ``WDROP``.
 
-========  ==========  ======  =================================================
-Address   Name        Access  Bits
-========  ==========  ======  =================================================
-0x00      ``ID``      RO      0x52
-0x01      ``CONFIG``  RO      [3:0] ``LANES``
-0x02      ``CTRL``    RW      [0] ``RUN``, [1] ``ECC_INJ1``, [2] ``ECC_INJ2``,
-                              [3] ``CNT_CLR``
-0x03      ``STATUS``  RO      [0] ``LOADED``, [1] ``BUSY``, [2] ``ECC_DED``,
-                              [3] ``FRAME_ERR``, [4] ``MBIST_DONE``,
-                              [5] ``MBIST_FAIL``, [6] ``WDROP``
-0x04      ``ECC_CNT`` RO      corrected single-bit errors, saturating at 255
-0x05      ``FRAMES``  RO      completed frames, modulo 256
-========  ==========  ======  =================================================
+========  ============  ======  ===============================================
+Address   Name          Access  Bits
+========  ============  ======  ===============================================
+0x00      ``ID``        RO      0x52
+0x01      ``CONFIG``    RO      [3:0] ``LANES``
+0x02      ``CTRL``      RW      [0] ``RUN``, [1] ``ECC_INJ1``, [2] ``ECC_INJ2``,
+                                [3] ``CNT_CLR``
+0x03      ``STATUS``    RO      [0] ``LOADED``, [1] ``BUSY``, [2] ``ECC_DED``,
+                                [3] ``FRAME_ERR``, [4] ``MBIST_DONE``,
+                                [5] ``MBIST_FAIL``, [6] ``WDROP``
+0x04      ``ECC_CNT``   RO      corrected single-bit errors, saturating at 255
+0x05      ``FRAMES``    RO      completed frames, modulo 256
+========  ============  ======  ===============================================
 
 ``CTRL`` lives in the core domain. A write crosses to the core by a toggle
 handshake with held data. Reads are answered from a copy of ``CTRL``,
@@ -379,7 +388,9 @@ data bits 0 and 1, of every word that the load port stores, after the check
 bits are computed. While ``CNT_CLR`` is 1, ``ECC_CNT``, ``FRAMES``,
 ``ECC_DED``, ``FRAME_ERR`` and ``WDROP`` are held at 0. A corrected word is
 used as corrected. A word with a double error is used as read and sets
-``ECC_DED``.
+``ECC_DED``. Words at or above ``N`` are never written by a load, so a
+decoder's prefetch may read them. Their check results are ignored, and they
+neither count nor set ``ECC_DED``.
 
 If an increment of a counter meets ``CNT_CLR`` in one cycle, the clear wins.
 

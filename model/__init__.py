@@ -1,0 +1,1 @@
+"""Reference model of Raiatea-NPU and its test-image generator."""

@@ -436,7 +436,9 @@ Reset              Effect
 
 The ring has no ready. After ``ring_rst_n`` rises the node takes no byte for
 three ``ring_clk`` cycles (the quiet period). A packet that starts on the
-fourth edge or later is handled.
+fourth edge or later is handled. The ring master must not send a packet that
+starts inside the quiet period and ends after it, because its later bytes
+would be taken as a new packet.
 
 The crossings use two-flop synchronizers for single bits and a toggle
 handshake with held data for words. A reset of either domain reaches the other

@@ -319,7 +319,6 @@ module npu_frow #(
   reg [WB_BITS-1:0] wb_wr_ptr;
   reg [WB_BITS-1:0] wb_rd_ptr;
 
-  wire [64*LANES*WB_DEPTH-1:0] wb_entry_data;
   wire  [8*LANES*WB_DEPTH-1:0] wb_entry_addr;
   wire    [LANES*WB_DEPTH-1:0] wb_entry_odd;
   wire    [LANES*WB_DEPTH-1:0] wb_entry_pending;
@@ -342,6 +341,7 @@ module npu_frow #(
   endgenerate
 
   // lowest lane of a mask, with a found bit on top
+  // lowest set bit of a mask, with a found flag on top
   function [3:0] lowest;
     input [7:0] mask;
     integer scan;
@@ -438,7 +438,6 @@ module npu_frow #(
         end
       end
 
-      assign wb_entry_data[64*LANES*entry +: 64*LANES] = data;
       assign wb_entry_addr[8*LANES*entry +: 8*LANES] = addr;
       assign wb_entry_odd[LANES*entry +: LANES] = odd;
       assign wb_entry_pending[LANES*entry +: LANES] = pending;

@@ -50,21 +50,21 @@ module raiatea_npu #(
   // ---------------------------------------------------------------------------
   // Resets
 
-  wire core_rst;
-  wire ring_rst;
+  wire core_reset_n;
+  wire ring_reset_n;
 
   npu_reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_rst)
+    .rst_n_out (core_reset_n)
   );
 
   npu_reset_sync u_ring_reset (
     .clk       (ring_clk),
     .rst_n_in  (ring_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (ring_rst)
+    .rst_n_out (ring_reset_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -190,7 +190,7 @@ module raiatea_npu #(
 
   npu_wload u_wload (
     .clk          (core_clk),
-    .rst_n        (core_rst),
+    .rst_n        (core_reset_n),
     .wld_data     (wld_data),
     .wld_first    (wld_first),
     .wld_valid    (wld_valid),
@@ -207,7 +207,7 @@ module raiatea_npu #(
 
   npu_wstore u_wstore (
     .clk         (core_clk),
-    .rst_n       (core_rst),
+    .rst_n       (core_reset_n),
     .store_we    (store_we),
     .store_addr  (store_addr),
     .store_wdata (store_wdata),
@@ -228,7 +228,7 @@ module raiatea_npu #(
     .LANES (LANES)
   ) u_wfetch (
     .clk          (core_clk),
-    .rst_n        (core_rst),
+    .rst_n        (core_reset_n),
     .image_loaded (image_loaded),
     .image_words  (image_words),
     .desc_req     (desc_req),
@@ -267,7 +267,7 @@ module raiatea_npu #(
 
       npu_clock_gate u_decoder_gate (
         .clk     (core_clk),
-        .en      (dec_start || decoder_clk_en || !core_rst),
+        .en      (dec_start || decoder_clk_en || !core_reset_n),
         .test_en (test_mode),
         .gclk    (decoder_clk)
       );
@@ -277,7 +277,7 @@ module raiatea_npu #(
         .LANE  (i)
       ) u_decoder (
         .clk          (decoder_clk),
-        .rst_n        (core_rst),
+        .rst_n        (core_reset_n),
         .image_loaded (image_loaded),
         .dec_start    (dec_start),
         .dec_table    (dec_table),
@@ -302,7 +302,7 @@ module raiatea_npu #(
 
       npu_dwb u_dwb (
         .clk       (core_clk),
-        .rst_n     (core_rst),
+        .rst_n     (core_reset_n),
         .wen       (dwb_wen),
         .waddr     (dwb_waddr),
         .wdata     (dwb_wdata),
@@ -325,7 +325,7 @@ module raiatea_npu #(
 
       npu_clock_gate u_lane_gate (
         .clk     (core_clk),
-        .en      (lane_clk_en || !core_rst),
+        .en      (lane_clk_en || !core_reset_n),
         .test_en (test_mode),
         .gclk    (lane_clk)
       );
@@ -333,7 +333,7 @@ module raiatea_npu #(
       // lanes 0 to (LANES+1)/2-1 sit north of the keep-out
       npu_lane u_lane (
         .clk         (lane_clk),
-        .rst_n       (core_rst),
+        .rst_n       (core_reset_n),
         .dwb_rdata   (dwb_rdata[64*i +: 64]),
         .dwb_bias    (rd_bias),
         .entry_sel   (lane_sel),
@@ -359,7 +359,7 @@ module raiatea_npu #(
     .RB_DEPTH (RB_DEPTH)
   ) u_seq (
     .clk            (core_clk),
-    .rst_n          (core_rst),
+    .rst_n          (core_reset_n),
     .image_loaded   (image_loaded),
     .desc_req       (desc_req),
     .desc_addr      (desc_addr),
@@ -430,7 +430,7 @@ module raiatea_npu #(
     .WB_BITS  (WB_BITS)
   ) u_frow (
     .clk           (core_clk),
-    .rst_n         (core_rst),
+    .rst_n         (core_reset_n),
     .pix_data      (pix_data),
     .pix_first     (pix_first),
     .pix_valid     (pix_valid),
@@ -488,7 +488,7 @@ module raiatea_npu #(
     .DEPTH_BITS (RB_BITS)
   ) u_result (
     .clk        (core_clk),
-    .rst_n      (core_rst),
+    .rst_n      (core_reset_n),
     .push       (rb_push),
     .push_first (rb_first),
     .push_data  (lane_out),
@@ -506,7 +506,7 @@ module raiatea_npu #(
     .LANES (LANES)
   ) u_ring (
     .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst),
+    .ring_rst_n     (ring_reset_n),
     .ring_in_data   (ring_in_data),
     .ring_in_valid  (ring_in_valid),
     .ring_out_data  (ring_out_data),
@@ -523,9 +523,9 @@ module raiatea_npu #(
 
   npu_cdc u_cdc (
     .clk            (core_clk),
-    .rst_n          (core_rst),
+    .rst_n          (core_reset_n),
     .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst),
+    .ring_rst_n     (ring_reset_n),
     .core_rst_n_pin (core_rst_n),
     .ring_rst_n_pin (ring_rst_n),
     .test_mode      (test_mode),
@@ -555,7 +555,7 @@ module raiatea_npu #(
 
   npu_clock_gate u_mbist_gate (
     .clk     (core_clk),
-    .en      (mbist_mode || !core_rst),
+    .en      (mbist_mode || !core_reset_n),
     .test_en (test_mode),
     .gclk    (mbist_clk)
   );
@@ -564,7 +564,7 @@ module raiatea_npu #(
     .LANES (LANES)
   ) u_mbist (
     .clk         (mbist_clk),
-    .rst_n       (core_rst),
+    .rst_n       (core_reset_n),
     .mbist_mode  (mbist_mode),
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done),

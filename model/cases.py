@@ -22,6 +22,17 @@ def case_specs(lanes):
         g=2, h=4, c0=1, lanes=lanes, frames=2, seed=101,
         layers=[LayerSpec(k=3, c_out=channels(4, lanes), relu=True, shift=7, density=0.67)])
 
+    # Loaded over smoke: the same shape, so its table sits at the same address, with other
+    # weights, codes and pixels.
+    specs["smoke_reload"] = NetSpec(
+        g=2, h=4, c0=1, lanes=lanes, frames=2, seed=111,
+        layers=[LayerSpec(k=3, c_out=channels(4, lanes), relu=True, shift=7, density=0.67)])
+
+    # The smoke network with its table moved up by one word (see SPARE_WORD).
+    specs["smoke_spare"] = NetSpec(
+        g=2, h=4, c0=1, lanes=lanes, frames=2, seed=101,
+        layers=[LayerSpec(k=3, c_out=channels(4, lanes), relu=True, shift=7, density=0.67)])
+
     specs["power_virus"] = NetSpec(
         g=8, h=4, c0=16, lanes=lanes, seed=202,
         layers=[
@@ -92,8 +103,15 @@ def case_specs(lanes):
     return specs
 
 
+# Cases whose image has an unused word between the descriptors and the first table
+SPARE_WORD = {"smoke_spare"}
+
 PURPOSE = {
     "smoke": "One 3x3 layer over two frames.",
+    "smoke_reload": "The smoke shape with other weights and codes, and its table at the same "
+                    "address, for loading over smoke.",
+    "smoke_spare": "The smoke network and frames, with an unused word between the descriptors "
+                   "and the table that no descriptor or filter entry points to.",
     "power_virus": "Dense 3x3 and 1x1 layers with random-sign weights. The rows of layer 1 "
                    "fill bank pair 0.",
     "sparse_fill": "Three sparse layers (35% density) whose rows take almost every feature-row "
@@ -129,9 +147,24 @@ def check_decoded(generated, network):
                                            % (layer.index, channel))
 
 
-def build_case(spec):
+def insert_spare_word(words):
+    """Move every table and stream up by one word, leaving word 2 + 2L unused."""
+    count = npu_model.bits_of(words[0], 13, 3) + 1
+    spare = 2 + 2 * count
+    moved = words[:spare] + [0] + words[spare:]
+    moved[0] += 1
+    for number in range(1, count + 1):
+        moved[2 * number + 1] += 1
+        table = moved[2 * number + 1]
+        for channel in range(npu_model.bits_of(moved[2 * number], 24, 8) + 1):
+            moved[table + 6 + channel] += 32
+    return moved
+
+
+def build_case(spec, spare=False):
     generated = npu_gen.generate(spec)
-    network = npu_model.decode_image(generated.words, spec.lanes)
+    words = insert_spare_word(generated.words) if spare else generated.words
+    network = npu_model.decode_image(words, spec.lanes)
     check_decoded(generated, network)
 
     pixels = []
@@ -144,7 +177,7 @@ def build_case(spec):
             spec.g, spec.h, spec.c0, len(network.layers)]
 
     files = {
-        "image.hex": hex_lines(generated.words, 8),
+        "image.hex": hex_lines(words, 8),
         "pixels.hex": stream_lines(pixels),
         "results.hex": stream_lines(results),
         "info.hex": hex_lines(info, 8),
@@ -219,7 +252,7 @@ def build_all(lanes):
     outputs = {}
     table = []
     for name, spec in case_specs(lanes).items():
-        files, figures = build_case(spec)
+        files, figures = build_case(spec, name in SPARE_WORD)
         for file_name, text in files.items():
             outputs[os.path.join(name, file_name)] = text
         table.append((name, str(len(spec.layers)), str(figures["frames"]), str(figures["steps"]),

@@ -314,8 +314,13 @@ module raiatea_npu_tb;
   integer first_pix_after_release;
   integer first_wld_after_release;
 
-  always @(negedge core_rst_n)
+  // RUN has read back set over the ring, and no write has cleared it since
+  reg     run_on;
+
+  always @(negedge core_rst_n) begin
     core_reset_seen = 1'b1;
+    run_on = 1'b0;
+  end
 
   always @(posedge core_clk) begin
     core_cycle = core_cycle + 1;
@@ -334,6 +339,8 @@ module raiatea_npu_tb;
 
     if (in_frame && wld_ready && core_cycle > frame_start_cycle + 4)
       fail("wld_ready high while a frame is in progress");
+    if (run_on && wld_ready)
+      fail(wld_valid ? "weight port took a word while RUN is set" : "wld_ready high while RUN is set");
 
     // pixels
     if (pix_valid && pix_ready) begin
@@ -436,6 +443,8 @@ module raiatea_npu_tb;
 
   task reg_write(input [7:0] address, input [7:0] value);
     begin
+      if (address == ADDR_CTRL && !value[0])
+        run_on = 1'b0;
       ring.write(address, value);
       if (address == ADDR_CTRL)
         crossings = crossings + 1;
@@ -488,6 +497,7 @@ module raiatea_npu_tb;
     begin
       reg_write(ADDR_CTRL, value);
       reg_poll(ADDR_CTRL, 8'h0f, value, 40, "CTRL after a write");
+      run_on = value[0];
     end
   endtask
 
@@ -632,9 +642,24 @@ module raiatea_npu_tb;
     end
   endtask
 
-  task load_image(input integer junk_before, input integer junk_after);
-    integer index;
+  // The weight port waits while RUN is set or a frame is in progress, so the
+  // host clears RUN and waits for BUSY to read 0 before it offers a word.
+  task halt_engine(output [7:0] ctrl);
     begin
+      reg_read(ADDR_CTRL, ctrl);
+      ctrl = ctrl & 8'h0f;
+      if (ctrl[0])
+        set_ctrl(ctrl & ~RUN);
+      reg_poll(ADDR_STATUS, BUSY, 8'h00, 40, "STATUS.BUSY before a load");
+    end
+  endtask
+
+  // RUN is set again once the image is in, if it was set before.
+  task load_image(input integer junk_before, input integer junk_after);
+    integer   index;
+    reg [7:0] ctrl;
+    begin
+      halt_engine(ctrl);
       for (index = 0; index < junk_before; index = index + 1) begin
         noise = xorshift(noise);
         push_weight({19'd0, noise[12:0]}, 1'b0);
@@ -645,6 +670,29 @@ module raiatea_npu_tb;
         push_weight(noise, 1'b0);
       end
       wait_weights_taken(4 * (image_words + junk_before + junk_after) + 200);
+      reg_poll(ADDR_STATUS, LOADED, LOADED, 40, "STATUS.LOADED after the image");
+      if (ctrl[0])
+        set_ctrl(ctrl);
+    end
+  endtask
+
+  // The CTRL bits 'inject' are set only while word 'marked' is stored. The
+  // port is left idle around that word, so each change lands between words.
+  task load_marked_word(input integer marked, input [7:0] inject);
+    integer   index;
+    reg [7:0] ctrl;
+    begin
+      halt_engine(ctrl);
+      for (index = 0; index < marked; index = index + 1)
+        push_weight(image[index][31:0], index == 0);
+      wait_weights_taken(4 * marked + 200);
+      set_ctrl(inject);
+      push_weight(image[marked][31:0], marked == 0);
+      wait_weights_taken(200);
+      set_ctrl(ctrl & ~RUN);
+      for (index = marked + 1; index < image_words; index = index + 1)
+        push_weight(image[index][31:0], 1'b0);
+      wait_weights_taken(4 * image_words + 200);
       reg_poll(ADDR_STATUS, LOADED, LOADED, 40, "STATUS.LOADED after the image");
     end
   endtask
@@ -706,6 +754,7 @@ module raiatea_npu_tb;
 
   // runs
   task test_smoke;
+    reg [7:0] ctrl;
     begin
       load_case("smoke");
       start_run;
@@ -777,6 +826,18 @@ module raiatea_npu_tb;
       run_frame(0);
       wait_quiet(100);
       check_counters(LOADED, 1, "after the third frame");
+
+      // Another image of the same shape, with its table at the same address,
+      // is offered while RUN is set. The port takes it only once RUN is
+      // cleared, and the decoders must not reuse the table of the old one.
+      load_case("smoke_reload");
+      queue_image(0, 1'b1);
+      repeat (300) @(posedge core_clk);
+      halt_engine(ctrl);
+      wait_weights_taken(4 * image_words + 200);
+      reg_poll(ADDR_STATUS, LOADED, LOADED, 40, "STATUS.LOADED after the second image");
+      set_ctrl(RUN);
+      run_all_frames(READY_RANDOM, 1'b1, 1);
     end
   endtask
 
@@ -855,15 +916,20 @@ module raiatea_npu_tb;
     reg [7:0] count;
     reg [7:0] previous;
     begin
-      load_case("smoke");
+      // A single error in the word after the descriptors, which no
+      // descriptor or filter entry points to, is never read or counted.
+      load_case("smoke_spare");
       start_run;
-      load_image(0, 0);
+      load_marked_word(2 + 2 * layers, ECC_INJ1);
       set_ctrl(RUN);
       run_frame(0);
-      reg_expect(ADDR_ECC_CNT, 8'hff, 8'h00, "ECC_CNT with a clean image");
+      wait_quiet(100);
+      reg_expect(ADDR_ECC_CNT, 8'hff, 8'h00, "ECC_CNT with an error only in an unused word");
+      check_counters(LOADED, 1, "after a frame with an error only in an unused word");
 
       // Single errors are corrected and counted, and the count saturates.
-      set_ctrl(RUN | ECC_INJ1);
+      load_case("smoke");
+      set_ctrl(ECC_INJ1);
       load_image(0, 0);
       set_ctrl(RUN);
       frames_done = 1;
@@ -898,7 +964,7 @@ module raiatea_npu_tb;
 
       // Double errors are detected. The words are used as read, so the
       // results are not checked and a core reset ends the frame.
-      set_ctrl(RUN | ECC_INJ2);
+      set_ctrl(ECC_INJ2);
       load_image(0, 0);
       set_ctrl(RUN);
       res_ignore = 1'b1;
@@ -1035,8 +1101,9 @@ module raiatea_npu_tb;
 
   // core reset alone, mid-frame and mid-load
   task test_reset_core;
-    integer leftover;
-    integer delay;
+    integer   leftover;
+    integer   delay;
+    reg [7:0] ctrl;
     begin
       load_case("smoke");
       start_run;
@@ -1048,15 +1115,17 @@ module raiatea_npu_tb;
       reset_mid_frame(1'b1);
       reset_mid_frame(1'b0);
 
-      // mid-load
-      make_crossings_odd(RUN);
+      // mid-load, with RUN cleared and CNT_CLR the last write crossed
+      set_ctrl(CNT_CLR);
+      make_crossings_odd(CNT_CLR);
+      halt_engine(ctrl);
       queue_image(0, 1'b1);
       while (wld_tail - wld_head > image_words / 2)
         @(posedge core_clk);
       leftover = wld_tail - wld_head;
       core_reset_assert;
       $display("core reset mid-load with %0d image words not taken", leftover);
-      reg_expect(ADDR_CTRL, 8'h0f, RUN, "CTRL read during core reset (old copy)");
+      reg_expect(ADDR_CTRL, 8'h0f, CNT_CLR, "CTRL read during core reset (old copy)");
       queue_image(image_words - leftover, 1'b0);
       @(posedge ring_clk);
       #7.0;
@@ -1074,6 +1143,7 @@ module raiatea_npu_tb;
 
       // two-cycle resets while the engine reads the header and descriptors
       for (delay = 0; delay < 16; delay = delay + 3) begin
+        halt_engine(ctrl);
         queue_image(0, 1'b1);
         wait_weights_taken(4 * image_words + 200);
         repeat (delay) @(posedge core_clk);
@@ -1301,10 +1371,11 @@ module raiatea_npu_tb;
           $display("two-cycle core reset at %0.2f ns past a ring_clk edge", phase);
         if (!in_flight)
           reg_expect(ADDR_STATUS, WDROP, 8'h00, "STATUS.WDROP after a two-cycle core reset");
+        run_on = value[0];
 
         // a new write lands
-        set_ctrl(CNT_CLR | RUN);
         load_image(0, 0);
+        set_ctrl(CNT_CLR | RUN);
       end
 
       set_ctrl(RUN);
@@ -1365,6 +1436,7 @@ module raiatea_npu_tb;
     release_cycle = 0;
     first_pix_after_release = 0;
     first_wld_after_release = 0;
+    run_on = 1'b0;
     crossings = 0;
 
     // Both resets fall at the start, so the asynchronous clears act.

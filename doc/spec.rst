@@ -248,11 +248,23 @@ pixel word that has waited four cycles for its bank makes the sequencer skip one
 issue cycle.
 
 Consecutive layers must use different bank pairs, so the write-backs of a
-running layer never meet its own reads. The pixel writes
-to layer 1's pair meet the reads of layers that read that pair. A 3x3 layer
-reads one bank only for its centre-column weights, and a 1x1 layer reads one
-bank for a whole word group when ``G`` is even, so those cycles carry the
-writes.
+running layer never meet its own reads. The pixel writes to layer 1's pair
+meet the reads of layers that read that pair. A 3x3 layer reads one bank only
+for its centre-column weights, and a 1x1 layer reads one bank for a whole word
+group when ``G`` is even, so those cycles carry the writes.
+
+The drain budget follows from this. A pixel row of layer 1 is ``C0 * G`` words.
+While a dense 3x3 layer reads the pair, a third of its steps (the centre
+column) leave one bank free, so a unit of ``G * nnz`` steps offers about
+``G * nnz / 3`` free bank cycles. In the power virus (``C0`` = 16, ``G`` = 8,
+144 nonzeros) one unit offers about 384 free cycles against the 128 pixel
+words of a row. A 1x1 layer with even ``G`` leaves the other bank free in
+every step. With ``G`` = 1 the words of a row alternate between the banks by
+channel, so a 1x1 layer leaves a bank free whenever two successive nonzeros
+are in channels of the same parity. Where free cycles do not come, the issue
+skip after four cycles bounds the wait of a pixel word. Write-backs into the
+other pair meet reads only when the next layer already reads complete rows of
+that pair, and its idle bank cycles carry them in the same way.
 
 
 Pipeline and cycle budgets
@@ -480,4 +492,20 @@ stitched after placement.
 Size and lane count
 -------------------
 
-To be completed from the first synthesis.
+``LANES`` was set from the first synthesis with the flow's final synthesis
+settings (run ``synth-lanes`` in the table of runs). The count that decides is
+the logic cells, buffers and ties aside.
+
+=======  ============  ==========  =============================
+LANES    Logic cells   Buffers     Standard-cell area (um2)
+=======  ============  ==========  =============================
+3        64,486        9,760       8,758
+4        81,683        12,373      11,098
+=======  ============  ==========  =============================
+
+One lane with its decoder and decoded-weight buffer adds about 17,200 logic
+cells, so five lanes would give about 98,900. Three lanes come nearest the
+planned 50,000 cells, and ``LANES`` is 3. The block then has nine SRAMs
+(``6 + LANES``). The plan's unit estimate was low mainly for the decoders
+(about 4,500 cells each, twice the estimate) and the lanes, whose pipeline and
+shadow registers all carry a synchronous reset.

@@ -33,10 +33,13 @@ def case_specs(lanes):
         g=2, h=4, c0=1, lanes=lanes, frames=2, seed=101,
         layers=[LayerSpec(k=3, c_out=channels(4, lanes), relu=True, shift=7, density=0.67)])
 
+    # About 20,000 steps at any lane count: 16 output channels need five
+    # groups at three lanes, so four groups of three are taken there.
+    virus_channels = 12 if lanes == 3 else channels(16, lanes)
     specs["power_virus"] = NetSpec(
         g=8, h=4, c0=16, lanes=lanes, seed=202,
         layers=[
-            LayerSpec(k=3, c_out=channels(16, lanes), relu=False, shift=12, density=1.0,
+            LayerSpec(k=3, c_out=virus_channels, relu=False, shift=12, density=1.0,
                       pair=0, base=0, weight_min=16),
             LayerSpec(k=1, c_out=channels(8, lanes), relu=False, shift=9, density=1.0,
                       pair=1, base=0, weight_min=16),
@@ -264,7 +267,7 @@ def build_all(lanes):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, default=3)
     parser.add_argument("--out", default="tests/cases")
     args = parser.parse_args()
 

@@ -1,6 +1,6 @@
 // Raiatea-NPU top level: unit instances and their wiring
 module raiatea_npu #(
-  parameter LANES = 4
+  parameter LANES = 3
 ) (
   input         core_clk,
   input         core_rst_n,
@@ -188,6 +188,9 @@ module raiatea_npu #(
   // ---------------------------------------------------------------------------
   // Weight load, store and fetch
 
+  // A load never meets a frame: the port also waits while RUN is set.
+  wire load_hold = engine_busy | ctrl_run;
+
   npu_wload u_wload (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
@@ -195,7 +198,7 @@ module raiatea_npu #(
     .wld_first    (wld_first),
     .wld_valid    (wld_valid),
     .wld_ready    (wld_ready),
-    .engine_busy  (engine_busy),
+    .engine_busy  (load_hold),
     .ecc_inj1     (ctrl_ecc_inj1),
     .ecc_inj2     (ctrl_ecc_inj2),
     .image_loaded (image_loaded),

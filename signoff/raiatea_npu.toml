@@ -21,15 +21,21 @@ sdc = ["constraints/raiatea_npu_scan_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/raiatea_npu_mbist.sdc"]
 
-# kit SRAMs; the regfile's shipped model has other ports than its LEF
+# Kit SRAMs. Their views are run-time copies without internal and leakage
+# power (scripts/macro_views.py, design review R9), so that macro_mw alone
+# gives the SRAM power; timing is the kit's. The regfile's shipped model has
+# other ports than its LEF.
 [[macro]]
 name = "fakeram7_2048x39"
+lib = { typical = "build/views/fakeram7_2048x39.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
+lib = { typical = "build/views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
+lib = { typical = "build/views/fakeregfile_128x64.lib" }
 model = ["tb/models/fakeregfile_128x64.v"]
 
 [power]

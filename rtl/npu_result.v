@@ -29,8 +29,12 @@ module npu_result #(
   wire          [DEPTH-1:0] entry_full;
   wire          [DEPTH-1:0] entry_first;
 
+  // The head entry feeds the port stage a word at a time while the skid
+  // register is empty, so res_ready never reaches the entry logic.
+  reg skid_valid;
+
   wire head_full = entry_full[read_ptr];
-  wire load = head_full && (!valid_q || res_ready);
+  wire load = head_full && !skid_valid;
   wire head_done = load && (lane == LANES - 1);
 
   genvar index;
@@ -67,35 +71,62 @@ module npu_result #(
       assert (!entry_full[write_ptr]);
   end
 
-  // pointers and port register
+  wire [63:0] head_word = entry_data[64 * (LANES * read_ptr + lane) +: 64];
+  wire        head_first = entry_first[read_ptr] && (lane == 3'd0);
+
+  // pointers
   always @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= {DEPTH_BITS{1'b0}};
       read_ptr <= {DEPTH_BITS{1'b0}};
       lane <= 3'd0;
-      valid_q <= 1'b0;
-      res_data <= 64'd0;
-      res_first <= 1'b0;
       free <= 1'b0;
     end
     else begin
       if (push)
         write_ptr <= (write_ptr == DEPTH - 1) ? {DEPTH_BITS{1'b0}} : write_ptr + 1'b1;
       free <= head_done;
-      // The data register also loads while the port is empty, to keep
-      // res_ready out of the head-entry logic.
-      if (!valid_q || res_ready) begin
-        res_data <= entry_data[64 * (LANES * read_ptr + lane) +: 64];
-        res_first <= entry_first[read_ptr] && (lane == 3'd0);
-      end
       if (load) begin
-        valid_q <= 1'b1;
         lane <= head_done ? 3'd0 : lane + 3'd1;
         if (head_done)
           read_ptr <= (read_ptr == DEPTH - 1) ? {DEPTH_BITS{1'b0}} : read_ptr + 1'b1;
       end
-      else if (res_ready)
-        valid_q <= 1'b0;
+    end
+  end
+
+  // Port register and skid register. A word that arrives while the port
+  // holds an untaken word waits in the skid register, and res_ready only
+  // selects between hold, skid and the new word.
+  reg  [63:0] skid_data;
+  reg         skid_first;
+  wire        port_free = !valid_q || res_ready;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      res_data <= 64'd0;
+      res_first <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_data <= 64'd0;
+      skid_first <= 1'b0;
+    end
+    else if (port_free) begin
+      if (skid_valid) begin
+        res_data <= skid_data;
+        res_first <= skid_first;
+        valid_q <= 1'b1;
+        skid_valid <= 1'b0;
+      end
+      else begin
+        res_data <= head_word;
+        res_first <= head_first;
+        valid_q <= load;
+      end
+    end
+    else if (load) begin
+      skid_valid <= 1'b1;
+      skid_data <= head_word;
+      skid_first <= head_first;
     end
   end
 

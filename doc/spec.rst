@@ -331,6 +331,15 @@ Port                 Dir    Width   Description
 ``mbist_fail``       out    1       BIST found a mismatch
 ===================  =====  ======  ==========================================
 
+The budgets outside the block, counted from the mean clock arrival at the
+block's registers, are 445 ps for the pixel port, 500 ps for the weight-load
+port and 610 ps for the result port, both ways, and 4 ns for the ring. The test
+ports (``scan_in``, ``scan_out``, ``mbist_start``, ``mbist_done`` and
+``mbist_fail``) take 40% of their clock's period (444 ps on ``core_clk`` in
+``func`` and ``mbist``, 4 ns in ``scan_shift`` and for chain 7 on
+``ring_clk``). The data ports keep their budgets in ``scan_shift``. Drivers are
+``BUFx4_ASAP7_75t_R`` and loads 10 fF.
+
 Pixels arrive row by row. Within a row come the ``C0`` channels in order, each
 as ``G`` words. The first word of a frame carries ``pix_first``. After a core
 reset, or while no image is loaded, words are taken and dropped until a word

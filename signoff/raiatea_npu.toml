@@ -48,3 +48,56 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after placement; the RTL only has the scan ports"
+
+# Test ports and the data ports in scan shift: budgets of the specification's
+# port section (40% of the port clock's period outside the block). Scan chain 7
+# runs on ring_clk.
+[[timing.port]]
+name = "scan_in[7]"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[7]"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+
+[[timing.port]]
+name = "mbist_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "mbist_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "pix_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "wld_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "res_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.61]
+output_ns = [0.0, 0.61]

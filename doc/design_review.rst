@@ -30,8 +30,8 @@ run that covers the case. Cases whose run does not exist yet are marked
        the north and south edges with their pins facing the core, which gives
        about 271 x 135 um at 54%. The interface document notes that this rests
        on the kit's abstract.
-     - planned: ``make check-floorplan`` in CI (aspect, utilization,
-       orientation of every macro), layout picture in ``runs/``
+     - ``make check-floorplan`` in CI (outline, utilization, orientation of
+       every macro), run place-lanes3 and its layout picture in ``runs/``
    * - R2
      - high
      - ``pix_ready`` was a boundary flop with a synchronous reset, so it still
@@ -61,8 +61,9 @@ run that covers the case. Cases whose run does not exist yet are marked
        during reset kept a stale shadow word.
      - Every clock gate is enabled while its domain is in reset, and a reset
        lasts at least two cycles.
-     - planned: four-state Icarus reset simulation (no control output X after
-       reset), sign-off ``gatesim`` from an all-ones start
+     - ``scripts/reset_xcheck.sh`` (four-state Icarus reset simulation, no
+       control output X after reset); planned: sign-off ``gatesim`` from an
+       all-ones start on the final netlist
    * - R5
      - high
      - The sequencer stalled only on a full write buffer. With one-nonzero
@@ -96,7 +97,7 @@ run that covers the case. Cases whose run does not exist yet are marked
        to it (refined by S2). The words of a row alternate between the banks
        of a pair, so one-word rows alternate by channel.
      - ``python3 -m unittest`` (``model/test_model.py``, class ``Capacity``),
-       ``+test=sparse_fill`` (992 of 1,024 words)
+       ``+test=sparse_fill`` (944 of 1,024 words at three lanes)
    * - R8
      - medium
      - The plan took a bank pair to be idle at every channel step. A 3x3 layer
@@ -144,8 +145,8 @@ run that covers the case. Cases whose run does not exist yet are marked
        the choice of the count nearest 50,000 hung on a few hundred cells.
      - Table corrected. ``LANES`` is set from sign-off's ``logic_cells`` of the
        first synthesis with the final synthesis settings.
-     - planned: first synthesis record in ``runs/`` with the count per unit
-       and the ``LANES`` decision
+     - run synth-lanes in ``runs/``: 64,486 logic cells at three lanes and
+       81,683 at four, so ``LANES`` is 3
    * - R13
      - medium
      - With the first bump at (25, 25) um, a bump row sat 1 um from the die
@@ -155,8 +156,8 @@ run that covers the case. Cases whose run does not exist yet are marked
        outline at RTL freeze, so that exactly one bump falls in the keep-out
        and every other landing lies inside the die and at least 5 um from the
        keep-out.
-     - planned: ``make check-floorplan`` (bump offset), IR run with sources at
-       the landings, figures in ``runs/``
+     - ``make check-floorplan`` (bump offset, run place-lanes3); planned: IR
+       run with sources at the landings
    * - R14
      - medium
      - Both weight-store banks stood R0 side by side, so the eastern bank's 92
@@ -164,8 +165,8 @@ run that covers the case. Cases whose run does not exist yet are marked
        for hold buffers.
      - Superseded by R1. Each strip's pins face the core across a channel for
        about five hold buffers per input.
-     - planned: ``make check-floorplan`` (pin side of every macro), hold
-       repair at the first placed run
+     - ``make check-floorplan`` (pins of every macro facing free core, run
+       place-lanes3); planned: hold repair figures after the routed run
    * - R15
      - medium
      - The plan measures utilization over the core less the keep-out, while
@@ -175,7 +176,8 @@ run that covers the case. Cases whose run does not exist yet are marked
        to the TSV field, while sign-off's figure counts the bounding box. Both
        figures are reported, and only the project's definition sets the
        outline.
-     - planned: ``make check-floorplan`` prints both figures
+     - ``make check-floorplan`` prints both (52.9% and 49.9% in run
+       place-lanes3)
    * - S1
      - high
      - A two-cycle core reset (1.0 to 3.3 ns, ``ring_clk`` edges at 0, 10 and

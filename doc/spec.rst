@@ -498,6 +498,58 @@ ports stand in the RTL, with ``scan_out`` driven low, and the chains are
 stitched after placement.
 
 
+Floorplan
+---------
+
+The core is a 2:1 rectangle sized for 54% utilization, where utilization is
+the area of the standard cells (taps included, fill and decap left out) and
+the macros over the core less the TSV keep-out. The keep-out is a square of
+side ``H / 3`` for a core of height ``H``, so the usable area is
+``2 H^2 - H^2 / 9 = (17 / 9) H^2`` and::
+
+    H = sqrt((cell area + macro area) / (0.54 * 17 / 9))
+
+With 9,600 um2 of standard cells (the first synthesis at three lanes gave
+8,968 um2, and the scan flops add about 600) and 10,426 um2 of macros, ``H``
+is 140.4 um and the core 280.8 x 140.4 um. The die adds one row height on
+every side, 281.34 x 140.94 um. The cell area is a setting of the flow, and
+the outline is fixed from the measured area at RTL freeze.
+
+The keep-out is centred a third of the die width from the west edge and at
+half height (x 70.3 to 117.3 um, y 47.0 to 94.0 um). It carries a placement
+blockage and routing blockages on M1 to M9, and the grid leaves it out. The
+macros are placed from the data flow:
+
+* The four feature-row banks stand in two columns of two west of the
+  keep-out, near the pixel pins, with the pixel writer and the align stage
+  in the channel between the columns.
+* The decoded-weight buffers stand east of the keep-out, each at the east
+  end of its lane.
+* The two weight-store banks lie rotated (R90 and R270) as 166.6 x 20.3 um
+  strips along the north and south edges, east of x 114 um, with their pins
+  facing the core. The rotation rests on the kit's abstract, which allows
+  R90. A production memory may allow only the row direction.
+* Every macro's pins face at least 5 um of free core, room for about five
+  hold buffers per input.
+
+Pixel and weight-load pins are on the west edge, result pins on the east, and
+clocks, resets, ring and test pins on the south edge. Signals route on M2 to
+M7, and M8 and M9 carry only the supply.
+
+The supply grid has M1 and M2 rails, M5 and M6 straps over the logic and the
+macros, and a mesh on M7 to M9 under the bumps. The package's bumps stand at a
+50 um pitch, VDD and VSS in a checkerboard, each landing a 20 um square on M9.
+The array's offset from the die's south-west corner is (40.5, 20.5) um. It
+centres the array of five columns and three rows on the die, and puts exactly
+one position, at (90.5, 70.5) um, inside the keep-out, where it is left out.
+The landings next to it are 13.2 um or more from the keep-out, and the outer
+landings lie at least 10.5 um inside the die, so 14 bumps feed the block.
+
+At most 28% of the standard cells may be SLVT. The flow maps with LVT first,
+so flops and clock buffers are LVT, and takes SLVT only where the speed is
+needed.
+
+
 Size and lane count
 -------------------
 

@@ -1,17 +1,16 @@
 #!/bin/bash
-# The floorplan check passes on a placed database and fails, with the right
-# check, on each damaged copy of it or of the flow's settings.
+# Floorplan check against damaged copies of a placed database and of the settings
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 database=${1:?usage: $0 PLACED_DB}
 config=flow/config.mk
-work=build/floorplan_faults
+work=build/flow_faults/floorplan
 rm -rf "$work"
 mkdir -p "$work"
 failures=0
 
-# run_check NAME DB CONFIG EXPECTED [VAR=VALUE]; EXPECTED is PASS or a check name
+# run_check NAME DB CONFIG EXPECTED [VAR=VALUE], where EXPECTED is PASS or a check name
 run_check() {
     local name=$1 db=$2 settings=$3 expected=$4
     shift 4
@@ -47,7 +46,7 @@ done
 # floorplan settings edited
 settings_copy() {
     mkdir -p "$work/$1"
-    cp "$config" "$work/$1/config.mk"
+    cp flow/*.mk "$work/$1/"
     sed "$2" flow/floorplan.mk >"$work/$1/floorplan.mk"
     echo "$work/$1/config.mk"
 }

@@ -1,19 +1,16 @@
 #!/bin/bash
-# The placement check passes on a placed database and fails on a damaged copy
-# of it or of the flow's SDC: a name that matches nothing, a register with an
-# open clock pin and so unconstrained endpoints, overlapping macros and an open
-# supply pin.
+# Placement check against damaged copies of a placed database and of the flow's SDC
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 database=${1:?usage: $0 PLACED_DB}
 shift
-work=build/placed_faults
+work=build/flow_faults/placed
 rm -rf "$work"
 mkdir -p "$work"
 failures=0
 
-# run_check NAME DB EXPECTED [MAKE ARGUMENTS]; EXPECTED is PASS or a word of the failure
+# run_check NAME DB EXPECTED [MAKE ARGUMENTS], where EXPECTED is PASS or words of the failure
 run_check() {
     local name=$1 db=$2 expected=$3
     shift 3

@@ -1,0 +1,161 @@
+# raiatea_npu
+
+.DEFAULT_GOAL := signoff
+
+# ---------------------------------------------------------------------------
+# Implementation flow (OpenROAD-flow-scripts, asap7)
+#
+# Each stage saves its database under FLOW_WORK and is redone only when the
+# content of its inputs changes: a stage's stamp hashes its own inputs, the
+# settings and the stamp of the stage before it.
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+FLOW_CONFIG ?= flow/config.mk
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/raiatea_npu/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+
+# The platform overwrites DONT_USE_CELLS, so it goes on ORFS's command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+NPU_RTL ?= $(CURDIR)/rtl/*.v
+
+ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' NPU_RTL='$(NPU_RTL)' \
+	$(if $(NPU_CELL_AREA),NPU_CELL_AREA=$(NPU_CELL_AREA))
+
+NETLIST_INPUTS = $(wildcard $(NPU_RTL)) $(FLOW_CONFIG)
+NETLIST_SETTINGS = $(FLOW_DONT_USE) $(NPU_RTL)
+SYNTH_INPUTS = constraints/raiatea_npu_flow.sdc constraints/raiatea_npu_common.sdc
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/closure.mk flow/outline.tcl flow/geometry.tcl \
+	flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
+FLOORPLAN_SETTINGS = $(NPU_CELL_AREA)
+PLACE_INPUTS = flow/scan_stitch.tcl
+CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl
+FINAL_INPUTS = flow/final_report.tcl
+
+# $(1) stage, $(2) stage before, $(3) inputs, $(4) command, $(5) database it
+# leaves, $(6) settings from make's command line
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$( { cat $(if $(2),$(FLOW_STAMPS)/$(2).sha) /dev/null; sha256sum /dev/null $(3); \
+		echo '$(6)'; } | sha256sum | cut -d ' ' -f 1 ) && \
+	if [ -f $(FLOW_RESULTS)/$(5) ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1).sha 2>/dev/null)" ]; then \
+		echo "$(1): up to date"; \
+	else \
+		rm -f $(FLOW_STAMPS)/$(1).sha && \
+		$(4) && \
+		echo "$$hash" > $(FLOW_STAMPS)/$(1).sha; \
+	fi
+endef
+
+# Yosys does not read the SDC (the clock period for ABC is set in the
+# configuration), so a change of constraints redoes only the database step.
+.PHONY: netlist synth floorplan place place-detail cts route final
+netlist:
+	$(call flow_stage,netlist,,$(NETLIST_INPUTS),$(ORFS) do-yosys-canonicalize do-yosys,1_2_yosys.v,$(NETLIST_SETTINGS))
+
+synth: netlist
+	$(call flow_stage,synth,netlist,$(SYNTH_INPUTS),cp $(abspath constraints/raiatea_npu_flow.sdc) $(FLOW_RESULTS)/1_2_yosys.sdc \
+		&& $(ORFS) do-1_synth,1_synth.odb)
+
+# The stock macro placer is skipped: it checks each macro's unrotated outline
+# against the core and refuses the rotated weight-store strips. The macros are
+# placed by the floorplan hook instead.
+FLOORPLAN_STEPS = $(ORFS) do-2_1_floorplan && \
+	cp $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_floorplan_macro.odb && \
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+floorplan: synth
+	$(call flow_stage,floorplan,synth,$(FLOORPLAN_INPUTS),$(FLOORPLAN_STEPS),2_floorplan.odb,$(FLOORPLAN_SETTINGS))
+
+# Global placement counts as done only once check-placed passes on it.
+place: floorplan
+	$(call flow_stage,place,floorplan,$(PLACE_INPUTS),$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+		&& $(MAKE) --no-print-directory check-placed,3_3_place_gp.odb)
+
+place-detail: place
+	$(call flow_stage,place-detail,place,,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb)
+
+cts: place-detail
+	$(call flow_stage,cts,place-detail,$(CTS_INPUTS),$(ORFS) do-cts,4_cts.odb)
+
+route: cts
+	$(call flow_stage,route,cts,,$(ORFS) do-route,5_route.odb)
+
+final: route
+	$(call flow_stage,final,route,$(FINAL_INPUTS),$(ORFS) do-finish do-gds,6_final.gds)
+
+# Checks on the placed database. The floorplan check needs legal placement:
+# global placement can leave repair buffers in the keep-out until the
+# detailed placer moves them out.
+PLACED_DB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+LEGAL_DB ?= $(FLOW_RESULTS)/3_place.odb
+
+.PHONY: check-placed check-floorplan check-floorplan-test check-placed-test
+check-placed:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_placed.tcl) RUN_LOG_NAME_STEM=3_check_placed \
+		PLACED_DB=$(abspath $(PLACED_DB))
+
+check-floorplan:
+	env PLACED_DB=$(LEGAL_DB) FLOW_CONFIG=$(FLOW_CONFIG) $(if $(NPU_CELL_AREA),NPU_CELL_AREA=$(NPU_CELL_AREA)) \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-test:
+	tests/flow/check_floorplan_faults.sh $(LEGAL_DB)
+
+check-placed-test:
+	tests/flow/check_placed_faults.sh $(abspath $(PLACED_DB)) FLOW_WORK=$(FLOW_WORK) NPU_RTL='$(NPU_RTL)'
+
+# Size record and sign-off supply sources
+.PHONY: module-cells bump-sources
+module-cells:
+	$(ORFS) run-yosys RUN_YOSYS_ARGS="-c $(abspath flow/module_cells.tcl)"
+
+bump-sources:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/bump_sources.tcl) RUN_LOG_NAME_STEM=bump_sources \
+		PLACED_DB=$(abspath $(PLACED_DB)) SOURCES_FILE=$(abspath $(FLOW_RESULTS))/bump_sources.toml
+
+# ---------------------------------------------------------------------------
+# Checks, sign-off and the test command
+
+FINAL_DB = $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: ci cases views reset-xcheck scan-shift scan-shift-test check-vt check-vt-test clock-report signoff
+ci:
+	scripts/ci.sh
+
+cases:
+	python3 model/cases.py --lanes 3 --out tests/cases
+
+views:
+	python3 scripts/macro_views.py build/views
+
+reset-xcheck:
+	scripts/reset_xcheck.sh
+
+scan-shift:
+	scripts/scan_shift.sh $(or $(SCAN_DB),$(LEGAL_DB))
+
+scan-shift-test:
+	scripts/scan_shift.sh --self-test $(or $(SCAN_DB),$(LEGAL_DB))
+
+check-vt:
+	env PLACED_DB=$(or $(VT_DB),$(LEGAL_DB)) openroad -no_init -no_splash -exit scripts/check_vt.tcl
+
+check-vt-test:
+	tests/flow/check_vt_faults.sh $(or $(VT_DB),$(LEGAL_DB))
+
+clock-report:
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report \
+		CLOCK_DB=$(abspath $(FLOW_RESULTS)/4_cts.odb)
+
+# The whole sign-off: the flow to GDS, the command, and the project's own
+# scripts on the final database.
+signoff: final views
+	signoff run signoff/raiatea_npu.toml -j 8; \
+	status=$$?; \
+	$(MAKE) --no-print-directory reset-xcheck scan-shift check-vt check-floorplan clock-report \
+		SCAN_DB=$(FINAL_DB) VT_DB=$(FINAL_DB) LEGAL_DB=$(FINAL_DB) || status=1; \
+	exit $$status

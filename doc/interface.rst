@@ -527,6 +527,9 @@ Signals use M1 to M7, and the supply uses M8 and M9. The supply comes from a
 bump array at 50 um pitch, with VDD and VSS alternating in a checkerboard and
 each landing a 20 um square on M9. The array's offset is chosen so that exactly
 one bump position falls in the keep-out and is left out, and every other
-landing lies inside the die and at least 5 um from the keep-out. The first bump
-position lies at (x, y) = (*offset set with the outline at RTL freeze*) um
-from the die's south-west corner.
+landing lies inside the die and at least 5 um from the keep-out. With the
+present outline (281.34 x 140.94 um) the first bump position lies at
+(40.5, 20.5) um from the die's south-west corner, the array has five columns
+and three rows, and the position at (90.5, 70.5) um is the one left out. The
+offset is fixed with the outline at RTL freeze, which has not been declared
+yet.

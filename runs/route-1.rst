@@ -28,8 +28,13 @@ slow     ring_clk  104 registers              90.2        95.1        97.3      
 fast     core_clk  8,118 registers            222.7       271.8       350.4     127.7
 =======  ========  =========================  ==========  ==========  ========  ==========
 
-After the repair, setup was met at the slow corner (+1.6 ps) and hold at the
-fast corner with the 15 ps margin, on placement parasitics. Most hold buffers
+The repair log ended with setup met at the slow corner (+1.6 ps) and hold at
+the fast corner with the 15 ps margin. A fresh timing session on
+``4_cts.odb`` with the flow SDC does not agree: setup WNS -43 ps (TNS
+-23 ns) and hold WNS -124 ps (TNS -45 ns), with 483 ps of core_clk skew on
+the worst setup path and 634 ps of latency at the reset synchronizers' flops.
+The tree is therefore not closed, and the difference between the repair's
+own figures and the fresh session is not yet explained. Most hold buffers
 sit on scan-shift paths (3,839 of the 4,095 buffers on scan links serve only
 the shift path), as expected with the flow SDC's free ``scan_enable``. The
 stage's own report (``4_cts_final.rpt``, ``wns max -510.56``) was written

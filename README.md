@@ -21,7 +21,7 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz at SS, 5% OCV | placed worst slack +18.7 ps at SS (ideal clocks) | place-lanes3 |
+| Clock | 900 MHz at SS, 5% OCV | placed worst slack +18.7 ps at SS (ideal clocks); -43 ps after the clock tree | place-lanes3, route-1 |
 | Placed slack (trial) | no worse than -0.056 ns | +0.019 ns | place-lanes3 |
 | Power-virus lane rate | at least 95% | 97.76% (19,200 steps in 19,639 cycles) | bench, power_virus |
 | Sustained sparse network | fills at least 90% of the feature rows | 92.2% fill, lane rate 92.25% | bench, sparse_fill |
@@ -31,7 +31,7 @@ The specification is `doc/spec.rst`, the ports and registers are in
 | Pins | pixels and weights west, results east, ring south | 215 ports on their edges | place-lanes3 |
 | Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7 | place-lanes3 |
 | Bumps | 50 um pitch, none over the keep-out | offset (40.5, 20.5) um, 14 bumps, one position left out | place-lanes3 |
-| SLVT share | at most 28% of cells | 17.9% at synthesis | synth-lanes |
+| SLVT share | at most 28% of cells | 16.2% after placement (`make check-vt`) | place-lanes3 |
 | Static IR drop | at most 3% at 1.25 x virus power | not run yet | |
 | Sign-off | `signoff run` gives SIGNOFF PASS | not run on a routed design yet | |
 
@@ -44,12 +44,16 @@ run in `runs/`, where the table of runs and a record of each run are kept.
 Closed: the specification, the reference model and case generator, the full
 RTL at LANES = 3, the testbench (twelve runs, all passing on the RTL, coverage
 and mutant bars met), the constraints for the three modes, and the flow
-through detailed placement with the floorplan, power grid, scan stitching and
-the floorplan check.
+through detailed placement with the floorplan, power grid, scan stitching,
+the floorplan check and the scan-shift simulation through all eight chains.
 
-Open: clock tree, routing, GDS, power and IR, and a whole sign-off run; the
-outline and bump offset are fixed at RTL freeze, which has not been declared.
-`signoff/pending` lists every sign-off item that is not met yet.
+Open: the clock tree is built (SRAM clock pins hung on the register tree)
+but not closed (a fresh session reads -43 ps setup and -124 ps hold), and
+global routing stops at pin access on one pin of each rotated weight-store
+bank (runs `route-1`, `route-2`). So there is no GDS, no power or IR figure and
+no whole sign-off run yet. The outline and bump offset are fixed at RTL
+freeze, which has not been declared. `signoff/pending` lists every sign-off
+item that is not met yet.
 
 The design is not signed off.
 

@@ -15,6 +15,8 @@ route-1         39ba8ec     clock tree          -43       -23,000     -124 ps   
 route-2         39ba8ec     clock tree          as        route-1     as route-1   n/r       n/r   as route-1
 ==============  ==========  ==================  ========  ==========  ===========  ========  ====  ===========================
 
+The bench, coverage and mutant results on the RTL are in ``bench.rst``.
+
 The route-1 figures are from a fresh timing session on the clock-tree
 database (the repair log itself ended at +1.6 ps, see its record). Route-1 and
 route-2 both stopped at global routing with DRT-0073.

@@ -56,11 +56,19 @@ the strip no legal via position was found. The pin is on an M5 track (x =
 the core's east edge, and failed in the same way, so the core edge is not the
 cause. No supply strap lies within 0.4 um of the north bank's pin.
 
-Next fix, not yet run: give each bank's ``rd_out[0]`` a short M5 access stub
-by script before global routing (a pin extension drawn as the net's first
-wire), or turn the strip end-for-end with the mirrored orientation (MXR90)
-and test whether the pin's access differs there. The plan's rotation (design
-review R1) stays.
+The fault reproduces in about a minute with ``pin_access`` alone on the
+clock-tree database. With the strips turned end for end (MYR90 for the north
+bank and MXR90 for the south one, the pins still facing the core)
+``rd_out[0]`` again has no access point, while the other pins, now off the M5
+tracks, only draw DRT-0418 warnings. So the cause lies in the pin itself: a V4
+via on a pin 48 nm from the macro's edge does not fit beside the macro's M4
+obstruction, whichever end of the strip it is at.
+
+Next fix, not yet run: reach ``rd_out[0]`` the way the unrotated macro is
+reached, along M4, by a short M4 access wire drawn by script from the pin
+past the strip's end before global routing, or, if the router refuses that,
+take the question of a pin 48 nm from the edge to the rotation's review. The
+plan's rotation (design review R1) stays until then.
 
 Not reached: detailed routing, GDS, parasitics, power, IR, and the whole
 sign-off run.

@@ -1,9 +1,9 @@
 bench: testbench, coverage and mutants on the RTL
 =================================================
 
-``signoff run signoff/raiatea_npu.toml --only design,bench`` and
-``--only coverage,mutants`` on the RTL with ``LANES`` = 3 (commit 408539a for
-coverage and mutants, 2eb8759 for the bench). All twelve runs pass::
+``signoff run signoff/raiatea_npu.toml --only lock,design,bench,coverage,mutants``
+on the RTL with ``LANES`` = 3, from a clean checkout of commit 39ba8ec as
+``make ci`` runs it. All twelve runs pass::
 
     PASS  design       14 of 14 items passed
     PASS  bench        16 of 16 items passed
@@ -35,7 +35,7 @@ Survivor   Why no legal test catches it
            never does.
 30         reset value of a length offset that every table build writes
            before the first symbol.
-103        a redundant term of ``pix_ready``: once a row's first word is taken
+105        a redundant term of ``pix_ready``: once a row's first word is taken
            the row stays below ``pix_allow``, which only grows within a frame.
-106        ``npu_decoder`` clock enable stuck on; it only costs power.
+108        ``npu_decoder`` clock enable stuck on; it only costs power.
 =========  ======================================================================

@@ -8,7 +8,7 @@ on the RTL with ``LANES`` = 3, from a clean checkout of commit 39ba8ec as
     PASS  design       14 of 14 items passed
     PASS  bench        16 of 16 items passed
     figures: bench_lane_rate_pct=97.76 bench_cycles=19639 bench_sparse_lane_rate_pct=92.25
-    PASS  coverage     lines 99.925 % (1336 of 1337), branches 99.478 % (572 of 575)
+    PASS  coverage     lines 99.926 % (1349 of 1350), branches 99.481 % (575 of 578)
     PASS  mutants      all: 26 of 30 caught (86.7 %); control: 18 of 20 caught (90 %)
 
 The power virus applies 19,200 steps in 19,639 cycles, counted from the first

@@ -53,6 +53,7 @@ collect() {
 
 placed=build/flow/results/asap7/raiatea_npu/base/3_3_place_gp.odb
 
+step views make views
 background signoff-function signoff run signoff/raiatea_npu.toml --only lock,design,bench,coverage,mutants \
     -j 4 --out build/ci/signoff-function
 step model-tests python3 -m unittest

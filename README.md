@@ -69,12 +69,14 @@ needed.
 
 ## Use
 
-    make ci              # the test command: model tests, reset check, flow to
-                         # placement and its checks, signoff --early, and
+    make ci              # the test command, about 40 minutes: model tests,
+                         # reset check, flow to placement and its checks,
+                         # scan shift, SLVT share, signoff --early, and
                          # signoff --only lock,design,bench,coverage,mutants
     make place-detail    # synthesis, floorplan, placement (build/flow)
     make check-floorplan # the floorplan check on the placed database
-    make route final     # clock tree, routing, GDS
-    python3 model/cases.py --lanes 3 --out tests/cases   # regenerate the cases
+    make route final     # clock tree, routing, GDS (stops at global routing now)
+    make                 # the whole sign-off: flow to GDS, signoff, own scripts
+    make cases           # regenerate the test cases from the model
 
 `build/` holds every result and is never committed.

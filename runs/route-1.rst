@@ -60,7 +60,9 @@ The fault reproduces in about a minute with ``pin_access`` alone on the
 clock-tree database. With the strips turned end for end (MYR90 for the north
 bank and MXR90 for the south one, the pins still facing the core)
 ``rd_out[0]`` again has no access point, while the other pins, now off the M5
-tracks, only draw DRT-0418 warnings. So the cause lies in the pin itself: a V4
+tracks, only draw DRT-0418 warnings. Moving each strip by a few nanometres so that ``rd_out[0]`` also sits on an
+M4 track (-4 nm for the north bank, +16 nm for the south one) changes
+nothing either. So the cause lies in the pin itself: a V4
 via on a pin 48 nm from the macro's edge does not fit beside the macro's M4
 obstruction, whichever end of the strip it is at.
 

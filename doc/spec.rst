@@ -487,7 +487,8 @@ With ``mbist_mode`` high, a rising ``mbist_start`` runs a March C- test over
 all ten SRAMs at once, each through the BIST multiplexer in its wrapper. When
 it ends, ``mbist_done`` rises and ``mbist_fail`` shows whether any read
 mismatched. Both hold until ``mbist_start`` falls. The functional ports are
-idle in this mode.
+idle in this mode. A BIST run overwrites every SRAM, so the weight image must
+be loaded again after it, even though ``STATUS.LOADED`` still reads 1.
 
 Scan
 ~~~~

@@ -81,11 +81,15 @@ place-detail: place
 cts: place-detail
 	$(call flow_stage,cts,place-detail,$(CTS_INPUTS),$(ORFS) do-cts,4_cts.odb)
 
+# Routing takes most of the run, so it and the last stage get more threads,
+# again a fixed count.
+ROUTE_CORES ?= 14
+
 route: cts
-	$(call flow_stage,route,cts,,$(ORFS) do-route,5_route.odb)
+	$(call flow_stage,route,cts,,$(ORFS) NUM_CORES=$(ROUTE_CORES) do-route,5_route.odb,$(ROUTE_CORES))
 
 final: route
-	$(call flow_stage,final,route,$(FINAL_INPUTS),$(ORFS) do-finish do-gds,6_final.gds)
+	$(call flow_stage,final,route,$(FINAL_INPUTS),$(ORFS) NUM_CORES=$(ROUTE_CORES) do-finish do-gds,6_final.gds,$(ROUTE_CORES))
 
 # Checks on the placed database. The floorplan check needs legal placement:
 # global placement can leave repair buffers in the keep-out until the

@@ -26,12 +26,17 @@ run that covers the case. Cases whose run does not exist yet are marked
      - With the macros limited to R0 and MY, the 166.6 um weight-store banks
        forced a 220 x 176 um die (1.25:1) instead of 2:1, although the kit's
        abstract declares ``SYMMETRY X Y R90``.
-     - The weight-store banks are placed rotated, as 166.6 x 20.3 um strips on
-       the north and south edges with their pins facing the core, which gives
-       about 271 x 135 um at 54%. The interface document notes that this rests
-       on the kit's abstract.
+     - The banks were first turned into 166.6 x 20.3 um strips on the north
+       and south edges. Run route-1 then showed that no pin of a turned bank
+       can be reached (DRT-0073): each pin is a 24 nm square on M4 at the edge
+       of an M4 obstruction, and any M4 shape wide enough to touch it enters
+       the obstruction. The banks now stand upright and set the core height
+       (166.86 um), and the width keeps 54%, so the outline is 1.44:1. The
+       2:1 aspect is given up, as the specification's floorplan section
+       states.
      - ``make check-floorplan`` in CI (outline, utilization, orientation of
-       every macro), run place-lanes3 and its layout picture in ``runs/``
+       every macro), run route-3 (routed with upright banks) and its layout
+       picture in ``runs/``
    * - R2
      - high
      - ``pix_ready`` was a boundary flop with a synchronous reset, so it still
@@ -163,10 +168,11 @@ run that covers the case. Cases whose run does not exist yet are marked
      - Both weight-store banks stood R0 side by side, so the eastern bank's 92
        pins faced the back of the western bank across a 4 um gap with no room
        for hold buffers.
-     - Superseded by R1. Each strip's pins face the core across a channel for
-       about five hold buffers per input.
-     - ``make check-floorplan`` (pins of every macro facing free core, run
-       place-lanes3); planned: hold repair figures after the routed run
+     - The upright banks are mirrored so that their pins face each other
+       across a 24 um fetch channel, with no bank's pins facing the back of
+       another macro.
+     - ``make check-floorplan`` (pins of every macro facing free core); hold
+       repair figures of run route-3
    * - R15
      - medium
      - The plan measures utilization over the core less the keep-out, while

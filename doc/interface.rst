@@ -509,12 +509,11 @@ store), four ``fakeram_256x64`` (feature rows) and one ``fakeregfile_128x64``
 per lane (decoded weights). Their timing views are typical only, so every SRAM
 figure (timing, power) is an estimate.
 
-The two weight-store banks are placed rotated by 90 degrees, as 166.6 x 20.3 um
-strips along the north and south edges with their pins facing the core. This
-rests on the kit's abstract, whose ``SYMMETRY X Y R90`` allows it. A production
-memory may allow only the gate direction of the cell rows. With such a memory
-the banks must stand unrotated, and the outline then moves from 2:1 towards
-1.25:1, so the floorplan has to be redone.
+All macros stand upright (R0 or mirrored about the vertical axis). The kit's
+abstract of the weight store allows a 90 degree turn, but the turned pins
+cannot be reached without entering the macro's M4 obstruction, so the
+outline follows from the upright bank height (see the specification's
+floorplan section).
 
 Keep-out and supply
 ~~~~~~~~~~~~~~~~~~~
@@ -528,8 +527,6 @@ bump array at 50 um pitch, with VDD and VSS alternating in a checkerboard and
 each landing a 20 um square on M9. The array's offset is chosen so that exactly
 one bump position falls in the keep-out and is left out, and every other
 landing lies inside the die and at least 5 um from the keep-out. With the
-present outline (281.34 x 140.94 um) the first bump position lies at
-(40.5, 20.5) um from the die's south-west corner, the array has five columns
-and three rows, and the position at (90.5, 70.5) um is the one left out. The
-offset is fixed with the outline at RTL freeze, which has not been declared
-yet.
+outline of 241.38 x 167.40 um the first bump position lies at (27.5, 33.7) um
+from the die's south-west corner, the array has five columns and three rows,
+and the position at (77.5, 83.7) um is the one left out.

@@ -502,49 +502,61 @@ stitched after placement.
 Floorplan
 ---------
 
-The core is a 2:1 rectangle sized for 54% utilization, where utilization is
-the area of the standard cells (taps included, fill and decap left out) and
-the macros over the core less the TSV keep-out. The keep-out is a square of
-side ``H / 3`` for a core of height ``H``, so the usable area is
-``2 H^2 - H^2 / 9 = (17 / 9) H^2`` and::
+The two weight-store banks (20.33 x 166.6 um) stand upright and span the
+core's height. The kit's abstract would allow them turned by 90 degrees, but
+then no signal pin can be reached: each pin is a 24 x 24 nm square on M4 at the
+macro's edge, the obstruction covers the rest of the macro on M1 to M4, and
+every M4 shape that may touch the pin is at least 44 nm wide (M4.W.5), so it
+would enter the obstruction. Upright, the pins are reached along M4 from
+outside the macro. Run route-1 shows the fault (DRT-0073 on the turned banks).
 
-    H = sqrt((cell area + macro area) / (0.54 * 17 / 9))
+The core height ``H`` is therefore the bank height rounded up to whole row
+pairs (0.54 um), 166.86 um. The width gives 54% utilization, where
+utilization is the area of the standard cells (taps included, fill and decap
+left out) and the macros over the core less the TSV keep-out, a square of side
+``H / 3``::
 
-With 9,600 um2 of standard cells (the first synthesis at three lanes gave
-8,968 um2, and the scan flops add about 600) and 10,426 um2 of macros, ``H``
-is 140.4 um and the core 280.8 x 140.4 um. The die adds one row height on
-every side, 281.34 x 140.94 um. The cell area is a setting of the flow, and
-the outline is fixed from the measured area at RTL freeze.
+    W = ((cell area + macro area) / 0.54 + H^2 / 9) / H
+
+With 9,600 um2 of standard cells and 10,426 um2 of macros, ``W`` is
+240.84 um on the site grid, so the core is 240.84 x 166.86 um (1.44:1) and the
+die, one row height larger on every side, 241.38 x 167.40 um. A 2:1 outline
+and 54% cannot both be kept with upright banks, since a 2:1 core of this
+height would hold the same cells at about 39%. We keep the utilization. The cell area is a setting of the flow,
+taken from the measured area after the clock tree with room for routing
+repair.
 
 The keep-out is centred a third of the die width from the west edge and at
-half height (x 70.3 to 117.3 um, y 47.0 to 94.0 um). It carries a placement
-blockage and routing blockages on M1 to M9, and the grid leaves it out. The
-macros are placed from the data flow:
+half height (x 52.54 to 108.38 um, y 55.62 to 111.78 um). It carries a
+placement blockage and routing blockages on M1 to M9, and the grid leaves it
+out. The macros are placed from the data flow:
 
-* The four feature-row banks stand in two columns of two west of the
-  keep-out, near the pixel pins, with the pixel writer and the align stage
-  in the channel between the columns.
-* The decoded-weight buffers stand east of the keep-out, each at the east
-  end of its lane.
-* The two weight-store banks lie rotated (R90 and R270) as 166.6 x 20.3 um
-  strips along the north and south edges, east of x 114 um, with their pins
-  facing the core. The rotation rests on the kit's abstract, which allows
-  R90. A production memory may allow only the row direction.
+* The four feature-row banks stand as two pairs, banks 0 and 1 south of the
+  keep-out and banks 2 and 3 north of it, each pair flush with the core's edge
+  and facing itself across an 18 um channel.
+* The weight-store banks stand east of the lanes, mirrored so that their pins
+  face each other across the 24 um fetch channel. An 18 um result strip lies
+  between the east bank and the core's east edge.
+* The decoded-weight buffers stand in one column against the west
+  weight-store bank, lane 0 in the north third of the core and lane 2 in the
+  south third, with their pins facing the lanes.
 * Every macro's pins face at least 5 um of free core, room for about five
-  hold buffers per input.
+  hold buffers per input, and channels of 18 um or more leave rows long
+  enough for a tap cell.
 
 Pixel and weight-load pins are on the west edge, result pins on the east, and
-clocks, resets, ring and test pins on the south edge. Signals route on M2 to
-M7, and M8 and M9 carry only the supply.
+clocks, resets, ring and test pins on the south edge west of the south
+feature-row pair. Signals route on M2 to M7, and M8 and M9 carry only the
+supply.
 
 The supply grid has M1 and M2 rails, M5 and M6 straps over the logic and the
 macros, and a mesh on M7 to M9 under the bumps. The package's bumps stand at a
 50 um pitch, VDD and VSS in a checkerboard, each landing a 20 um square on M9.
-The array's offset from the die's south-west corner is (40.5, 20.5) um. It
-centres the array of five columns and three rows on the die, and puts exactly
-one position, at (90.5, 70.5) um, inside the keep-out, where it is left out.
-The landings next to it are 13.2 um or more from the keep-out, and the outer
-landings lie at least 10.5 um inside the die, so 14 bumps feed the block.
+The array's offset from the die's south-west corner is (27.5, 33.7) um. The
+middle of its three rows lies at the keep-out's half height, and the position
+at (77.5, 83.7) um falls inside the keep-out and is left out. The landings
+next to it are 9.1 um or more from the keep-out, and every landing lies inside
+the die, so 14 bumps feed the block.
 
 At most 28% of the standard cells may be SLVT. The flow maps with LVT first,
 so flops and clock buffers are LVT, and takes SLVT only where the speed is

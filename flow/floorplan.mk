@@ -12,10 +12,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Bump array offset from the die's south-west corner (um)
-# The die is 281.34 x 140.94 um and the keep-out x 70.3 to 117.3, y 47.0 to
-# 94.0. The bump in the keep-out must have its neighbours' landings (20 um)
-# 5 um clear of it, so its centre lies within x 82.3 to 105.3 and y 59.0 to
-# 82.0. We put it at (90.5, 70.5), which centres the array of 5 columns and
-# 3 rows on the die, with the outer landings at x 30.5 to 250.5 and y 10.5 to
-# 130.5. The neighbours' landings are then 13.2 um or more from the keep-out.
-export NPU_BUMP_OFFSET = 40.5 20.5
+# The die is 241.38 x 167.4 um and the keep-out x 52.54 to 108.38, y 55.62 to
+# 111.78. With five columns and three rows at 50 um, the middle row sits at
+# the keep-out's half height (y 83.7), which leaves 11.9 um between the
+# keep-out and the landings above and below it. The second column's bump falls
+# in the keep-out; its neighbours' landings stay 5 um clear of the keep-out for
+# x 73.4 to 87.5, and the east column's landing stays inside the die for x up
+# to 81.4. We take x = 77.5, so the array's first column lies at 27.5 um.
+export NPU_BUMP_OFFSET = 27.5 33.7

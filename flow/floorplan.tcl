@@ -84,17 +84,18 @@ spread_pins [concat [bus pix_data 64] pix_first pix_valid pix_ready] west \
 spread_pins [concat [bus wld_data 32] wld_first wld_valid wld_ready] west \
     [expr {0.86 * $die_height}] [expr {0.99 * $die_height}]
 
-# Results on the east edge, between the weight-store strips
+# Results on the east edge, beside the result strip
 spread_pins [concat [bus res_data 64] res_first res_valid res_ready] east \
     [expr {0.2 * $die_height}] [expr {0.8 * $die_height}]
 
 # Clocks, resets, ring and test ports on the south edge, west of the south
-# weight-store strip (which starts 166.6 um from the east edge).
+# feature-row pair, whose banks stand on that edge
 set south_pins [concat ring_clk ring_rst_n [bus ring_in_data 8] ring_in_valid \
     [bus ring_out_data 8] ring_out_valid core_clk core_rst_n \
     test_mode scan_enable mbist_mode mbist_start mbist_done mbist_fail \
     [bus scan_in 8] [bus scan_out 8]]
-spread_pins $south_pins south [expr {0.02 * $die_width}] [expr {$die_x1 - 166.6 - 8.0}]
+set row_pair_x0 [expr {($keepout_x0 + $keepout_x1 - 2 * 16.72 - 18.0) / 2.0}]
+spread_pins $south_pins south [expr {0.02 * $die_width}] [expr {$row_pair_x0 - 4.0}]
 
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] ne "FIRM" && [$bterm getFirstPinPlacementStatus] ne "FIXED"} {

@@ -45,3 +45,15 @@ proc bump_positions {offset} {
     }
     return $positions
 }
+
+# Weight store: two upright banks (20.33 um wide) facing each other across
+# the fetch channel, with the result strip between the east bank and the
+# core's east edge. Returns the west edges {west_bank east_bank} in um.
+proc store_columns {} {
+    lassign [core_box] core_x0 core_y0 core_x1 core_y1
+    set result_strip 18.0
+    set fetch_channel 24.0
+    set east_bank [expr {$core_x1 - $result_strip - 20.33}]
+    set west_bank [expr {$east_bank - $fetch_channel - 20.33}]
+    return [list $west_bank $east_bank]
+}

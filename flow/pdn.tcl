@@ -24,16 +24,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Unrotated SRAMs: horizontal M4 supply pins, crossed by M5 straps
+# SRAMs: horizontal M4 supply pins, crossed by M5 straps
 define_pdn_grid -name sram -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default \
     -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-
-# Rotated weight store: its M4 supply pins run north to south, crossed by M6 straps
-define_pdn_grid -name sram_rotated -macro -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0} -default \
-    -voltage_domains CORE
-add_pdn_stripe -grid sram_rotated -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.6
-add_pdn_connect -grid sram_rotated -layers {M4 M6}
-add_pdn_connect -grid sram_rotated -layers {M6 M7} -cut_pitch {0.078 0.078}

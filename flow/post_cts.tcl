@@ -1,6 +1,6 @@
 # After the clock tree
 #
-# Each SRAM clock pin joins the leaf net of the nearest register on its own
+# Each SRAM clock pin joins the leaf net of the register nearest the pin on its own
 # clock net (the same net or a net below it in the tree), so the SRAM sees the
 # registers' insertion delay.
 set block [ord::get_db_block]
@@ -48,7 +48,7 @@ foreach entry $::npu_sram_clocks {
     lassign $entry inst_name pin root_name
     set inst [$block findInst $inst_name]
     set iterm [$inst findITerm $pin]
-    set box [$inst getBBox]
+    set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {![dict exists $leaves $root_name]} {

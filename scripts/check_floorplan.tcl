@@ -99,16 +99,23 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Outline
+# Outline: the core height is the tallest macro's, rounded up to row pairs,
+# and the width gives the utilization target over the core less (H/3)^2.
 set problems {}
-set expected_height [expr {sqrt(9.0 / 17.0 * ([dict get $settings NPU_CELL_AREA] + $macro_area) \
-    / [dict get $settings NPU_UTILIZATION])}]
-if {abs($core_width - 2.0 * $core_height) > 0.01} {
-    lappend problems [format "core is %.2f x %.2f um, not 2:1" $core_width $core_height]
+set macro_height 0.0
+foreach inst $macros {
+    set macro_height [expr {max($macro_height, [um [[$inst getMaster] getHeight]])}]
 }
-if {$core_height < $expected_height - 1e-6 || $core_height > $expected_height + 0.54} {
-    lappend problems [format "core height %.2f um, but %.0f um2 of cells and %.1f um2 of macros at %s give %.2f um" \
-        $core_height [dict get $settings NPU_CELL_AREA] $macro_area [dict get $settings NPU_UTILIZATION] $expected_height]
+set expected_height [expr {0.54 * ceil($macro_height / 0.54)}]
+set expected_width [expr {(([dict get $settings NPU_CELL_AREA] + $macro_area) \
+    / [dict get $settings NPU_UTILIZATION] + $core_height * $core_height / 9.0) / $core_height}]
+if {abs($core_height - $expected_height) > 0.001} {
+    lappend problems [format "core height %.2f um, but the tallest macro (%.2f um) gives %.2f um" \
+        $core_height $macro_height $expected_height]
+}
+if {$core_width < $expected_width - 1e-6 || $core_width > $expected_width + 0.054} {
+    lappend problems [format "core width %.3f um, but %.0f um2 of cells and %.1f um2 of macros at %s give %.3f um" \
+        $core_width [dict get $settings NPU_CELL_AREA] $macro_area [dict get $settings NPU_UTILIZATION] $expected_width]
 }
 if {![covers $die $core]} {
     lappend problems "core lies outside the die"
@@ -192,47 +199,34 @@ foreach bterm [$block getBTerms] {
 report keep-out [lsort -unique $problems] [format "x %.2f to %.2f, y %.2f to %.2f um, blocked on M1 to M9 and empty" \
     $keepout_x0 $keepout_x1 $keepout_y0 $keepout_y1]
 
-# Macros: the weight store turned into strips on the north and south edges,
-# the other SRAMs upright, and every macro's pins facing 5 um of free core.
+# Macros: all upright, the weight-store banks spanning the core's height east
+# of the keep-out, the feature rows north and south of the keep-out, and every
+# macro's pins facing 5 um of free core.
 set problems {}
-set south_store_x0 $core_x1
-set store_edges {}
 foreach inst $macros {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     set orientation [$inst getOrient]
     set box [box_um [$inst getBBox]]
     lassign $box x0 y0 x1 y1
-    set turned [expr {$orientation in {R90 R270 MXR90 MYR90}}]
+    if {$orientation ni {R0 MY}} {
+        lappend problems "$name ($master) is $orientation, not upright"
+    }
     switch $master {
         fakeram7_2048x39 {
-            if {!$turned} {
-                lappend problems "$name ($master) is $orientation, not turned into a strip"
+            if {$y0 > $core_y0 + 0.27 || $y1 < $core_y1 - 0.27} {
+                lappend problems "$name does not span the core's height"
             }
-            if {abs($x1 - $core_x1) > 0.5} {
-                lappend problems "$name does not reach the east edge of the core"
-            }
-            if {abs($y1 - $core_y1) <= 0.5} {
-                lappend store_edges north
-            } elseif {abs($y0 - $core_y0) <= 0.5} {
-                lappend store_edges south
-                set south_store_x0 $x0
-            } else {
-                lappend problems "$name lies on neither the north nor the south edge"
+            if {$x0 < $keepout_x1 - 0.5} {
+                lappend problems "$name is not east of the keep-out"
             }
         }
         fakeram_256x64 {
-            if {$turned} {
-                lappend problems "$name ($master) is $orientation, not upright"
-            }
-            if {$x1 > $keepout_x0 + 0.5} {
-                lappend problems "$name is not west of the keep-out"
+            if {$x0 < $keepout_x0 - 0.5 || $x1 > $keepout_x1 + 0.5} {
+                lappend problems "$name is not north or south of the keep-out"
             }
         }
         fakeregfile_128x64 {
-            if {$turned} {
-                lappend problems "$name ($master) is $orientation, not upright"
-            }
             if {$x0 < $keepout_x1 - 0.5} {
                 lappend problems "$name is not east of the keep-out"
             }
@@ -281,13 +275,10 @@ foreach inst $macros {
         }
     }
 }
-if {[lsort $store_edges] ne {north south}} {
-    lappend problems "weight-store strips on [join $store_edges { and }], not one north and one south"
-}
-report macros $problems "[llength $macros] macros, turned as planned, pins facing 5 um of free core"
+report macros $problems "[llength $macros] macros upright and placed as planned, pins facing 5 um of free core"
 
 # Pins: pixels and weight load west, results east, the rest south and west of
-# the south weight-store strip
+# the keep-out's column
 set problems {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -320,8 +311,8 @@ foreach bterm [$block getBTerms] {
     }
     if {$side ne $wanted} {
         lappend problems "$name is on the $side edge, not $wanted"
-    } elseif {$wanted eq "south" && $x1 > $south_store_x0} {
-        lappend problems "$name is not west of the south weight-store strip"
+    } elseif {$wanted eq "south" && $x1 > $keepout_x0} {
+        lappend problems "$name is not west of the keep-out's column"
     }
 }
 report pins $problems "[llength [$block getBTerms]] ports on their edges"

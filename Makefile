@@ -82,11 +82,14 @@ cts: place-detail
 	$(call flow_stage,cts,place-detail,$(CTS_INPUTS),$(ORFS) do-cts,4_cts.odb)
 
 # Routing takes most of the run, so it and the last stage get more threads,
-# again a fixed count.
+# again a fixed count. The flow's repair at global routing is skipped: on
+# all failing endpoints and on the worst 10% alike it stalled at -30 ps for
+# hundreds of moves (run route-3). The routed database is repaired by the ECO
+# stage instead, with extracted parasitics.
 ROUTE_CORES ?= 14
 
 route: cts
-	$(call flow_stage,route,cts,,$(ORFS) NUM_CORES=$(ROUTE_CORES) do-route,5_route.odb,$(ROUTE_CORES))
+	$(call flow_stage,route,cts,,$(ORFS) NUM_CORES=$(ROUTE_CORES) SKIP_INCREMENTAL_REPAIR=1 do-route,5_route.odb,$(ROUTE_CORES))
 
 final: route
 	$(call flow_stage,final,route,$(FINAL_INPUTS),$(ORFS) NUM_CORES=$(ROUTE_CORES) do-finish do-gds,6_final.gds,$(ROUTE_CORES))

@@ -70,21 +70,30 @@ proc crossing_capture {inst domain_of} {
     return 0
 }
 
+# Every register has a domain, the reset synchronizers' flops (not scan flops)
+# too, so that a crossing from them is seen.
 set core_flops {}
 set ring_flops {}
 set domain_of {}
 foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} {
+        continue
+    }
+    set root [clock_root [$clock getNet]]
+    dict set domain_of [$inst getName] $root
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
-    set root [clock_root [[$inst findITerm CLK] getNet]]
     lassign [$inst getLocation] x y
     switch $root {
         core_clk { lappend core_flops [list $inst $x $y] }
         ring_clk { lappend ring_flops [list $inst $x $y] }
         default { error "scan flop [$inst getName] has no clock from core_clk or ring_clk" }
     }
-    dict set domain_of [$inst getName] $root
 }
 
 # Order a slice: north through its west half and back south through its east
@@ -171,8 +180,22 @@ foreach flops $chains {
         $buffer_input disconnect
         $buffer_input connect $previous_net
     } else {
-        set tie_net $port_net
-        [$block findBTerm "scan_out\[$chain\]"] connect $previous_net
+        # No port buffer: add one beside the pin, and let the tie cell go.
+        set tie_net [odb::dbNet_create $block "scan_out_tie_$chain"]
+        if {$driver ne ""} {
+            $driver disconnect
+            $driver connect $tie_net
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$chain"]
+        [$buffer findITerm A] connect $previous_net
+        [$buffer findITerm Y] connect $port_net
+        set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+        set core [$block getCoreArea]
+        set margin [ord::microns_to_dbu 1.0]
+        set x [expr {max([$core xMin] + $margin, min([$core xMax] - $margin, [$pin_box xMin]))}]
+        set y [expr {max([$core yMin] + $margin, min([$core yMax] - $margin, [$pin_box yMin]))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
     }
     if {$tie_net ne "NULL"} {
         set loads 0

@@ -24,6 +24,51 @@ proc box_um {box} {
     return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
+# Segments of a routed net's wire, decoded: {layer routing_level x0 y0 x1 y1}
+# in um, one for each wire piece between two points and a point-sized one at
+# each via (on the layer the wire continues on) and each patch
+proc wire_segments {wire} {
+    set segments {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set last {}
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        set layer [$decoder getLayer]
+        if {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            lassign [$decoder getPoint] x y
+            if {[llength $last]} {
+                lassign $last last_x last_y
+                lappend segments [list [$layer getName] [$layer getRoutingLevel] \
+                    [um [expr {min($x, $last_x)}]] [um [expr {min($y, $last_y)}]] \
+                    [um [expr {max($x, $last_x)}]] [um [expr {max($y, $last_y)}]]]
+            }
+            set last [list $x $y]
+        } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA] && [llength $last]} {
+            lassign $last x y
+            lappend segments [list [$layer getName] [$layer getRoutingLevel] [um $x] [um $y] [um $x] [um $y]]
+        } elseif {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set last {}
+        } elseif {$opcode == $::odb::dbWireDecoder_RECT && [llength $last]} {
+            # A patch lies within a few tens of nm of its point; its offsets
+            # cannot be read from Tcl, so it counts at the point.
+            lassign $last x y
+            lappend segments [list [$layer getName] [$layer getRoutingLevel] [um $x] [um $y] [um $x] [um $y]]
+        }
+    }
+    return $segments
+}
+
+# Closed boxes overlap, so that a point-sized via on an edge counts
+proc touches {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax1 >= $bx0 && $ax0 <= $bx1 && $ay1 >= $by0 && $ay0 <= $by1}]
+}
+
 proc overlap {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
@@ -180,8 +225,8 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[overlap [box_um [$shape getBox]] $keepout]} {
+        foreach segment [wire_segments $wire] {
+            if {[touches [lrange $segment 2 5] $keepout]} {
                 lappend problems "wire of [$net getName] in the keep-out"
             }
         }
@@ -346,9 +391,10 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
-                lappend problems "signal net [$net getName] is routed on [[$shape getTechLayer] getName]"
+        foreach segment [wire_segments $wire] {
+            lassign $segment layer level
+            if {$level > 7} {
+                lappend problems "signal net [$net getName] is routed on $layer"
             }
         }
     }

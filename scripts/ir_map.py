@@ -15,11 +15,11 @@ with open(voltage_file, newline="") as handle:
     rows = list(csv.DictReader(handle))
 if not rows:
     sys.exit(f"{voltage_file}: no nodes")
-fields = {name.lower(): name for name in rows[0]}
-missing = [name for name in ("x", "y") if name not in fields]
-volt_field = next((fields[name] for name in ("voltage", "v", "volts") if name in fields), None)
-if missing or volt_field is None:
+fields = {name.lower().replace(" location", ""): name for name in rows[0]}
+missing = [name for name in ("x", "y", "voltage") if name not in fields]
+if missing:
     sys.exit(f"{voltage_file}: no x, y and voltage columns in {list(rows[0])}")
+volt_field = fields["voltage"]
 
 drop = {}
 for row in rows:

@@ -35,7 +35,7 @@ run_check() {
 run_check clean "$database" "$config" PASS
 
 for fault in cell_in_keepout:keep-out strap_in_keepout:keep-out pin_side:pins macro_turned:macros \
-             signal_on_m8:layers broken_chain:chains crowded:utilization; do
+             signal_on_m8:layers wire_on_m8:layers wire_in_keepout:keep-out broken_chain:chains crowded:utilization; do
     name=${fault%%:*}
     FAULT=$name DB_IN="$database" DB_OUT="$work/$name.odb" \
         openroad -no_init -no_splash -exit tests/flow/damage.tcl >"$work/$name.damage.log" 2>&1

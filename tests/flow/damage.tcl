@@ -18,6 +18,17 @@ proc first_inst {pattern} {
     error "no instance of $pattern"
 }
 
+# A routed segment on the net of the first scan flop's output
+proc add_wire {layer x0 y0 x1 y1} {
+    set net [[[first_inst SDFH*] findITerm QN] getNet]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath [[ord::get_db_tech] findLayer $layer] ROUTED
+    $encoder addPoint $x0 $y0
+    $encoder addPoint $x1 $y1
+    $encoder end
+}
+
 switch $::env(FAULT) {
     cell_in_keepout {
         set inst [first_inst SDFH*]
@@ -48,6 +59,12 @@ switch $::env(FAULT) {
         $net setSpecial
         set swire [odb::dbSWire_create $net ROUTED]
         odb::dbSBox_create $swire [$tech findLayer M8] 2000 2000 6000 2040 NONE
+    }
+    wire_on_m8 {
+        add_wire M8 2000 2000 6000 2000
+    }
+    wire_in_keepout {
+        add_wire M3 $keepout_x [expr {$keepout_y - 2000}] $keepout_x [expr {$keepout_y + 2000}]
     }
     broken_chain {
         [[first_inst SDFH*] findITerm SI] disconnect

@@ -31,7 +31,7 @@ run that covers the case. Cases whose run does not exist yet are marked
        can be reached (DRT-0073): each pin is a 24 nm square on M4 at the edge
        of an M4 obstruction, and any M4 shape wide enough to touch it enters
        the obstruction. The banks now stand upright and set the core height
-       (166.86 um), and the width keeps 54%, so the outline is 1.44:1. The
+       (166.86 um), and the width keeps 54%, so the outline is 1.46:1. The
        2:1 aspect is given up, as the specification's floorplan section
        states.
      - ``make check-floorplan`` in CI (outline, utilization, orientation of
@@ -67,8 +67,8 @@ run that covers the case. Cases whose run does not exist yet are marked
      - Every clock gate is enabled while its domain is in reset, and a reset
        lasts at least two cycles.
      - ``scripts/reset_xcheck.sh`` (four-state Icarus reset simulation, no
-       control output X after reset); planned: sign-off ``gatesim`` from an
-       all-ones start on the final netlist
+       control output X after reset), also on the netlist of run route-3;
+       sign-off ``gatesim`` on that netlist passed
    * - R5
      - high
      - The sequencer stalled only on a full write buffer. With one-nonzero
@@ -123,8 +123,8 @@ run that covers the case. Cases whose run does not exist yet are marked
      - Power and IR read run-time copies of the views with internal power
        removed and timing untouched, named under ``[[macro]]``. ``macro_mw``
        carries the specification's figures alone.
-     - planned: sign-off ``power``, ``macro_power_mw`` equal to
-       2 x 4.0 + LANES x 2.5 + 4 x 2.0 mW, recorded in ``runs/``
+     - Sign-off ``power`` in run route-3: ``macro_power_mw`` 23.54 mW
+       against 2 x 4.0 + 3 x 2.5 + 4 x 2.0 = 23.5 mW
    * - R10
      - medium
      - Registering every port also registered ``test_mode``, ``scan_enable``
@@ -133,8 +133,9 @@ run that covers the case. Cases whose run does not exist yet are marked
        reset bypass looked live in ``func`` and the reset crossing failed.
      - Clocks, raw resets and the static test controls go from their pins
        through buffers only.
-     - planned: scan shift simulation through every chain from the first
-       shift edge, sign-off ``crossings`` and ``sdc`` in every mode
+     - ``make scan-shift`` through every chain on the routed database of run
+       route-3; sign-off ``sdc`` passed there in every mode, and
+       ``crossings`` is open (``signoff/pending``)
    * - R11
      - medium
      - With case analysis on the test controls in the flow's SDC, the shift
@@ -142,8 +143,8 @@ run that covers the case. Cases whose run does not exist yet are marked
        the flow and would first fail at sign-off.
      - The flow's SDC leaves ``test_mode`` and ``scan_enable`` free. Case
        analysis stays in the sign-off SDCs.
-     - planned: sign-off ``slack``, ``scan_shift`` hold at the fast corner
-       after the first routed run
+     - Sign-off ``slack`` in run route-3: ``scan_shift`` hold at the fast
+       corner misses by 29 ps on 229 endpoints, listed in ``signoff/pending``
    * - R12
      - medium
      - The unit table summed to 54,600 cells at ``LANES = 4``, not 52,000, so
@@ -161,8 +162,9 @@ run that covers the case. Cases whose run does not exist yet are marked
        outline at RTL freeze, so that exactly one bump falls in the keep-out
        and every other landing lies inside the die and at least 5 um from the
        keep-out.
-     - ``make check-floorplan`` (bump offset, run place-lanes3); planned: IR
-       run with sources at the landings
+     - ``make check-floorplan`` (bump offset); sign-off ``ir`` in run route-3
+       with sources at the landings (VDD 3.09%, a miss in
+       ``signoff/pending``)
    * - R14
      - medium
      - Both weight-store banks stood R0 side by side, so the eastern bank's 92
@@ -171,8 +173,8 @@ run that covers the case. Cases whose run does not exist yet are marked
      - The upright banks are mirrored so that their pins face each other
        across a 24 um fetch channel, with no bank's pins facing the back of
        another macro.
-     - ``make check-floorplan`` (pins of every macro facing free core); hold
-       repair figures of run route-3
+     - ``make check-floorplan`` (pins of every macro facing free core); run
+       route-3 (6,194 hold buffers at the clock tree, +2.3% area)
    * - R15
      - medium
      - The plan measures utilization over the core less the keep-out, while
@@ -182,8 +184,9 @@ run that covers the case. Cases whose run does not exist yet are marked
        to the TSV field, while sign-off's figure counts the bounding box. Both
        figures are reported, and only the project's definition sets the
        outline.
-     - ``make check-floorplan`` prints both (52.9% and 49.9% in run
-       place-lanes3)
+     - ``make check-floorplan`` prints both (53.2% and 49.1% on the placed
+       database of run route-3, 55.3% by the project's definition after
+       routing)
    * - S1
      - high
      - A two-cycle core reset (1.0 to 3.3 ns, ``ring_clk`` edges at 0, 10 and

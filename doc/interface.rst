@@ -527,6 +527,6 @@ bump array at 50 um pitch, with VDD and VSS alternating in a checkerboard and
 each landing a 20 um square on M9. The array's offset is chosen so that exactly
 one bump position falls in the keep-out and is left out, and every other
 landing lies inside the die and at least 5 um from the keep-out. With the
-outline of 241.38 x 167.40 um the first bump position lies at (27.5, 33.7) um
+outline of 244.674 x 167.40 um the first bump position lies at (27.5, 33.7) um
 from the die's south-west corner, the array has five columns and three rows,
 and the position at (77.5, 83.7) um is the one left out.

@@ -508,7 +508,8 @@ then no signal pin can be reached: each pin is a 24 x 24 nm square on M4 at the
 macro's edge, the obstruction covers the rest of the macro on M1 to M4, and
 every M4 shape that may touch the pin is at least 44 nm wide (M4.W.5), so it
 would enter the obstruction. Upright, the pins are reached along M4 from
-outside the macro. Run route-1 shows the fault (DRT-0073 on the turned banks).
+outside the macro. Runs route-1 and route-3 show the fault (DRT-0073 on the
+turned banks).
 
 The core height ``H`` is therefore the bank height rounded up to whole row
 pairs (0.54 um), 166.86 um. The width gives 54% utilization, where
@@ -518,16 +519,16 @@ left out) and the macros over the core less the TSV keep-out, a square of side
 
     W = ((cell area + macro area) / 0.54 + H^2 / 9) / H
 
-With 9,600 um2 of standard cells and 10,426 um2 of macros, ``W`` is
-240.84 um on the site grid, so the core is 240.84 x 166.86 um (1.44:1) and the
-die, one row height larger on every side, 241.38 x 167.40 um. A 2:1 outline
-and 54% cannot both be kept with upright banks, since a 2:1 core of this
-height would hold the same cells at about 39%. We keep the utilization. The cell area is a setting of the flow,
-taken from the measured area after the clock tree with room for routing
-repair.
+The outline was fixed at RTL freeze from the routed run route-3, which
+measured 9,886 um2 of standard cells (taps, fill and decap aside). With
+9,900 um2 and 10,426 um2 of macros, ``W`` is 244.134 um on the site grid, so
+the core is 244.134 x 166.86 um (1.46:1) and the die, one row height larger on
+every side, 244.674 x 167.40 um (40,958 um2). A 2:1 outline and 54% cannot
+both be kept with upright banks, since a 2:1 core of this height would hold
+the same cells at about 39%. We keep the utilization.
 
 The keep-out is centred a third of the die width from the west edge and at
-half height (x 52.54 to 108.38 um, y 55.62 to 111.78 um). It carries a
+half height (x 53.62 to 109.51 um, y 55.62 to 111.78 um). It carries a
 placement blockage and routing blockages on M1 to M9, and the grid leaves it
 out. The macros are placed from the data flow:
 
@@ -555,12 +556,24 @@ macros, and a mesh on M7 to M9 under the bumps. The package's bumps stand at a
 The array's offset from the die's south-west corner is (27.5, 33.7) um. The
 middle of its three rows lies at the keep-out's half height, and the position
 at (77.5, 83.7) um falls inside the keep-out and is left out. The landings
-next to it are 9.1 um or more from the keep-out, and every landing lies inside
-the die, so 14 bumps feed the block.
+next to it are 8.0 um or more from the keep-out, and every landing lies at
+least 7.1 um inside the die, so 14 bumps feed the block. The M9 straps are
+placed so that every landing covers two straps of its own net.
 
 At most 28% of the standard cells may be SLVT. The flow maps with LVT first,
 so flops and clock buffers are LVT, and takes SLVT only where the speed is
 needed.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that fixed the outline above. The first
+whole sign-off run on a routed layout (run route-3) called for no RTL change:
+equivalence, the gate-level bench and coverage passed, and its misses are in
+placement, clock tree, repair and the configuration (see ``signoff/pending``).
+From here on an RTL change needs a reason from a report, a review or a
+failing test, and the outline (die 244.674 x 167.40 um) is a fixed goal.
 
 
 Size and lane count

@@ -11,7 +11,7 @@ level, `raiatea_npu`, in ASAP7 at 900 MHz (`core_clk`, 1.111 ns), with a
 daisy-chained register ring on `ring_clk`, memory BIST for its nine SRAMs and
 full scan in eight chains.
 
-![Placed floorplan](runs/layout_place.png)
+![Routed layout, run route-3](runs/layout_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the design review table is in
@@ -19,41 +19,56 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Targets and measured results
 
+Flow and sign-off figures are from run route-3 (commit b05eaab), the first
+routed layout and the first whole sign-off run. The RTL is frozen; the outline
+was fixed after route-3 from its measured cell area and has been placed
+(run freeze-place: 52.4% utilization, +27.1 ps placed slack) but not yet
+routed.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz at SS, 5% OCV | placed worst slack +18.7 ps at SS (ideal clocks); -43 ps after the clock tree | place-lanes3, route-1 |
-| Placed slack (trial) | no worse than -0.056 ns | +0.019 ns | place-lanes3 |
+| Clock | 900 MHz at SS, 5% OCV | setup -45.4 ps at SS (func, mbist), met by 0.94 ns in scan_shift | route-3 |
+| Hold | met at every corner | -29.0 ps at FF (227 scan-in pins), -2.3 ps at SS | route-3 |
 | Power-virus lane rate | at least 95% | 97.76% (19,200 steps in 19,639 cycles) | bench, power_virus |
 | Sustained sparse network | fills at least 90% of the feature rows | 92.2% fill, lane rate 92.25% | bench, sparse_fill |
-| Size | about 50,000 cells, LANES 3 to 5 nearest | 64,486 logic cells at LANES = 3 | synth-lanes |
-| Outline | 2:1 at 54% over the core less the keep-out | 281.3 x 140.9 um die, 52.9% (49.9% over the whole core) | place-lanes3 |
-| Keep-out | no cell, wire or strap | empty, blocked on M1 to M9 | place-lanes3 |
-| Pins | pixels and weights west, results east, ring south | 215 ports on their edges | place-lanes3 |
-| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7 | place-lanes3 |
-| Bumps | 50 um pitch, none over the keep-out | offset (40.5, 20.5) um, 14 bumps, one position left out | place-lanes3 |
-| SLVT share | at most 28% of cells | 16.2% after placement (`make check-vt`) | place-lanes3 |
-| Static IR drop | at most 3% at 1.25 x virus power | not run yet | |
-| Sign-off | `signoff run` gives SIGNOFF PASS | not run on a routed design yet | |
+| Size | about 50,000 cells, LANES 3 to 5 nearest | 64,898 logic cells at LANES = 3 (75,369 placed with buffers) | route-3 |
+| Power | power virus on the final netlist | 47.67 mW, SRAMs 23.54 mW | route-3 |
+| Outline | near 2:1 at 54% over the core less the keep-out | 1.46:1 at 54% (244.674 x 167.40 um die, frozen); route-3 had 241.38 x 167.40 um and 55.3% | route-3 |
+| Keep-out | no cell, wire, via or strap | empty, blocked on M1 to M9 | route-3 |
+| Pins | pixels and weights west, results east, ring south | 215 ports on their edges | route-3 |
+| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7 | route-3 |
+| Bumps | 50 um pitch, none over the keep-out | offset (27.5, 33.7) um, 14 bumps, one position left out | route-3 |
+| SLVT share | at most 28% of cells | 15.0% | route-3 |
+| Static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | VDD 3.09%, VSS 1.38% | route-3 |
+| DRC, routing | clean | 0 markers beyond stock rules, 0 router violations, LVS clean | route-3 |
+| Coverage | 90% of lines and branches | 99.93% lines, 99.48% branches | route-3 |
+| Sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical, ir, crossings open | route-3 |
 
-Figures from the bench come from `signoff run signoff/raiatea_npu.toml
---only bench` on the commit that holds this README. The flow figures name the
-run in `runs/`, where the table of runs and a record of each run are kept.
+Figures from the bench come from `signoff run signoff/raiatea_npu.toml`.
+The flow figures name the run in `runs/`, where the table of runs and a record
+of each run are kept.
 
 ## Status
 
-Closed: the specification, the reference model and case generator, the full
-RTL at LANES = 3, the testbench (twelve runs, all passing on the RTL, coverage
-and mutant bars met), the constraints for the three modes, and the flow
-through detailed placement with the floorplan, power grid, scan stitching,
-the floorplan check and the scan-shift simulation through all eight chains.
+The RTL is frozen (see the specification's RTL freeze section): the first
+whole sign-off run on a routed layout called for no RTL change. The outline is
+fixed at 244.674 x 167.40 um with the bump offset (27.5, 33.7) um.
 
-Open: the clock tree is built (SRAM clock pins hung on the register tree)
-but not closed (a fresh session reads -43 ps setup and -124 ps hold), and
-global routing stops at pin access on one pin of each rotated weight-store
-bank (runs `route-1`, `route-2`). So there is no GDS, no power or IR figure and
-no whole sign-off run yet. The outline and bump offset are fixed at RTL
-freeze, which has not been declared. `signoff/pending` lists every sign-off
-item that is not met yet.
+The weight-store banks stand upright. Turned, as first planned, their pins
+cannot be reached (run route-3), so the outline is 1.46:1 rather than 2:1.
+
+Closed: the specification, the reference model, the full RTL at LANES = 3,
+the testbench (twelve runs, coverage and mutant bars met, also on the gate
+netlist), the constraints for the three modes, and the flow to GDS with scan
+in eight chains, the clock tree with the SRAM clock pins on the register tree,
+routing with no overflow and no DRC marker, and the project's own checks.
+
+Open, each in `signoff/pending`: setup, hold, slew and port skew after
+routing (no ECO repair has been run yet), the VDD IR drop of route-3 (the grid
+has since been changed), the crossings entries and a scan chain that ended on
+a synchronizer (the stitch script has since been changed), and utilization
+after routing. The changes made after route-3 (outline, grid offset, feed
+points, stitch script) have been placed but not routed.
 
 The design is not signed off.
 
@@ -75,7 +90,7 @@ needed.
                          # signoff --only lock,design,bench,coverage,mutants
     make place-detail    # synthesis, floorplan, placement (build/flow)
     make check-floorplan # the floorplan check on the placed database
-    make route final     # clock tree, routing, GDS (stops at global routing now)
+    make route final     # clock tree, routing, GDS (about 2 hours on 14 threads)
     make                 # the whole sign-off: flow to GDS, signoff, own scripts
     make cases           # regenerate the test cases from the model
 

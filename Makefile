@@ -33,6 +33,7 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/closure.mk flow/outline.tcl flow/geome
 FLOORPLAN_SETTINGS = $(NPU_CELL_AREA)
 PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl
+ECO_INPUTS = flow/eco.tcl
 FINAL_INPUTS = flow/final_report.tcl
 
 # $(1) stage, $(2) stage before, $(3) inputs, $(4) command, $(5) database it
@@ -52,7 +53,7 @@ endef
 
 # Yosys does not read the SDC (the clock period for ABC is set in the
 # configuration), so a change of constraints redoes only the database step.
-.PHONY: netlist synth floorplan place place-detail cts route final
+.PHONY: netlist synth floorplan place place-detail cts route eco final
 netlist:
 	$(call flow_stage,netlist,,$(NETLIST_INPUTS),$(ORFS) do-yosys-canonicalize do-yosys,1_2_yosys.v,$(NETLIST_SETTINGS))
 
@@ -81,18 +82,26 @@ place-detail: place
 cts: place-detail
 	$(call flow_stage,cts,place-detail,$(CTS_INPUTS),$(ORFS) do-cts,4_cts.odb)
 
-# Routing takes most of the run, so it and the last stage get more threads,
-# again a fixed count. The flow's repair at global routing is skipped: on
-# all failing endpoints and on the worst 10% alike it stalled at -30 ps for
-# hundreds of moves (run route-3). The routed database is repaired by the ECO
-# stage instead, with extracted parasitics.
+# Routing takes most of the run, so it and the last stages get more threads,
+# again a fixed count. The flow repairs slew, setup and hold at global
+# routing. In run route-3 that repair stalled at -30 ps and was skipped. On
+# its routed database, 748 of the endpoints that the flow's SDC failed were
+# the test-mode reset bypass, which no sign-off mode times and which that SDC
+# now leaves out; the repair is on again.
 ROUTE_CORES ?= 14
+ROUTE_SETTINGS = $(ROUTE_CORES) global-route-repair
 
 route: cts
-	$(call flow_stage,route,cts,,$(ORFS) NUM_CORES=$(ROUTE_CORES) SKIP_INCREMENTAL_REPAIR=1 do-route,5_route.odb,$(ROUTE_CORES))
+	$(call flow_stage,route,cts,,$(ORFS) NUM_CORES=$(ROUTE_CORES) do-route,5_3_fillcell.odb,$(ROUTE_SETTINGS))
 
-final: route
-	$(call flow_stage,final,route,$(FINAL_INPUTS),$(ORFS) NUM_CORES=$(ROUTE_CORES) do-finish do-gds,6_final.gds,$(ROUTE_CORES))
+# The ECO reads the routed 5_3_fillcell.odb and writes 5_route.odb, which the
+# last stage reads (flow/eco.tcl).
+eco: route
+	$(call flow_stage,eco,route,$(ECO_INPUTS),$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) \
+		RUN_LOG_NAME_STEM=5_4_eco && grep -q "ECO DONE" $(FLOW_WORK)/logs/asap7/raiatea_npu/base/5_4_eco.log,5_route.odb,$(ROUTE_CORES))
+
+final: eco
+	$(call flow_stage,final,eco,$(FINAL_INPUTS),$(ORFS) NUM_CORES=$(ROUTE_CORES) do-finish do-gds,6_final.gds,$(ROUTE_CORES))
 
 # Checks on the placed database. The floorplan check needs legal placement:
 # global placement can leave repair buffers in the keep-out until the

@@ -26,3 +26,17 @@ set_false_path -hold -from $static_ports
 # bound could never cover ring_out_valid's 4 ns outside budget, so these paths
 # would only draw repair that no mode needs.
 set_false_path -from [get_ports {test_mode core_rst_n ring_rst_n}] -to [all_outputs]
+# The same bypass joins the reset pins to the data pins of every register
+# with a synchronous reset, and to the clock gates' enables. No sign-off mode
+# times that path either: in func and mbist test_mode = 0 selects the
+# synchronizer's output (case analysis in their SDCs), and in scan_shift both
+# reset pins are held at 1. Left timed, it put 748 endpoints at up to -80 ps,
+# and the lane gates' enables at -63 ps, in the slow corner of the routed run
+# route-3, which sign-off's func, mbist and scan_shift runs on the same layout
+# did not report. The bound on the synchronizers' clear pins stays: those are
+# asynchronous pins, not data pins.
+set reset_bypass_ends [all_registers -data_pins]
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend reset_bypass_ends [get_pins -of_objects $gate -filter "name == ENA"]
+}
+set_false_path -from [get_ports {core_rst_n ring_rst_n}] -to $reset_bypass_ends

@@ -16,7 +16,10 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     rename $command checked_$command
     proc $command {args} [string map [list COMMAND $command] {
         set result [checked_COMMAND {*}$args]
-        if {[llength $args] && [lsearch -exact $args -of_objects] < 0} {
+        # A call whose last word is an option's value, as in -filter "...",
+        # names no pattern.
+        if {[llength $args] && [lsearch -exact $args -of_objects] < 0
+            && [lindex $args end-1] ni {-filter}} {
             foreach pattern [lindex $args end] {
                 if {![llength [checked_COMMAND {*}[lrange $args 0 end-1] -quiet $pattern]]} {
                     lappend ::unmatched "COMMAND $pattern"

@@ -135,6 +135,19 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 lappend chains [serpentine $ring_flops]
 
+# A port buffer goes beside its pin, 1 um inside the core; the detailed placer
+# legalizes it.
+proc place_beside_pin {buffer bterm} {
+    set block [ord::get_db_block]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set margin [ord::microns_to_dbu 1.0]
+    set x [expr {max([$core xMin] + $margin, min([$core xMax] - $margin, [$pin_box xMin]))}]
+    set y [expr {max([$core yMin] + $margin, min([$core yMax] - $margin, [$pin_box yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 # Stitch scan_in[i] -> SI ... QN -> SI ... QN -> scan_out[i], and write the
 # order to scan_chains.txt.
 set order_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
@@ -155,7 +168,25 @@ foreach flops $chains {
     }
     set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
 
-    set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # scan_in[i] is unread in the RTL, so the flow gave it no port buffer. Add
+    # one beside the pin: sign-off wants a buffer at each port that switches,
+    # and the repair of hold does not buffer a net that a port drives (the
+    # first flop of chain 1 kept -69 ps of hold at FF in the tree stage).
+    set in_bterm [$block findBTerm "scan_in\[$chain\]"]
+    set in_net [$in_bterm getNet]
+    set previous_net ""
+    foreach iterm [$in_net getITerms] {
+        if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set previous_net [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    if {$previous_net eq ""} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_in_buffer_$chain"]
+        set previous_net [odb::dbNet_create $block "scan_in_net_$chain"]
+        [$buffer findITerm A] connect $in_net
+        [$buffer findITerm Y] connect $previous_net
+        place_beside_pin $buffer $in_bterm
+    }
     foreach entry $flops {
         set inst [lindex $entry 0]
         set si [$inst findITerm SI]
@@ -189,13 +220,7 @@ foreach flops $chains {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$chain"]
         [$buffer findITerm A] connect $previous_net
         [$buffer findITerm Y] connect $port_net
-        set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
-        set core [$block getCoreArea]
-        set margin [ord::microns_to_dbu 1.0]
-        set x [expr {max([$core xMin] + $margin, min([$core xMax] - $margin, [$pin_box xMin]))}]
-        set y [expr {max([$core yMin] + $margin, min([$core yMax] - $margin, [$pin_box yMin]))}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        place_beside_pin $buffer [$block findBTerm "scan_out\[$chain\]"]
     }
     if {$tie_net ne "NULL"} {
         set loads 0

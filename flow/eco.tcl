@@ -1,0 +1,236 @@
+# ECO on the routed database
+#
+# Repairs slew, setup and hold with parasitics extracted from the routed
+# wires, then routes only what changed. Reads 5_3_fillcell.odb (the routed
+# database with fill cells, as the route stage leaves it) and writes
+# 5_route.odb, which the final stage reads. Run by 'make eco' through the
+# flow's run target, so that the flow's settings, corners and Liberty apply.
+#
+# extract_parasitics rewrites the wires that it measures, and the rewrite is
+# not geometry-preserving (OpenROAD issue "extract_parasitics corrupts the
+# routing it measures"): routed after it, the database of run route-3 showed
+# 835,067 violations a third of the way into the first pass. Extraction
+# therefore runs in an openroad session of its own, on a saved database, and
+# this session only reads the SPEF.
+#
+# Steps: extract and read the SPEF at both corners; take out the fill cells;
+# open incremental global routing; repair_design, then repair_timing for
+# setup and for hold; legalize with every unchanged cell locked, so that
+# only new and resized cells move; destroy the wires of every net whose pins
+# changed or moved; close incremental global routing; detailed routing; fill
+# cells and supply connections again; extract once more and report.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# Extraction session: ECO_EXTRACT names the database, ECO_SPEF the output.
+if {[info exists ::env(ECO_EXTRACT)]} {
+    load_design $::env(ECO_EXTRACT) 5_route.sdc
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(ECO_SPEF)
+    puts "ECO EXTRACTED"
+    exit 0
+}
+
+load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(FASTROUTE_TCL)
+
+proc eco_fail {message} {
+    puts "ECO FAIL: $message"
+    exit 1
+}
+
+# The port budgets count from the tree's mean arrival: the SDC is read again
+# with the tree built, as after clock tree synthesis.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Parasitics of a saved database, extracted in a session of its own and read
+# at both corners. ASAP7 has one rule set.
+proc eco_extract {database name} {
+    set spef $::env(RESULTS_DIR)/$name.spef
+    set openroad openroad
+    if {[info exists ::env(OPENROAD_EXE)]} {
+        set openroad $::env(OPENROAD_EXE)
+    }
+    set ::env(ECO_EXTRACT) $database
+    set ::env(ECO_SPEF) $spef
+    set status [catch {exec $openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit [info script] 2>@1} output]
+    unset ::env(ECO_EXTRACT) ::env(ECO_SPEF)
+    if {$status || [string first "ECO EXTRACTED" $output] < 0} {
+        puts [join [lrange [split $output "\n"] end-20 end] "\n"]
+        eco_fail "extraction of $database did not finish"
+    }
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Slack in the SDC's unit (ps)
+proc eco_report {label} {
+    set lines {}
+    foreach corner $::env(CORNERS) {
+        lappend lines [format "%-6s %-5s setup WNS %8.1f TNS %10.1f  hold WNS %8.1f TNS %10.1f (ps)" \
+            $label $corner \
+            [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+            [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+    }
+    foreach line $lines {
+        puts "ECO $line"
+    }
+    report_check_types -max_slew -max_capacitance -violators
+    return $lines
+}
+
+eco_extract 5_3_fillcell.odb 5_4_eco_before
+set report_lines [eco_report before]
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+# Nothing to repair: the routed database goes on unchanged.
+set clean 1
+foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+        set clean 0
+    }
+}
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+    set clean 0
+}
+if {$clean} {
+    set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+    puts $report "ECO on 5_3_fillcell.odb: no violation at either corner, nothing changed"
+    puts $report [join $report_lines "\n"]
+    close $report
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    puts "ECO DONE"
+    exit 0
+}
+
+# Snapshot: each instance's master and place, each signal net's pins
+set block [ord::get_db_block]
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    dict set before_nets [$net getName] [net_pins $net]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Legalize with the unchanged cells locked
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
+        continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Destroy the wires of every net whose pins changed, or whose cells are new,
+# resized or moved
+set changed_insts [dict create]
+set new_count 0
+set resized_count 0
+set moved_count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name]} {
+        dict set changed_insts $name 1
+        incr new_count
+        continue
+    }
+    lassign [dict get $before_insts $name] master location orient
+    if {$master ne [[$inst getMaster] getName]} {
+        dict set changed_insts $name 1
+        incr resized_count
+    } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        dict set changed_insts $name 1
+        incr moved_count
+    }
+}
+# fill cells come out and go back in; they are not counted
+set removed_count 0
+dict for {name entry} $before_insts {
+    if {[$block findInst $name] eq "NULL" && [lindex $entry 0] ni $::env(FILL_CELLS)} {
+        incr removed_count
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    set dirty [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+    if {!$dirty} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+                set dirty 1
+                break
+            }
+        }
+    }
+    if {$dirty && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "ECO cells: $new_count new, $resized_count resized, $moved_count moved, $removed_count removed; $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+    eco_fail "nets are left unrouted"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+eco_extract 5_route.odb 5_4_eco_after
+lappend report_lines {*}[eco_report after]
+set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+puts $report "ECO on 5_3_fillcell.odb: $new_count cells new, $resized_count resized, $moved_count moved, $removed_count removed; $rerouted nets routed again"
+puts $report [join $report_lines "\n"]
+close $report
+puts "ECO DONE"

@@ -83,16 +83,18 @@ cts: place-detail
 	$(call flow_stage,cts,place-detail,$(CTS_INPUTS),$(ORFS) do-cts,4_cts.odb)
 
 # Routing takes most of the run, so it and the last stages get more threads,
-# again a fixed count. The flow repairs slew, setup and hold at global
-# routing. In run route-3 that repair stalled at -30 ps and was skipped. On
-# its routed database, 748 of the endpoints that the flow's SDC failed were
-# the test-mode reset bypass, which no sign-off mode times and which that SDC
-# now leaves out; the repair is on again.
+# again a fixed count. The flow's repair at global routing is skipped. In run
+# route-3 it stalled at -30 ps on 1,499 endpoints, most of them the test-mode
+# reset bypass that the flow's SDC now leaves out. In run route-4 setup was
+# then repaired at once, but hold repair took 170 passes and 70 minutes to go
+# from -28 to -1.4 ps, each pass routing its changes again, and was stopped.
+# The ECO stage repairs slew, setup and hold on the routed database with
+# extracted parasitics instead.
 ROUTE_CORES ?= 14
-ROUTE_SETTINGS = $(ROUTE_CORES) global-route-repair
+ROUTE_SETTINGS = $(ROUTE_CORES) skip-global-route-repair
 
 route: cts
-	$(call flow_stage,route,cts,,$(ORFS) NUM_CORES=$(ROUTE_CORES) do-route,5_3_fillcell.odb,$(ROUTE_SETTINGS))
+	$(call flow_stage,route,cts,,$(ORFS) NUM_CORES=$(ROUTE_CORES) SKIP_INCREMENTAL_REPAIR=1 do-route,5_3_fillcell.odb,$(ROUTE_SETTINGS))
 
 # The ECO reads the routed 5_3_fillcell.odb and writes 5_route.odb, which the
 # last stage reads (flow/eco.tcl).

@@ -560,6 +560,18 @@ next to it are 8.0 um or more from the keep-out, and every landing lies at
 least 7.1 um inside the die, so 14 bumps feed the block. The M9 straps are
 placed so that every landing covers two straps of its own net.
 
+The clock tree comes from the flow's tree builder, with clock wires
+estimated on M5. Its root buffer stands east of the keep-out, near the middle
+of the die. Below the root, each tree buffer is moved to the centroid
+of its loads, deepest level first: the keep-out is a placement blockage in
+the west half, and the builder's branch points there were otherwise
+legalized to its east edge, far from the registers they drive. The SRAM
+clock pins are taken off before the tree is built. Each then gets a leaf
+buffer of its own beside the pin, driven from the tree net that drives the
+leaf buffer of the register nearest the pin, so that the SRAMs see the
+registers' insertion delay and no register's leaf net is stretched to reach
+a macro.
+
 At most 28% of the standard cells may be SLVT. The flow maps with LVT first,
 so flops and clock buffers are LVT, and takes SLVT only where the speed is
 needed.

@@ -137,9 +137,14 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Hold margin: on route-3's routed database this session's extraction read
+# the same worst setup and hold slack as sign-off's, to 0.1 ps, so the
+# margin is 5 ps rather than the 15 ps that the earlier stages keep against
+# estimated parasitics. Every hold buffer adds area to a frozen outline.
+set eco_hold_margin 5
 repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 # Legalize with the unchanged cells locked
 set locked {}

@@ -137,11 +137,88 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Clock-gate enables
+#
+# repair_timing counts no clock-gating check as an endpoint, so a late enable
+# is never repaired. In run route-4 the lane gates' enables missed setup by up
+# to 71.8 ps at SS: the reset reaches them through six buffers of the reset
+# tree (one of them 135 ps), then an AND5 and a NAND2. For each gate whose
+# enable misses, the longest run of buffers on its worst path is bypassed:
+# a new buffer beside the pin after the run, driven from the run's first
+# buffer, takes that pin. The other loads of the run keep their tree.
+proc eco_gate_bypass {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+        set enable [get_pins -of_objects $gate -filter "name == ENA"]
+        set ends [find_timing_paths -to $enable -path_delay max]
+        if {![llength $ends] || [[lindex $ends 0] slack] >= 0} {
+            continue
+        }
+        # instances along the path, in order, with the pin by which the path
+        # enters each
+        set hops {}
+        # (a path lists its pins from the endpoint back)
+        foreach pin [lreverse [[[lindex $ends 0] path] pins]] {
+            set name [get_full_name $pin]
+            set slash [string last / $name]
+            if {$slash < 0} {
+                continue
+            }
+            set inst_name [string range $name 0 [expr {$slash - 1}]]
+            if {[llength $hops] == 0 || [lindex $hops end 0] ne $inst_name} {
+                lappend hops [list $inst_name [string range $name [expr {$slash + 1}] end]]
+            }
+        }
+        # the longest run of buffers, and the hop after it
+        set best_start -1
+        set best_length 0
+        set start -1
+        for {set index 0} {$index < [llength $hops]} {incr index} {
+            set inst [$block findInst [lindex $hops $index 0]]
+            if {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+                if {$start < 0} {
+                    set start $index
+                }
+                if {$index - $start + 1 > $best_length} {
+                    set best_start $start
+                    set best_length [expr {$index - $start + 1}]
+                }
+            } else {
+                set start -1
+            }
+        }
+        if {$best_length < 2 || $best_start + $best_length >= [llength $hops]} {
+            utl::warn FLW 910 "[get_full_name $enable] misses setup but its path has no run of buffers to bypass."
+            continue
+        }
+        set first [$block findInst [lindex $hops $best_start 0]]
+        lassign [lindex $hops [expr {$best_start + $best_length}]] load_name load_pin
+        set load [$block findInst $load_name]
+        set load_iterm [$load findITerm $load_pin]
+        set source_net [[$first findITerm Y] getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] "gate_bypass_$count"]
+        set net [odb::dbNet_create $block "gate_bypass_net_$count"]
+        [$buffer findITerm A] connect $source_net
+        $load_iterm disconnect
+        $load_iterm connect $net
+        [$buffer findITerm Y] connect $net
+        lassign [$load getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 911 "[get_full_name $enable]: [expr {$best_length - 1}] buffers after [$first getName] bypassed into $load_name/$load_pin."
+        incr count
+    }
+    global_connect
+    return $count
+}
+
 # Hold margin: on route-3's routed database this session's extraction read
 # the same worst setup and hold slack as sign-off's, to 0.1 ps, so the
 # margin is 5 ps rather than the 15 ps that the earlier stages keep against
 # estimated parasitics. Every hold buffer adds area to a frozen outline.
 set eco_hold_margin 5
+eco_gate_bypass
 repair_design_helper
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose

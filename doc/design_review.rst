@@ -35,7 +35,7 @@ run that covers the case. Cases whose run does not exist yet are marked
        2:1 aspect is given up, as the specification's floorplan section
        states.
      - ``make check-floorplan`` in CI (outline, utilization, orientation of
-       every macro), run route-3 (routed with upright banks) and its layout
+       every macro), runs route-3 and route-4 (routed with upright banks) and the layout
        picture in ``runs/``
    * - R2
      - high
@@ -67,7 +67,7 @@ run that covers the case. Cases whose run does not exist yet are marked
      - Every clock gate is enabled while its domain is in reset, and a reset
        lasts at least two cycles.
      - ``scripts/reset_xcheck.sh`` (four-state Icarus reset simulation, no
-       control output X after reset), also on the netlist of run route-3;
+       control output X after reset), also on the netlist of run route-4;
        sign-off ``gatesim`` on that netlist passed
    * - R5
      - high
@@ -123,7 +123,7 @@ run that covers the case. Cases whose run does not exist yet are marked
      - Power and IR read run-time copies of the views with internal power
        removed and timing untouched, named under ``[[macro]]``. ``macro_mw``
        carries the specification's figures alone.
-     - Sign-off ``power`` in run route-3: ``macro_power_mw`` 23.54 mW
+     - Sign-off ``power`` in run route-4: ``macro_power_mw`` 23.54 mW
        against 2 x 4.0 + 3 x 2.5 + 4 x 2.0 = 23.5 mW
    * - R10
      - medium
@@ -134,8 +134,7 @@ run that covers the case. Cases whose run does not exist yet are marked
      - Clocks, raw resets and the static test controls go from their pins
        through buffers only.
      - ``make scan-shift`` through every chain on the routed database of run
-       route-3; sign-off ``sdc`` passed there in every mode, and
-       ``crossings`` is open (``signoff/pending``)
+       route-4; sign-off ``sdc`` and ``crossings`` passed there in every mode
    * - R11
      - medium
      - With case analysis on the test controls in the flow's SDC, the shift
@@ -143,8 +142,9 @@ run that covers the case. Cases whose run does not exist yet are marked
        the flow and would first fail at sign-off.
      - The flow's SDC leaves ``test_mode`` and ``scan_enable`` free. Case
        analysis stays in the sign-off SDCs.
-     - Sign-off ``slack`` in run route-3: ``scan_shift`` hold at the fast
-       corner misses by 29 ps on 229 endpoints, listed in ``signoff/pending``
+     - Sign-off ``slack`` in run route-4: ``scan_shift`` hold at the fast
+       corner misses on two endpoints (-41.6 ps), the one miss left by the ECO
+       stage's routing, listed in ``signoff/pending``; route-3 had 229
    * - R12
      - medium
      - The unit table summed to 54,600 cells at ``LANES = 4``, not 52,000, so
@@ -162,9 +162,9 @@ run that covers the case. Cases whose run does not exist yet are marked
        outline at RTL freeze, so that exactly one bump falls in the keep-out
        and every other landing lies inside the die and at least 5 um from the
        keep-out.
-     - ``make check-floorplan`` (bump offset); sign-off ``ir`` in run route-3
-       with sources at the landings (VDD 3.09%, a miss in
-       ``signoff/pending``)
+     - ``make check-floorplan`` (bump offset); sign-off ``ir`` in run route-4
+       with sources at the landings passed (VDD 1.88%, VSS 1.74%, at most
+       2.4%)
    * - R14
      - medium
      - Both weight-store banks stood R0 side by side, so the eastern bank's 92
@@ -174,7 +174,7 @@ run that covers the case. Cases whose run does not exist yet are marked
        across a 24 um fetch channel, with no bank's pins facing the back of
        another macro.
      - ``make check-floorplan`` (pins of every macro facing free core); run
-       route-3 (6,194 hold buffers at the clock tree, +2.3% area)
+       route-4 (5,045 hold buffers at the clock tree and 348 in the ECO)
    * - R15
      - medium
      - The plan measures utilization over the core less the keep-out, while
@@ -184,9 +184,9 @@ run that covers the case. Cases whose run does not exist yet are marked
        to the TSV field, while sign-off's figure counts the bounding box. Both
        figures are reported, and only the project's definition sets the
        outline.
-     - ``make check-floorplan`` prints both (53.2% and 49.1% on the placed
-       database of run route-3, 55.3% by the project's definition after
-       routing)
+     - ``make check-floorplan`` prints both (54.3% and 50.2% on the routed
+       database of run route-4; route-3 reached 55.3% by the project's
+       definition before the outline was fixed)
    * - S1
      - high
      - A two-cycle core reset (1.0 to 3.3 ns, ``ring_clk`` edges at 0, 10 and

@@ -15,6 +15,7 @@ route-1         39ba8ec     clock tree          -43       -23,000     -124 ps   
 route-2         39ba8ec     clock tree          as        route-1     as route-1   n/r       n/r   as route-1
 route-3         b05eaab     GDS, sign-off       -45.4     -100        -29.0 ps     0         0     cells 9,886, die 40,407
 freeze-place    923c572+    detailed placement  +27.1     0           not read     n/r       n/r   cells 9,115, die 40,958
+route-4         17e2aa0     GDS, sign-off       +14.3     0           -41.6 ps     0         0     cells 9,828, die 40,958
 ==============  ==========  ==================  ========  ==========  ===========  ========  ====  ===========================
 
 The bench, coverage and mutant results on the RTL are in ``bench.rst``.
@@ -25,11 +26,13 @@ route-2 both stopped at global routing with DRT-0073. The route-3 figures are
 the whole sign-off run's (setup at SS in ``func``, hold at FF, TNS as
 sign-off's sum over the failing endpoints); its figures are also in
 ``signoff.csv``, written by ``signoff run --record``. Run freeze-place is
-commit 923c572 with the frozen cell-area setting of the commit after it.
+commit 923c572 with the frozen cell-area setting of the commit after it. The
+route-4 figures are its whole sign-off run's (setup at SS, hold at FF, one
+endpoint), with its record in ``signoff.csv``.
 
-The layout picture of run route-3 is ``layout_route.png``: the keep-out
+The layout picture of run route-4 is ``layout_route.png``: the keep-out
 (orange), the feature-row pairs north and south of it, the decoded-weight
 buffers in one column against the west weight-store bank, and the two upright
 weight-store banks facing each other. ``layout_place.png`` is the earlier
 floorplan of run place-lanes3, with the weight store turned. ``ir_vdd.png`` is
-route-3's VDD drop map (red is the worst drop, 21.6 mV).
+route-4's VDD drop map (red is the worst drop, 13.2 mV).

@@ -32,7 +32,7 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/closure.mk flow/outline.tcl flow/geome
 	flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
 FLOORPLAN_SETTINGS = $(NPU_CELL_AREA)
 PLACE_INPUTS = flow/scan_stitch.tcl
-CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl
+CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl
 ECO_INPUTS = flow/eco.tcl
 FINAL_INPUTS = flow/final_report.tcl
 
@@ -96,11 +96,21 @@ ROUTE_SETTINGS = $(ROUTE_CORES) skip-global-route-repair
 route: cts
 	$(call flow_stage,route,cts,,$(ORFS) NUM_CORES=$(ROUTE_CORES) SKIP_INCREMENTAL_REPAIR=1 do-route,5_3_fillcell.odb,$(ROUTE_SETTINGS))
 
-# The ECO reads the routed 5_3_fillcell.odb and writes 5_route.odb, which the
-# last stage reads (flow/eco.tcl).
+# ECO rounds on the routed 5_3_fillcell.odb, each in a fresh session, until
+# one's extraction is clean or ECO_ROUNDS have run. The last round's database
+# becomes 5_route.odb, which the last stage reads (flow/eco.tcl).
+ECO_ROUNDS ?= 3
+ECO_LOG = $(FLOW_WORK)/logs/asap7/raiatea_npu/base/5_4_eco_$$round.log
+ECO_STEPS = rm -f $(FLOW_RESULTS)/5_4_eco_*.odb && \
+	for round in $$(seq $(ECO_ROUNDS)); do \
+		$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_ROUND=$$round \
+			RUN_LOG_NAME_STEM=5_4_eco_$$round && grep -q "ECO DONE" $(ECO_LOG) || exit 1; \
+		last=$$round; \
+		if grep -q "ECO CLEAN" $(ECO_LOG); then break; fi; \
+	done && cp $(FLOW_RESULTS)/5_4_eco_$$last.odb $(FLOW_RESULTS)/5_route.odb
+
 eco: route
-	$(call flow_stage,eco,route,$(ECO_INPUTS),$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) \
-		RUN_LOG_NAME_STEM=5_4_eco && grep -q "ECO DONE" $(FLOW_WORK)/logs/asap7/raiatea_npu/base/5_4_eco.log,5_route.odb,$(ROUTE_CORES))
+	$(call flow_stage,eco,route,$(ECO_INPUTS),$(ECO_STEPS),5_route.odb,$(ROUTE_CORES) $(ECO_ROUNDS))
 
 final: eco
 	$(call flow_stage,final,eco,$(FINAL_INPUTS),$(ORFS) NUM_CORES=$(ROUTE_CORES) do-finish do-gds,6_final.gds,$(ROUTE_CORES))
@@ -175,5 +185,6 @@ signoff: final views
 	signoff run signoff/raiatea_npu.toml -j 8; \
 	status=$$?; \
 	$(MAKE) --no-print-directory reset-xcheck scan-shift check-vt check-floorplan clock-report \
-		SCAN_DB=$(FINAL_DB) VT_DB=$(FINAL_DB) LEGAL_DB=$(FINAL_DB) || status=1; \
+		SCAN_DB=$(FINAL_DB) SCAN_ORDER=$(abspath $(FLOW_RESULTS))/scan_chains_cts.txt \
+		VT_DB=$(FINAL_DB) LEGAL_DB=$(FINAL_DB) || status=1; \
 	exit $$status

@@ -1,10 +1,13 @@
-# ECO on the routed database
+# ECO on the routed database, in rounds
 #
-# Repairs slew, setup and hold with parasitics extracted from the routed
-# wires, then routes only what changed. Reads 5_3_fillcell.odb (the routed
-# database with fill cells, as the route stage leaves it) and writes
-# 5_route.odb, which the final stage reads. Run by 'make eco' through the
-# flow's run target, so that the flow's settings, corners and Liberty apply.
+# A round repairs slew, setup and hold with parasitics extracted from the
+# routed wires, then routes only what changed, and extracts again. Round 1
+# reads 5_3_fillcell.odb (the routed database with fill cells, as the route
+# stage leaves it), round N reads round N-1's database, and each writes
+# 5_4_eco_N.odb. 'make eco' starts each round in a fresh session through the
+# flow's run target, so that the flow's settings, corners and Liberty apply,
+# stops after the first round whose extraction is clean, and copies the last
+# round's database to 5_route.odb, which the final stage reads.
 #
 # extract_parasitics rewrites the wires that it measures, and the rewrite is
 # not geometry-preserving (OpenROAD issue "extract_parasitics corrupts the
@@ -12,13 +15,6 @@
 # 835,067 violations a third of the way into the first pass. Extraction
 # therefore runs in an openroad session of its own, on a saved database, and
 # this session only reads the SPEF.
-#
-# Steps: extract and read the SPEF at both corners; take out the fill cells;
-# open incremental global routing; repair_design, then repair_timing for
-# setup and for hold; legalize with every unchanged cell locked, so that
-# only new and resized cells move; destroy the wires of every net whose pins
-# changed or moved; close incremental global routing; detailed routing; fill
-# cells and supply connections again; extract once more and report.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -31,7 +27,14 @@ if {[info exists ::env(ECO_EXTRACT)]} {
     exit 0
 }
 
-load_design 5_3_fillcell.odb 5_route.sdc
+set eco_round $::env(ECO_ROUND)
+if {$eco_round == 1} {
+    set eco_input 5_3_fillcell.odb
+} else {
+    set eco_input 5_4_eco_[expr {$eco_round - 1}].odb
+}
+set eco_output 5_4_eco_${eco_round}.odb
+load_design $eco_input 5_route.sdc
 source $::env(FASTROUTE_TCL)
 
 proc eco_fail {message} {
@@ -52,6 +55,13 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # at both corners. ASAP7 has one rule set.
 proc eco_extract {database name} {
     set spef $::env(RESULTS_DIR)/$name.spef
+    # the previous round's extraction of this database
+    if {[file exists $spef] && [file mtime $spef] >= [file mtime $::env(RESULTS_DIR)/$database]} {
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $spef
+        }
+        return
+    }
     set openroad openroad
     if {[info exists ::env(OPENROAD_EXE)]} {
         set openroad $::env(OPENROAD_EXE)
@@ -85,27 +95,35 @@ proc eco_report {label} {
     return $lines
 }
 
-eco_extract 5_3_fillcell.odb 5_4_eco_before
-set report_lines [eco_report before]
+if {$eco_round == 1} {
+    eco_extract $eco_input 5_4_eco_0_after
+} else {
+    eco_extract $eco_input 5_4_eco_[expr {$eco_round - 1}]_after
+}
+set report_lines [eco_report "round $eco_round before"]
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
-# Nothing to repair: the routed database goes on unchanged.
-set clean 1
-foreach corner $::env(CORNERS) {
-    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
-        set clean 0
+proc eco_clean {} {
+    foreach corner $::env(CORNERS) {
+        if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+            return 0
+        }
     }
+    expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}
 }
-if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
-    set clean 0
-}
-if {$clean} {
-    set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
-    puts $report "ECO on 5_3_fillcell.odb: no violation at either corner, nothing changed"
-    puts $report [join $report_lines "\n"]
+
+proc eco_write_report {lines} {
+    set report [open $::env(REPORTS_DIR)/5_4_eco.rpt [expr {$::eco_round == 1 ? "w" : "a"}]]
+    puts $report [join $lines "\n"]
     close $report
-    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+}
+
+# Nothing to repair: the routed database goes on unchanged.
+if {[eco_clean]} {
+    eco_write_report [list "ECO round $eco_round on $eco_input: no violation at either corner, nothing changed" {*}$report_lines]
+    orfs_write_db $::env(RESULTS_DIR)/$eco_output
+    puts "ECO CLEAN"
     puts "ECO DONE"
     exit 0
 }
@@ -197,8 +215,8 @@ proc eco_gate_bypass {} {
         set load [$block findInst $load_name]
         set load_iterm [$load findITerm $load_pin]
         set source_net [[$first findITerm Y] getNet]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] "gate_bypass_$count"]
-        set net [odb::dbNet_create $block "gate_bypass_net_$count"]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] "gate_bypass_${::eco_round}_$count"]
+        set net [odb::dbNet_create $block "gate_bypass_net_${::eco_round}_$count"]
         [$buffer findITerm A] connect $source_net
         $load_iterm disconnect
         $load_iterm connect $net
@@ -219,7 +237,12 @@ proc eco_gate_bypass {} {
 # estimated parasitics. Every hold buffer adds area to a frozen outline.
 set eco_hold_margin 5
 eco_gate_bypass
-repair_design_helper
+
+# Slew margin: in run route-4 the ECO repaired slew to the limit, and seven
+# pins came out of its routing up to 0.381 ns at SS (at most 0.32). Each of
+# their nets joins cells on opposite sides of the keep-out, so the routed wire
+# goes round it and is longer than the estimate for a new buffer's net.
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
@@ -272,6 +295,7 @@ dict for {name entry} $before_insts {
     }
 }
 set rerouted 0
+set clock_nets_rerouted {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
@@ -289,7 +313,13 @@ foreach net [$block getNets] {
     if {$dirty && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend clock_nets_rerouted $name
+        }
     }
+}
+if {[llength $clock_nets_rerouted]} {
+    utl::warn FLW 915 "Clock nets with changed pins, routed again: [join $clock_nets_rerouted { }]"
 }
 puts "ECO cells: $new_count new, $resized_count resized, $moved_count moved, $removed_count removed; $rerouted nets to route again"
 
@@ -308,11 +338,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-eco_extract 5_route.odb 5_4_eco_after
-lappend report_lines {*}[eco_report after]
-set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
-puts $report "ECO on 5_3_fillcell.odb: $new_count cells new, $resized_count resized, $moved_count moved, $removed_count removed; $rerouted nets routed again"
-puts $report [join $report_lines "\n"]
-close $report
+orfs_write_db $::env(RESULTS_DIR)/$eco_output
+eco_extract $eco_output 5_4_eco_${eco_round}_after
+lappend report_lines {*}[eco_report "round $eco_round after"]
+eco_write_report [list "ECO round $eco_round on $eco_input: $new_count cells new, $resized_count resized, $moved_count moved, $removed_count removed; $rerouted nets routed again, [llength $clock_nets_rerouted] of them clock nets" {*}$report_lines]
+if {[eco_clean]} {
+    puts "ECO CLEAN"
+}
 puts "ECO DONE"

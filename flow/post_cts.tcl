@@ -1,13 +1,15 @@
 # After the clock tree
 #
-# 1. Tree buffers below the root move to the centroid of their loads.
+# 1. Tree buffers below the root move to the centroid of their loads, or
+#    beside the keep-out where that centroid falls in it.
 # 2. Each SRAM clock pin gets a leaf buffer of its own, a sibling of the leaf
 #    buffer that clocks the register nearest the pin: the same master, driven
 #    from the same tree net, placed at the pin. The SRAM then sees the
 #    registers' insertion delay. Hung straight on the register's leaf net (run
 #    route-3), a pin stretched that net across the die and its far registers'
 #    clock slew reached 119 ps at TT (at most 60).
-# 3. The SDC is read again with the tree built, and timing is repaired.
+# 3. The SDC is read again with the tree built, the scan chains are
+#    reordered by clock leaf (flow/scan_order.tcl), and timing is repaired.
 set block [ord::get_db_block]
 
 # root net of a tree net: follow drivers up through the tree's buffers
@@ -76,6 +78,92 @@ foreach level [lsort -integer -decreasing [dict keys $tree_levels]] {
     }
 }
 utl::info FLW 906 "Moved $moved clock tree buffers to the centroid of their loads."
+
+# Tree buffers whose centroid falls in the keep-out
+#
+# Legalized to the nearest edge of the keep-out, such a buffer can end up on
+# the far side from its driver or its loads. In run route-4 the west half's
+# level-1 buffer stood on the keep-out's north edge and its level-2 child on
+# the south edge, so the net between them went round the keep-out, and the
+# west port registers came 57.6 ps after the port registers' mean at SS (at
+# most 55.6). Top down, each such buffer goes instead to the point just
+# outside one of the four edges that gives the shortest path from its driver
+# to its farthest load, paths being taken round the keep-out.
+set ::npu_keepout ""
+set keepout ""
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {$keepout eq "" || [$box getDX] * [$box getDY] > [$keepout getDX] * [$keepout getDY]} {
+        set keepout $box
+    }
+}
+set ::npu_keepout $keepout
+
+proc keepout_distance {from to} {
+    set box $::npu_keepout
+    lassign $from px py
+    lassign $to qx qy
+    set distance [expr {abs($px - $qx) + abs($py - $qy)}]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    if {min($px, $qx) <= $x0 && max($px, $qx) >= $x1 && min($py, $qy) >= $y0 && max($py, $qy) <= $y1} {
+        incr distance [expr {2 * min(min($py, $qy) - $y0, $y1 - max($py, $qy))}]
+    } elseif {min($py, $qy) <= $y0 && max($py, $qy) >= $y1 && min($px, $qx) >= $x0 && max($px, $qx) <= $x1} {
+        incr distance [expr {2 * min(min($px, $qx) - $x0, $x1 - max($px, $qx))}]
+    }
+    return $distance
+}
+
+set rerouted_buffers 0
+if {$keepout ne ""} {
+    set clearance [ord::microns_to_dbu 1.0]
+    foreach level [lsort -integer [dict keys $tree_levels]] {
+        foreach inst [dict get $tree_levels $level] {
+            lassign [$inst getLocation] cx cy
+            if {$cx < [$keepout xMin] - $clearance || $cx > [$keepout xMax] + $clearance
+                || $cy < [$keepout yMin] - $clearance || $cy > [$keepout yMax] + $clearance} {
+                continue
+            }
+            set input_net [[$inst findITerm A] getNet]
+            set driver [$input_net getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set source [[$driver getInst] getLocation]
+            set loads {}
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lappend loads [[$iterm getInst] getLocation]
+                }
+            }
+            set width [[$inst getMaster] getWidth]
+            set height [[$inst getMaster] getHeight]
+            set candidates [list \
+                [list $cx [expr {[$keepout yMax] + $clearance}]] \
+                [list $cx [expr {[$keepout yMin] - $clearance - $height}]] \
+                [list [expr {[$keepout xMin] - $clearance - $width}] $cy] \
+                [list [expr {[$keepout xMax] + $clearance}] $cy]]
+            set best ""
+            set best_length 0
+            foreach candidate $candidates {
+                set farthest 0
+                foreach load $loads {
+                    set farthest [expr {max($farthest, [keepout_distance $candidate $load])}]
+                }
+                set length [expr {[keepout_distance $source $candidate] + $farthest}]
+                if {$best eq "" || $length < $best_length} {
+                    set best $candidate
+                    set best_length $length
+                }
+            }
+            $inst setLocation {*}$best
+            incr rerouted_buffers
+        }
+    }
+}
+utl::info FLW 914 "Placed $rerouted_buffers clock tree buffers beside the keep-out, on the side of the shortest path."
 
 # register clock pins, grouped by the root of their net
 set leaves {}
@@ -153,6 +241,9 @@ utl::info FLW 903 "Hung [llength $::npu_sram_clocks] SRAM clock pins on the regi
 # again now that the tree exists, and only then is timing repaired.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+source $::env(FLOW_DIR)/scan_order.tcl
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -80,3 +80,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_lane_rate_pct"
 min = 95
+
+# outline fixed at RTL freeze: die 244.674 x 167.40 um, 54% utilization
+# over the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 40959.0

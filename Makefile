@@ -61,9 +61,9 @@ synth: netlist
 	$(call flow_stage,synth,netlist,$(SYNTH_INPUTS),cp $(abspath constraints/raiatea_npu_flow.sdc) $(FLOW_RESULTS)/1_2_yosys.sdc \
 		&& $(ORFS) do-1_synth,1_synth.odb)
 
-# The stock macro placer is skipped: it checks each macro's unrotated outline
-# against the core and refuses the rotated weight-store strips. The macros are
-# placed by the floorplan hook instead.
+# The macros are placed by the floorplan hook (flow/macro_place.tcl), each
+# shifted onto the routing tracks of its pin layer, so the stock macro
+# placement step is skipped.
 FLOORPLAN_STEPS = $(ORFS) do-2_1_floorplan && \
 	cp $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_floorplan_macro.odb && \
 	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
@@ -150,7 +150,7 @@ bump-sources:
 
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 
-.PHONY: ci cases views reset-xcheck scan-shift scan-shift-test check-vt check-vt-test clock-report signoff
+.PHONY: ci cases views layout-units reset-xcheck scan-shift scan-shift-test check-vt check-vt-test clock-report signoff
 ci:
 	scripts/ci.sh
 
@@ -159,6 +159,9 @@ cases:
 
 views:
 	python3 scripts/macro_views.py build/views
+
+layout-units:
+	python3 scripts/layout_units.py $(FLOW_RESULTS)/6_final.def runs/layout_units.png
 
 reset-xcheck:
 	scripts/reset_xcheck.sh
@@ -188,3 +191,5 @@ signoff: final views
 		SCAN_DB=$(FINAL_DB) SCAN_ORDER=$(abspath $(FLOW_RESULTS))/scan_chains_cts.txt \
 		VT_DB=$(FINAL_DB) LEGAL_DB=$(FINAL_DB) || status=1; \
 	exit $$status
+include flow/virus.mk
+include flow/handoff.mk

@@ -496,7 +496,12 @@ Scan
 Full scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``.
 Chains 0 to 6 are on ``core_clk`` and chain 7 is on ``ring_clk``. The scan
 ports stand in the RTL, with ``scan_out`` driven low, and the chains are
-stitched after placement.
+stitched after placement. Once the clock tree is built, each chain is
+reordered so that neighbours share a clock leaf wherever they can. A shift
+path between two leaves sees their skew (up to about 90 ps between a gated
+lane register and an ungated one), while within a leaf it sees almost none.
+A chain keeps its flops and its last flop, so no chain ends on a
+synchronizer's first stage.
 
 
 Floorplan
@@ -565,7 +570,9 @@ estimated on M5. Its root buffer stands east of the keep-out, near the middle
 of the die. Below the root, each tree buffer is moved to the centroid
 of its loads, deepest level first: the keep-out is a placement blockage in
 the west half, and the builder's branch points there were otherwise
-legalized to its east edge, far from the registers they drive. The SRAM
+legalized to its east edge, far from the registers they drive. A buffer
+whose centroid falls in the keep-out goes beside whichever edge gives the
+shortest path round the keep-out from its driver to its farthest load. The SRAM
 clock pins are taken off before the tree is built. Each then gets a leaf
 buffer of its own beside the pin, driven from the tree net that drives the
 leaf buffer of the register nearest the pin, so that the SRAMs see the

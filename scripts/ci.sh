@@ -1,7 +1,6 @@
 #!/bin/bash
 # Checks run on every landing. Each step is counted, and the last line gives
-# the totals. The sign-off function checks run beside the flow, and the checks
-# on the placed database run beside each other.
+# the totals.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,63 +10,108 @@ failures=()
 pids=()
 names=()
 mkdir -p build/ci
+rm -f build/ci/*.status
 
-tally() {
-    local name=$1 status=$2
+clock() {
+    printf '%dm%02ds' $(($1 / 60)) $(($1 % 60))
+}
+
+# run NAME COMMAND...: the step's log, and its status and times for report
+run() {
+    local name=$1
+    shift
+    local began=$SECONDS
+    "$@" >"build/ci/$name.log" 2>&1
+    local status=$?
+    echo "$status $began $SECONDS" >"build/ci/$name.status"
+    return $status
+}
+
+report() {
+    local name=$1 status=1 began=0 ended=$SECONDS
+    if [ -f "build/ci/$name.status" ]; then
+        read -r status began ended <"build/ci/$name.status"
+    else
+        echo "$name left no status" >>"build/ci/$name.log"
+    fi
+    local times="$(clock $((ended - began))), from $(clock "$began") to $(clock "$ended")"
     if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
-        echo "=== $name: pass"
+        echo "=== $name: pass ($times)"
         tail -4 "build/ci/$name.log"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "=== $name: FAIL (build/ci/$name.log)"
+        echo "=== $name: FAIL ($times, build/ci/$name.log)"
         tail -30 "build/ci/$name.log"
     fi
 }
 
 step() {
-    local name=$1
-    shift
-    "$@" > "build/ci/$name.log" 2>&1
-    tally "$name" $?
+    run "$@"
+    local status=$?
+    report "$1"
+    return $status
 }
 
 background() {
-    local name=$1
-    shift
-    "$@" > "build/ci/$name.log" 2>&1 &
+    run "$@" &
     pids+=($!)
-    names+=("$name")
+    names+=("$1")
 }
 
 collect() {
     local index
     for index in "${!pids[@]}"; do
         wait "${pids[$index]}"
-        tally "${names[$index]}" $?
+        report "${names[$index]}"
     done
     pids=()
     names=()
 }
 
-placed=build/flow/results/asap7/raiatea_npu/base/3_3_place_gp.odb
+# A step whose input was never made fails without running.
+not_run() {
+    local reason=$1
+    shift
+    local name
+    for name in "$@"; do
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL (not run: $reason)"
+    done
+}
 
+placed=build/flow/results/asap7/raiatea_npu/base/3_3_place_gp.odb
+placed_checks=(signoff-early check-placed-test flow-place-detail)
+legal_checks=(check-floorplan check-floorplan-test scan-shift scan-shift-test check-vt check-vt-test)
+
+# Function checks beside the flow
+# The flow's stages keep their fixed 8 threads, and the function checks take 6
+# of the machine's 15. They end long before global placement does, which
+# leaves the room for the checks on the placed databases.
 step views make views
 background signoff-function signoff run signoff/raiatea_npu.toml --only lock,design,bench,coverage,mutants \
-    -j 4 --out build/ci/signoff-function
-step model-tests python3 -m unittest
-step reset-xcheck scripts/reset_xcheck.sh
-step flow-place make place-detail
+    -j 6 --out build/ci/signoff-function
+background model-tests python3 -m unittest
+background reset-xcheck scripts/reset_xcheck.sh
 
-background signoff-early signoff run signoff/raiatea_npu.toml --early "$placed" -j 2 --out build/ci/signoff-early
-background scan-shift make scan-shift
-background scan-shift-test make scan-shift-test
-step check-floorplan make check-floorplan
-step check-floorplan-test make check-floorplan-test
-step check-placed-test make check-placed-test
-step check-vt make check-vt
-step check-vt-test make check-vt-test
+# Global placement and its checks
+# The checks on the global placement run while the detailed placement goes on.
+if step flow-place make place; then
+    background signoff-early signoff run signoff/raiatea_npu.toml --early "$placed" -j 2 --out build/ci/signoff-early
+    background check-placed-test make check-placed-test
+
+    if step flow-place-detail make place-detail; then
+        for name in "${legal_checks[@]}"; do
+            background "$name" make "$name"
+        done
+    else
+        not_run "flow-place-detail failed" "${legal_checks[@]}"
+    fi
+else
+    not_run "flow-place failed" "${placed_checks[@]}" "${legal_checks[@]}"
+fi
 collect
 
 [ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"

@@ -1,0 +1,266 @@
+#!/usr/bin/env python3
+"""Hand-off views against the routed block: python3 scripts/handoff_check.py VIEWS_DIR WORK_DIR."""
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+CORNERS = ["SS", "TT", "FF"]
+RESETS = {"core_rst_n", "ring_rst_n"}
+SIGNAL_TOP_LAYER = 7
+SUPPLY_LAYER = "M9"
+
+# Tolerances in ps. The model's setup and hold arcs carry no OCV derate, while
+# the block's own paths are derated 5% early and late on clock and data, so on
+# inputs the model may read up to a tenth of the clock's arrival better.
+MARGIN_PS = 10.0
+INPUT_OCV_SHARE = 0.10
+
+views, work = Path(sys.argv[1]), Path(sys.argv[2])
+work.mkdir(parents=True, exist_ok=True)
+lines = []
+failed = False
+
+
+def say(text, failure=False):
+    global failed
+    failed |= failure
+    lines.append(text)
+    print(text, flush=True)
+
+
+def stop(text):
+    say(f"FAIL {text}", True)
+    finish()
+
+
+def finish():
+    say("HANDOFF CHECK FAIL" if failed else "HANDOFF CHECK PASS")
+    (work / "report.txt").write_text("\n".join(lines) + "\n")
+    sys.exit(1 if failed else 0)
+
+
+def setting(name):
+    value = os.environ.get(name, "")
+    if not value:
+        stop(f"settings: {name} is not set")
+    return value
+
+
+# Inputs
+lef_file = views / "raiatea_npu.lef"
+netlist_file = views / "raiatea_npu.v"
+liberty_files = {corner: views / f"raiatea_npu_{corner.lower()}.lib" for corner in CORNERS}
+for path in [lef_file, netlist_file, *liberty_files.values()]:
+    if not path.is_file():
+        stop(f"inputs: {path} does not exist (make handoff-views)")
+
+# Ports of the netlist
+text = netlist_file.read_text(errors="replace")
+start = text.find("module raiatea_npu ")
+first_wire = re.compile(r"^\s*wire\b", re.M).search(text, start)
+if start < 0 or not first_wire:
+    stop(f"netlist: no module raiatea_npu with wires in {netlist_file}")
+declarations = re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", text[start:first_wire.start()], re.M)
+if not declarations:
+    stop(f"netlist: no port declarations in {netlist_file}")
+ports = {}
+for direction, high, low, name in declarations:
+    if high:
+        for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+            ports[f"{name}[{bit}]"] = direction
+    else:
+        ports[name] = direction
+
+# Abstract: pins, their layers and sides, supply pins and obstructions
+lef = lef_file.read_text()
+size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", lef, re.M)
+if not size:
+    stop(f"abstract: no SIZE in {lef_file}")
+width, height = float(size[1]), float(size[2])
+pins = {}
+for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", lef, re.M | re.S):
+    name, block = match[1], match[2]
+    use = re.search(r"USE\s+(\w+)", block)
+    direction = re.search(r"DIRECTION\s+(\w+)", block)
+    shapes = []
+    layer = None
+    for word in re.finditer(r"LAYER\s+(\S+)\s*;|RECT\s+([-\d.\s]+);", block):
+        if word[1]:
+            layer = word[1]
+        else:
+            shapes.append((layer, *map(float, word[2].split())))
+    pins[name] = {"use": use[1] if use else "SIGNAL", "direction": direction[1] if direction else "", "shapes": shapes}
+obstructions = {}
+obs_block = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", lef, re.M | re.S)
+if obs_block:
+    layer = None
+    for word in re.finditer(r"LAYER\s+(\S+)\s*;|RECT\s+([-\d.\s]+);", obs_block[1]):
+        if word[1]:
+            layer = word[1]
+        else:
+            obstructions.setdefault(layer, []).append(tuple(map(float, word[2].split())))
+
+# The keep-out by the floorplan's rule: side a third of the die height,
+# centred a third of the width in from the west edge, at half height
+side = height / 3
+keepout = (width / 3 - side / 2, height / 2 - side / 2, width / 3 + side / 2, height / 2 + side / 2)
+
+problems = []
+signal_pins = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+for name in sorted(set(ports) ^ set(signal_pins)):
+    problems.append(f"{name} is {'in the netlist only' if name in ports else 'in the abstract only'}")
+for name, pin in sorted(signal_pins.items()):
+    if not pin["shapes"]:
+        problems.append(f"{name} has no shape")
+        continue
+    layer, x0, y0, x1, y1 = pin["shapes"][0]
+    level = re.fullmatch(r"M(\d+)", layer or "")
+    if not level or int(level[1]) > SIGNAL_TOP_LAYER:
+        problems.append(f"{name} is on {layer}, above M{SIGNAL_TOP_LAYER}")
+    if x0 <= 1e-3:
+        found = "west"
+    elif x1 >= width - 1e-3:
+        found = "east"
+    elif y0 <= 1e-3:
+        found = "south"
+    elif y1 >= height - 1e-3:
+        found = "north"
+    else:
+        found = "inside"
+    wanted = "west" if name.startswith(("pix_", "wld_")) else "east" if name.startswith("res_") else "south"
+    if found != wanted:
+        problems.append(f"{name} is on the {found} edge, not {wanted}")
+    elif wanted == "south" and x1 > keepout[0]:
+        problems.append(f"{name} is not west of the keep-out's column")
+    direction = {"INPUT": "input", "OUTPUT": "output"}.get(pin["direction"])
+    if name in ports and direction != ports[name]:
+        problems.append(f"{name} is {pin['direction']} in the abstract and {ports[name]} in the netlist")
+for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+    pin = pins.get(net)
+    if not pin or pin["use"] != use:
+        problems.append(f"no {use} pin {net}")
+    elif not any(shape[0] == SUPPLY_LAYER for shape in pin["shapes"]):
+        problems.append(f"{net} has no shape on {SUPPLY_LAYER}")
+for layer in [f"M{level}" for level in range(1, 10)]:
+    if not any(box[0] <= keepout[0] + 1e-3 and box[1] <= keepout[1] + 1e-3
+               and box[2] >= keepout[2] - 1e-3 and box[3] >= keepout[3] - 1e-3
+               for box in obstructions.get(layer, [])):
+        problems.append(f"no obstruction covers the keep-out on {layer}")
+if problems:
+    say(f"FAIL abstract: {len(problems)} problem(s)", True)
+    for problem in problems[:20]:
+        say(f"    {problem}")
+else:
+    say(f"PASS abstract: {len(signal_pins)} pins on their edges and on M{SIGNAL_TOP_LAYER} or below, "
+        f"VDD and VSS on {SUPPLY_LAYER}, keep-out x {keepout[0]:.2f} to {keepout[2]:.2f} um obstructed on M1 to M9")
+
+# Wrapper: the model and the block's ports, wired straight through
+names = []
+for direction, high, low, name in declarations:
+    if name not in names:
+        names.append(name)
+wrapper = ["module raiatea_npu_wrapper (" + ", ".join(names) + ");"]
+for direction, high, low, name in declarations:
+    wrapper.append(f"  {direction} {f'[{high}:{low}] ' if high else ''}{name};")
+wrapper.append("  raiatea_npu u_npu (" + ", ".join(f".{name}({name})" for name in names) + ");")
+wrapper.append("endmodule")
+wrapper_file = work / "raiatea_npu_wrapper.v"
+wrapper_file.write_text("\n".join(wrapper) + "\n")
+
+
+def run_ports(label, environment):
+    table = work / f"{label}.tsv"
+    log = work / f"{label}.log"
+    table.unlink(missing_ok=True)
+    command = ["openroad", "-no_init", "-no_splash", "-threads", setting("HANDOFF_THREADS"), "-exit",
+               str(Path(__file__).with_name("handoff_ports.tcl"))]
+    with open(log, "w") as handle:
+        status = subprocess.run(command, env={**os.environ, **environment, "PORTS_OUT": str(table)},
+                                stdout=handle, stderr=subprocess.STDOUT).returncode
+    if status != 0 or "PORTS DONE" not in log.read_text(errors="replace") or not table.is_file():
+        stop(f"{label}: the session did not finish (status {status}, see {log})")
+    references, rows = {}, {}
+    for line in table.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "reference" and len(fields) == 5:
+            references[fields[1]] = (float(fields[3]), float(fields[4]))
+        elif fields[0] == "port" and len(fields) == 9:
+            rows[fields[1]] = {"direction": fields[2],
+                               "max": None if fields[4] == "none" else (fields[3], float(fields[4]), fields[5]),
+                               "min": None if fields[7] == "none" else (fields[6], float(fields[7]), fields[8])}
+        else:
+            stop(f"{label}: unreadable line in {table}: {line[:80]}")
+    return references, rows
+
+
+for corner in CORNERS:
+    common = {"PORTS_LIBS": setting(f"HANDOFF_LIBS_{corner}"), "PORTS_SDC": setting("HANDOFF_SDC")}
+    block_references, block = run_ports(f"block_{corner.lower()}", {
+        **common, "PORTS_DB": setting("HANDOFF_DB"), "PORTS_SPEF": setting("HANDOFF_SPEF")})
+    model_references, model = run_ports(f"model_{corner.lower()}", {
+        **common, "PORTS_MODEL": str(liberty_files[corner]), "PORTS_TECH_LEF": setting("HANDOFF_TECH_LEF"),
+        "PORTS_ABSTRACT": str(lef_file), "PORTS_WRAPPER": str(wrapper_file)})
+
+    if set(block) != set(model) or set(block) != {name for name in ports if name not in ("core_clk", "ring_clk")}:
+        stop(f"{corner}: the block and the wrapper time different ports")
+
+    # The block's budgets count from its reference register, the wrapper's
+    # from the clock's edge, so the wrapper's slacks are moved by the
+    # difference before they are compared. The reference sits in an input's
+    # arrival and in an output's required time.
+    groups = {}
+    skipped = []
+    for name in sorted(block):
+        direction = block[name]["direction"]
+        for side in ("max", "min"):
+            ours, theirs = block[name][side], model[name][side]
+            if (ours is None) != (theirs is None):
+                say(f"FAIL {corner} {name}: {side} path in the {'block' if theirs is None else 'model'} only", True)
+                continue
+            if ours is None:
+                continue
+            if ours[0] != theirs[0]:
+                say(f"FAIL {corner} {name}: clock {ours[0]} in the block, {theirs[0]} in the model", True)
+                continue
+            if name in RESETS:
+                skipped.append(f"{name} {side}")
+                continue
+            index = 0 if side == "max" else 1
+            shift = block_references[ours[0]][index] - model_references[ours[0]][index]
+            sign = {("input", "max"): -1, ("input", "min"): 1, ("output", "max"): 1, ("output", "min"): -1}[direction, side]
+            moved = theirs[1] + sign * shift
+            groups.setdefault((direction, side), []).append((moved - ours[1], name, ours[1], moved, block_references[ours[0]][0]))
+
+    say(f"{corner}: references core_clk {block_references['core_clk'][0]:.1f}/{block_references['core_clk'][1]:.1f} ps, "
+        f"ring_clk {block_references['ring_clk'][0]:.1f}/{block_references['ring_clk'][1]:.1f} ps (late/early) in the block")
+    for (direction, side), rows in sorted(groups.items()):
+        label = f"{corner} {direction}s {'setup' if side == 'max' else 'hold'}"
+        rows.sort()
+        worst_block = min(rows, key=lambda row: row[2])
+        worst_model = min(rows, key=lambda row: row[3])
+        summary = (f"{len(rows)} ports, worst slack {worst_block[2]:.1f} ps ({worst_block[1]}) in the block, "
+                   f"{worst_model[3]:.1f} ps ({worst_model[1]}) from the model, model - block {rows[0][0]:+.1f} to {rows[-1][0]:+.1f} ps")
+        if direction == "output" and side == "min":
+            say(f"NOTE {label}: {summary}. Not compared: the model gives hold the latest clock-to-output delay.")
+            continue
+        share = INPUT_OCV_SHARE if direction == "input" else 0.0
+        wrong = [row for row in rows if row[0] < -MARGIN_PS or row[0] > MARGIN_PS + share * row[4]]
+        allowed = f"{-MARGIN_PS:+.0f} to +{MARGIN_PS:.0f} ps" + (f" + {share:.0%} of the reference" if share else "")
+        if wrong:
+            say(f"FAIL {label}: {len(wrong)} ports outside {allowed}", True)
+            for difference, name, ours, moved, reference in sorted(wrong, key=lambda row: -abs(row[0]))[:10]:
+                say(f"    {name}: block {ours:.1f} ps, model {moved:.1f} ps ({difference:+.1f})")
+        else:
+            say(f"PASS {label}: {summary} (allowed {allowed})")
+    if skipped:
+        say(f"{corner}: not compared: {', '.join(skipped)} (bounded by set_max_delay, not by a port budget)")
+    at_sram = sorted({name for name in block for side in ("max", "min")
+                      if block[name][side] and re.match(r"fake(ram|regfile)", block[name][side][2])})
+    if at_sram:
+        say(f"NOTE {corner}: port paths at an SRAM, whose views are typical only: {', '.join(at_sram)}")
+    else:
+        say(f"{corner}: no port path starts or ends at an SRAM")
+
+finish()

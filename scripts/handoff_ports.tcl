@@ -1,0 +1,87 @@
+# Port slacks of the block, or of its Liberty model in a wrapper, at one corner (func mode)
+
+foreach name {PORTS_LIBS PORTS_SDC PORTS_OUT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "PORTS FAIL: $name is not set"
+        exit 1
+    }
+}
+
+suppress_message STA 1212
+foreach lib $::env(PORTS_LIBS) {
+    read_liberty $lib
+}
+
+# The block from its database and parasitics, or the model in a wrapper that
+# has the block's ports and nothing else
+if {[info exists ::env(PORTS_DB)]} {
+    read_db $::env(PORTS_DB)
+    read_spef $::env(PORTS_SPEF)
+} else {
+    read_liberty $::env(PORTS_MODEL)
+    read_lef $::env(PORTS_TECH_LEF)
+    read_lef $::env(PORTS_ABSTRACT)
+    read_verilog $::env(PORTS_WRAPPER)
+    link_design raiatea_npu_wrapper
+}
+set ::clock_tree_built 1
+source $::env(PORTS_SDC)
+
+# The SDC's arrival queries fix each net's reduced parasitics, which its later
+# commands do not reach, so the parasitics are read again as sign-off does.
+if {[info exists ::env(PORTS_DB)]} {
+    read_spef $::env(PORTS_SPEF)
+}
+
+set out [open $::env(PORTS_OUT) w]
+
+# Reference arrivals
+# The budgets count from the register nearest the mean clock arrival. The
+# wrapper has no register, so its budgets count from the clock's edge.
+foreach clock {core_clk ring_clk} {
+    set words [at_mean_arrival $clock]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} {
+        puts $out [join [list reference $clock none 0 0] \t]
+        continue
+    }
+    set pin [lindex $words $at+1]
+    puts $out [join [list reference $clock [get_full_name $pin] \
+        [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]] \t]
+}
+
+# Worst path of each port, setup and hold
+proc far_end {path_end direction} {
+    set pin [get_property $path_end [expr {$direction eq "input" ? "endpoint" : "startpoint"}]]
+    set cells [get_cells -quiet -of_objects $pin]
+    if {![llength $cells]} {
+        return port
+    }
+    return [get_property $cells ref_name]
+}
+
+set ports 0
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    set row [list port $name $direction]
+    foreach side {max min} {
+        if {$direction eq "input"} {
+            set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        } else {
+            set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        }
+        if {![llength $ends]} {
+            lappend row none none none
+            continue
+        }
+        set path_end [lindex $ends 0]
+        set clock [get_property $path_end [expr {$direction eq "input" ? "startpoint_clock" : "endpoint_clock"}]]
+        set clock_name [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+        lappend row $clock_name [format %.2f [get_property $path_end slack]] [far_end $path_end $direction]
+    }
+    puts $out [join $row \t]
+    incr ports
+}
+close $out
+puts "PORTS DONE: $ports ports"

@@ -99,12 +99,21 @@ route: cts
 # ECO rounds on the routed 5_3_fillcell.odb, each in a fresh session, until
 # one's extraction is clean or ECO_ROUNDS have run. The last round's database
 # becomes 5_route.odb, which the last stage reads (flow/eco.tcl).
+# A round whose detailed routing stops on a pin without access (DRT-1231) is
+# run again, at most twice, with the nets of the pins named so far routed
+# again as well.
 ECO_ROUNDS ?= 3
 ECO_LOG = $(FLOW_WORK)/logs/asap7/raiatea_npu/base/5_4_eco_$$round.log
-ECO_STEPS = rm -f $(FLOW_RESULTS)/5_4_eco_*.odb && \
+ECO_PINS = $(FLOW_RESULTS)/5_4_eco_$${round}_pins.txt
+ECO_STEPS = rm -f $(FLOW_RESULTS)/5_4_eco_*.odb $(FLOW_RESULTS)/5_4_eco_*_pins.txt && \
 	for round in $$(seq $(ECO_ROUNDS)); do \
-		$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_ROUND=$$round \
-			RUN_LOG_NAME_STEM=5_4_eco_$$round && grep -q "ECO DONE" $(ECO_LOG) || exit 1; \
+		for attempt in 1 2 3; do \
+			$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_ROUND=$$round \
+				RUN_LOG_NAME_STEM=5_4_eco_$$round && grep -q "ECO DONE" $(ECO_LOG) && break; \
+			grep -q "DRT-1231" $(ECO_LOG) && [ $$attempt -lt 3 ] || exit 1; \
+			cp $(ECO_LOG) $(FLOW_WORK)/logs/asap7/raiatea_npu/base/5_4_eco_$${round}_attempt$$attempt.log; \
+			sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOG) >> $(ECO_PINS); \
+		done; \
 		last=$$round; \
 		if grep -q "ECO CLEAN" $(ECO_LOG); then break; fi; \
 	done && cp $(FLOW_RESULTS)/5_4_eco_$$last.odb $(FLOW_RESULTS)/5_route.odb

@@ -294,6 +294,28 @@ dict for {name entry} $before_insts {
         incr removed_count
     }
 }
+# Pins that an earlier attempt of this round could not reach (DRT-1231).
+# Their nets are routed again too: left with their wires, nets next to the
+# new cells can lose every access point in the router's later passes.
+set retry_nets {}
+set retry_file $::env(RESULTS_DIR)/5_4_eco_${eco_round}_pins.txt
+if {[file exists $retry_file]} {
+    set retry_in [open $retry_file]
+    foreach pin_name [split [string trim [read $retry_in]] "\n"] {
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            eco_fail "no instance for pin $pin_name in $retry_file"
+        }
+        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set retry_nets [[$iterm getNet] getName] 1
+        }
+    }
+    close $retry_in
+    utl::info FLW 916 "Routing again [dict size $retry_nets] nets of pins without access in an earlier attempt."
+}
+
 set rerouted 0
 set clock_nets_rerouted {}
 foreach net [$block getNets] {
@@ -301,7 +323,8 @@ foreach net [$block getNets] {
         continue
     }
     set name [$net getName]
-    set dirty [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+    set dirty [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]
+        || [dict exists $retry_nets $name]}]
     if {!$dirty} {
         foreach iterm [$net getITerms] {
             if {[dict exists $changed_insts [[$iterm getInst] getName]]} {

@@ -16,6 +16,7 @@ route-2         39ba8ec     clock tree          as        route-1     as route-1
 route-3         b05eaab     GDS, sign-off       -45.4     -100        -29.0 ps     0         0     cells 9,886, die 40,407
 freeze-place    923c572+    detailed placement  +27.1     0           not read     n/r       n/r   cells 9,115, die 40,958
 route-4         17e2aa0     GDS, sign-off       +14.3     0           -41.6 ps     0         0     cells 9,828, die 40,958
+closure-1       6ef859c     GDS, sign-off       +27.7     0           none         0         0     cells 9,603, die 40,958
 ==============  ==========  ==================  ========  ==========  ===========  ========  ====  ===========================
 
 The bench, coverage and mutant results on the RTL are in ``bench.rst``.
@@ -28,11 +29,15 @@ sign-off's sum over the failing endpoints); its figures are also in
 ``signoff.csv``, written by ``signoff run --record``. Run freeze-place is
 commit 923c572 with the frozen cell-area setting of the commit after it. The
 route-4 figures are its whole sign-off run's (setup at SS, hold at FF, one
-endpoint), with its record in ``signoff.csv``.
+endpoint), with its record in ``signoff.csv``. The closure-1 figures are its
+whole sign-off run's (hold +4.8 ps at FF); ``signoff.csv`` now holds them.
 
-The layout picture of run route-4 is ``layout_route.png``: the keep-out
-(orange), the feature-row pairs north and south of it, the decoded-weight
-buffers in one column against the west weight-store bank, and the two upright
-weight-store banks facing each other. ``layout_place.png`` is the earlier
-floorplan of run place-lanes3, with the weight store turned. ``ir_vdd.png`` is
-route-4's VDD drop map (red is the worst drop, 13.2 mV).
+The layout picture of run closure-1 is ``layout_units.png`` (``make
+layout-units``): the placed cells coloured by unit, the SRAMs and the
+keep-out outlined, and a tick for each pin on its edge. ``ir_vdd.png`` and
+``ir_vss.png`` are closure-1's drop maps (``make ir-maps``), red being the
+worst drop of either rail (13.2 mV), with each rail's landings and feed
+points in black. ``layout_route.png`` is route-4's routed layout and
+``layout_place.png`` the earlier floorplan of run place-lanes3, with the
+weight store turned. ``handoff-views.rst`` records the check of the hand-off
+views against the block.

@@ -1,0 +1,248 @@
+Raiatea-NPU integration notes
+=============================
+
+``raiatea_npu`` is one flat hard block in ASAP7. It sits on the logic die
+beside the TSV field that brings the pixel data down from the sensor die, and
+that field passes through a square hole in the block's west third. The supply
+comes from the package bumps straight onto the block's own M9 straps, and the
+signal pins are on the west, south and east edges. What the ports do is in the
+Raiatea-NPU interface, and how the block works is in the Raiatea-NPU
+specification.
+
+Figures measured on a layout name the run that gave them. For now that is
+closure-1, the frozen outline taken to GDS and through a whole sign-off run (see
+the table of runs). A later run will replace them. Figures without a run are
+fixed settings of the design.
+
+
+Outline and pins
+----------------
+
+The die is 244.674 x 167.40 um and was fixed at RTL freeze. The core lies one
+row height (0.27 um) inside it on every side. The TSV keep-out is blocked for
+cells and for routing on M1 to M9, and nothing of the die top may cross it on
+any layer either.
+
+Signal pins are 24 x 192 nm shapes at the die edge, on M4 along the west and
+east edges and on M5 along the south edge. The north edge has no pins. The
+pixel and weight-load ports are on the west edge, the result port on the east,
+and the clocks, resets, ring and test ports on the south edge west of the
+keep-out.
+
+The tables below are generated from the final database by ``make pin-table``
+and were last made from closure-1's ``6_final.odb``.
+
+.. include:: integration_pins.rst
+
+Aspect ratio
+~~~~~~~~~~~~
+
+The outline is 1.46:1 rather than near 2:1. The two weight-store banks
+(``fakeram7_2048x39``) are 166.6 um tall. The plan turned them by 90 degrees
+into strips along the north and south edges, which the kit's abstract allows,
+but then no pin of a bank can be reached. Each pin is a 24 nm square on M4 at
+the edge of the macro's M1 to M4 obstruction, and any M4 shape that touches it
+enters the obstruction (row R1 and its outcome in the Raiatea-NPU design
+review). The banks therefore stand upright and set the core height at
+166.86 um, and 54% utilization over the core less the keep-out sets the width.
+A 2:1 core of that height would hold the same cells at about 39%. The miss
+stays listed as ``aspect`` in the sign-off pending list.
+
+Every macro stands upright (R0 or mirrored about the vertical axis). A
+production memory that allows only the cell rows' orientation fits the same
+floorplan.
+
+
+Supply
+------
+
+The block has no supply pins on its edges. Its VDD and VSS pins are its M9
+straps, each 1.6 um wide. Each net has a strap every 10 um, with VDD centred at
+x = 9.77 um plus multiples of 10 um and VSS 5 um to the west of each. The
+straps run the height of the die and stop at the keep-out. The package's bumps
+land on them.
+
+======================================  ==========================================
+Bump array                              Value
+======================================  ==========================================
+first bump from the die's SW corner     (27.5, 33.7) um
+pitch                                   50 um in x and y
+positions                               5 columns, 3 rows
+net                                     VDD where column plus row is even (the
+                                        first bump is VDD), VSS elsewhere
+left out                                (77.5, 83.7) um, inside the keep-out
+bumps on the block                      7 VDD, 7 VSS
+landing                                 20 um square centred on the bump
+======================================  ==========================================
+
+Every landing covers two straps of its own net and two of the other. A landing
+must therefore join only its own net's two straps, through vias from the kit's
+Pad layer above M9, because a solid 20 um square on M9 would short the rails.
+The offset is derived under "Floorplan" in the Raiatea-NPU specification.
+Sign-off's IR analysis feeds each rail at three points along each of its two
+straps under every landing.
+
+IR drop budget
+~~~~~~~~~~~~~~
+
+The specification allows a static drop of 3% of the 0.7 V supply (21 mV)
+per rail at 1.25 times the power-virus power. The die top and the package
+share this limit with the block, since their drops add. The block's own drop,
+from the landings to the cells, was measured at the virus power on closure-1,
+and static drop scales linearly with current.
+
+====  ========================  =====================  =======================
+Rail  At virus power            At 1.25 x virus power  Left above the block
+====  ========================  =====================  =======================
+VDD   13.2 mV (1.88%)           16.4 mV (2.35%)        4.6 mV (0.65%)
+VSS   12.1 mV (1.73%)           15.1 mV (2.16%)        5.9 mV (0.84%)
+====  ========================  =====================  =======================
+
+The block's figure takes the feed points as ideal, so the bumps, the package
+and anything between them and the landings must fit in the last column. The
+virus power on closure-1 is 47.48 mW, which is 68 mA per rail at 0.7 V and 85 mA
+at 1.25 times, shared by seven bumps on each rail. ``make ir-maps`` draws the
+drop maps of both rails from sign-off's IR results and prints these figures,
+and ``make virus-activity`` writes the virus's activity on the final netlist.
+
+
+Clocks and port budgets
+-----------------------
+
+``core_clk`` (1.111 ns, and 10 ns in scan shift) and ``ring_clk`` (10 ns) are
+asynchronous to each other and need no phase or frequency relation. Both trees
+are inside the block, and the SRAM clock pins are on the ``core_clk`` tree
+with the registers. The mean clock arrival at the block's registers, from the
+clock pin, was measured by sign-off on closure-1 with extracted parasitics:
+
+============  ======  ======  ======
+Clock         SS      TT      FF
+============  ======  ======  ======
+``core_clk``  337 ps  260 ps  217 ps
+``ring_clk``  74 ps   56 ps   46 ps
+============  ======  ======  ======
+
+The port budgets are listed under "Integration notes" in the Raiatea-NPU
+interface. Each is counted from this mean arrival, not from the clock pin, and
+holds both ways (as the maximum delay outside the block, with a minimum of
+zero). The die top should therefore clock the registers that drive and take
+the block's ports at the same time as the block's registers, that is, balance
+its tree to the pin arrival plus the insertion delay above at each corner. Any
+offset comes out of one side of the budget. A top register clocked early gives
+the paths into the block more setup time and the paths out of it less, and the
+reverse for hold, which assumes that no input changes before the mean
+arrival.
+
+For example, the pixel port's 445 ps run from the block registers' mean
+arrival to ``pix_data`` settling at the pin. If the image signal processor's
+output register is clocked 337 ps after the ``core_clk`` pin at SS, its clock
+to output and its wire to the pin must fit in those 445 ps.
+
+The block's own port registers lie within 29.9 ps of the mean at every
+corner (closure-1), against a limit of 55.6 ps.
+
+
+Resets
+------
+
+Each domain has its own active-low reset pin, asserted asynchronously and
+released through a two-flop synchronizer inside the block. All other flops
+reset synchronously, so the clock must run while the reset is held, for at
+least two cycles of that domain's clock. The two resets need no order, and
+either can be asserted at any time.
+
+The core domain (``core_rst_n``, ``core_clk``) comes up as follows:
+
+#. Assert ``core_rst_n`` for at least two ``core_clk`` cycles with the clock
+   running. ``pix_ready``, ``wld_ready`` and ``res_valid`` fall at once.
+#. Release it. ``pix_ready`` and ``wld_ready`` rise after the third
+   ``core_clk`` edge, so the first word can be taken on the fourth.
+#. With ``CTRL.RUN`` clear, load the weight image over the weight-load port
+   from word 0, which carries ``wld_first``.
+#. Set ``CTRL.RUN`` over the ring. The next pixel word with ``pix_first``
+   starts a frame.
+
+The ring domain (``ring_rst_n``, ``ring_clk``) comes up as follows:
+
+#. Assert ``ring_rst_n`` for at least two ``ring_clk`` cycles with the clock
+   running. ``ring_out_valid`` falls at once.
+#. Release it. The node takes no byte on the first three ``ring_clk`` edges,
+   so the ring master starts no packet before the fourth.
+#. Reads of the core's registers return 0 until the first snapshot arrives,
+   within 12 ``ring_clk`` cycles.
+
+A reset of one domain alone drops any transfer in flight between the clocks,
+and a core reset loses the weight image, which must then be loaded again. The
+effect of each reset alone is listed under "Resets" in the Raiatea-NPU
+interface.
+
+
+Test
+----
+
+The signed-off modes are ``func``, ``scan_shift`` and ``mbist``, set by the
+static pins ``test_mode``, ``scan_enable`` and ``mbist_mode`` as listed under
+"Test ports and modes" in the Raiatea-NPU interface. These pins reach the
+logic through buffers only. Sign-off holds them constant in each mode and
+times no path from them, so they must change only while the clocks are
+stopped.
+
+Scan
+~~~~
+
+To enter scan shift, the tester stops both clocks, holds ``core_rst_n`` and
+``ring_rst_n`` high, sets ``test_mode`` and ``scan_enable`` to 1 with
+``mbist_mode`` at 0, and then runs both clocks at 10 ns. ``test_mode`` opens
+every clock gate and drives every internal reset straight from its pin, so a
+low reset pin would clear the chains. Capture, with ``test_mode`` at 1 and
+``scan_enable`` at 0, is not a signed-off mode.
+
+The chains of closure-1:
+
+=======  ============  ===============================  ==========  ==============
+Chain    Clock         Ports                            Flops       ``scan_out``
+=======  ============  ===============================  ==========  ==============
+0 to 5   ``core_clk``  ``scan_in[i]``, ``scan_out[i]``  1,159 each  inverted
+6        ``core_clk``  ``scan_in[6]``, ``scan_out[6]``  1,160       true
+7        ``ring_clk``  ``scan_in[7]``, ``scan_out[7]``  100         true
+=======  ============  ===============================  ==========  ==============
+
+Every scan flop has an inverting output, so a chain of odd length gives its
+data inverted at ``scan_out``. A full load takes 1,160 shift cycles (11.6 us).
+The eight reset-synchronizer flops have an asynchronous set and reset, have no
+scan version and are on no chain. The flow writes the order of the flops in
+each chain beside the database (``scan_chains_cts.txt``, written once the
+clock tree is built), and the order can change with every run.
+``make scan-shift`` passed through all eight chains on closure-1's final
+database.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST runs March C- over all nine SRAMs at once, at speed on ``core_clk``,
+with the sequence listed under "Memory BIST" in the Raiatea-NPU interface.
+``mbist_mode`` is set and cleared only while ``core_rst_n`` is low, a rising
+``mbist_start`` starts the run, and ``mbist_done`` rises 20,483 cycles later
+(22.8 us at 1.111 ns) with ``mbist_fail`` valid beside it. ``mbist_start``
+must fall before ``mbist_mode`` does, or both outputs stay frozen until the
+next core reset. The functional ports must be idle during the run.
+
+The run overwrites every SRAM, the weight store included. After the closing
+core reset the host must load the weight image again and set ``CTRL.RUN``
+before the next frame.
+
+
+Estimates
+---------
+
+The kit's SRAM views (``fakeram7_2048x39``, ``fakeram_256x64`` and
+``fakeregfile_128x64``) are typical only. Sign-off reads the same view at SS,
+TT and FF, with a 10% derate on the SRAMs' delays and checks. The following
+figures rest on these views and are estimates:
+
+* setup and hold on every path into or out of an SRAM, at every corner,
+* the SRAMs' clock arrival, against which the tree balances the registers,
+* the SRAM power, which is the 4.0, 2.5 and 2.0 mW per macro that the
+  specification gives for IR analysis rather than the model's own
+  (23.54 mW of closure-1's 47.48 mW), and with it the supply current and the IR
+  drop above.

@@ -1,0 +1,217 @@
+handoff-views: views of route-4 for the die top, and their check
+================================================================
+
+``make handoff`` builds the views that chip integration reads from the closed
+database (``6_final.odb``, ``.gds``, ``.v`` and ``.spef``), here the routed
+and repaired database of run route-4 (commit 17e2aa0). ``make handoff-check`` then times the
+Liberty models in a wrapper and compares them with the block itself, and
+holds the abstract to the floorplan's rules. The abstract and the three
+models are committed in ``views/``, and every whole sign-off run compares
+them with the ones just built (``[[rebuilt]]`` in the sign-off
+configuration).
+
+Views
+-----
+
+================================  =================================================================
+File in ``build/handoff``         Contents
+================================  =================================================================
+``raiatea_npu.gds``               layout, the flow's ``6_final.gds``
+``raiatea_npu.v``                 netlist without fill, tap and decap cells (74,585 cells, 9 SRAMs)
+``raiatea_npu_physical.v``        netlist with them and with the supply pins (191,452 cells)
+``raiatea_npu.lef``               abstract from ``write_abstract_lef -bloat_occupied_layers``
+``raiatea_npu_{ss,tt,ff}.lib``    timing models, ``func`` mode, one corner each
+``raiatea_npu_{slow,fast}.spef``  parasitics of the routed block
+``raiatea_npu_{mode}.sdc``        sign-off constraints of ``func``, ``scan_shift`` and ``mbist``
+``power_virus.saif``              power-virus activity from ``make virus-activity``
+``ir/``                           sign-off's node voltages of VDD and VSS, with pictures
+================================  =================================================================
+
+``make handoff-views`` builds all but the last two rows, which ``make
+handoff-power`` copies, and ``make handoff`` does both. The pictures show
+worst drops of 13.16 mV on VDD and 12.16 mV on VSS, those of route-4's
+sign-off run. ``make
+handoff-update`` copies the abstract and the models into ``views/``, and
+``make signoff`` builds the views before it runs the command.
+
+The models are timed in the functional mode, with ``raiatea_npu_func.sdc``
+as sign-off reads it, and each corner is written in an openroad session of
+its own. The cells come from the platform's lists for each corner:
+``WC_NLDM_LIB_FILES`` (SS, 0.63 V, 100 C), ``TC_NLDM_LIB_FILES`` (the TT
+NLDM files of all three flavours, 0.70 V, 25 C) and ``BC_NLDM_LIB_FILES``
+(FF, 0.77 V, 0 C). The SRAMs have typical views only, and the same three
+files (``ADDITIONAL_LIBS``) are read at every corner, as in the flow and in
+sign-off. ``write_timing_model`` drops every derate of the SDC, so the 10%
+that sign-off puts on the SRAMs does not enter the models either. No port
+path that the check compares starts or ends at an SRAM (each starts or ends
+at a flop), so the port arcs do not rest on the SRAM views. Every figure that
+rests on an SRAM's timing, which here means paths inside the block, remains
+an estimate at SS and FF.
+
+Two commands of the SDC are left out while the models are written, because
+``write_timing_model`` keeps them in the arcs and the die top would add its
+own again. We measured both at SS against the block (model minus block
+slack, the comparison described below):
+
+===================================================  ===================  ===================  ===================
+Model written with                                   Input setup (ps)     Input hold (ps)      Output setup (ps)
+===================================================  ===================  ===================  ===================
+driving cell on data inputs, ``set_load`` kept       -3.9 to +30.0        +15.2 to +57.6       -27.8 to -9.4
+no driving cell, ``set_load`` kept                   +7.0 to +40.5        +9.1 to +27.5        -27.8 to -9.4
+no driving cell, no ``set_load`` (as built)          +7.0 to +40.5        +9.1 to +27.5        +1.5 to +8.2
+===================================================  ===================  ===================  ===================
+
+A data input's driving cell (about 56 ps on ``pix_valid`` at SS) was counted
+once in the model and again by the wrapper's driver, which hid up to 30 ps of
+input hold. The output load was counted twice, because the SDC's arrival
+queries fix the nets' reduced parasitics before the model takes the load off.
+The clock ports' driving cell was left out from the first trial on.
+
+ASAP7 has one RC rule set, so there is one extraction. The slow and fast
+SPEF files are the same file, given under both names so that the top's
+corner setup needs no special case, and they equal sign-off's own SS, TT and
+FF extraction of this layout apart from the date line. The top's slow and
+fast corners therefore differ only in their cell libraries.
+
+Each mode's SDC is its file in ``constraints/`` with
+``raiatea_npu_common.sdc`` put in place of the line that sources it, which
+is the order in which sign-off reads them. The merged files still source
+``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` sets the port budgets.
+Read in a session on the block, each merged file gave the same
+``write_sdc`` output as the original pair (680, 682 and 680 lines).
+
+The models and the abstract have no date. Two SS models written with one
+and with two threads were identical byte for byte, a second ``make
+handoff-views`` gave the same three models, and the abstract equalled one
+written in an earlier session. The sessions run with two
+threads (``HANDOFF_THREADS``). ``make handoff-views`` took 6 minutes.
+
+Abstract
+--------
+
+The abstract is 244.674 x 167.4 um. Its 213 signal pins lie on the edges that
+the floorplan check expects: 102 pixel and weight-load pins on the west edge
+and 67 result pins on the east edge, all on M4, and 44 clock, reset, ring and
+test pins on the south edge on M5, west of the keep-out's column. VDD and VSS
+are pins on their M9 straps (31 rectangles each). Every layer that the block
+uses, M1 to M9, is obstructed over the block up to 0.25 um below its north
+edge (the extent of its shapes), so the keep-out (x 53.66 to 109.46 um,
+the same as ``make check-floorplan`` reports) is closed to the die top on
+every layer. ``make handoff-check`` reads these figures from the LEF and
+holds them to the rules of ``scripts/check_floorplan.tcl``.
+
+Timing check
+------------
+
+For each corner, ``make handoff-check`` reads the model and the abstract in a
+wrapper netlist that has the block's ports and one instance of the block,
+reads the ``func`` SDC on it, and takes every port's worst setup and hold
+slack. A session on the block with the same libraries, the same SDC and
+``6_final.spef`` gives the block's own slacks, which equal sign-off's (for
+example ``res_valid`` +39.76 ps and ``mbist_done`` +265.36 ps at SS).
+
+The block's budgets count from the register nearest the mean clock arrival,
+while the wrapper has no register, so its budgets count from the clock's
+edge. The check moves the wrapper's slacks by the block's reference arrival
+before comparing them. The die top must do the same: a port budget of the
+block counts from ``core_clk`` at the block's pin plus the arrival below.
+
+======  =====================================  =====================================
+Corner  ``core_clk`` reference, late / early   ``ring_clk`` reference, late / early
+======  =====================================  =====================================
+SS      376.3 / 320.8 ps                       80.7 / 68.0 ps
+TT      289.0 / 251.1 ps                       60.5 / 51.2 ps
+FF      244.0 / 209.5 ps                       49.4 / 42.0 ps
+======  =====================================  =====================================
+
+Worst slacks over the ports with a budget (119 inputs, 87 outputs), and the
+model's slack minus the block's over all of them:
+
+======  =============  ===============  ===============  ================
+Corner  Check          Block (ps)       Model (ps)       Model - block
+======  =============  ===============  ===============  ================
+SS      input setup    14.3             54.8             +7.0 to +40.5
+SS      input hold     38.9             56.5             +9.1 to +27.5
+SS      output setup   39.8             41.7             +1.5 to +8.2
+SS      output hold    100.1            102.9            +1.7 to +282.4
+TT      input setup    180.4            209.9            +5.2 to +29.6
+TT      input hold     25.4             34.8             +6.0 to +19.0
+TT      output setup   135.3            134.2            -1.5 to +5.2
+TT      output hold    68.1             70.5             +1.7 to +230.0
+FF      input setup    241.1            265.6            +4.3 to +24.5
+FF      input hold     0.0              14.3             +4.1 to +17.5
+FF      output setup   194.5            192.9            -1.8 to +3.3
+FF      output hold    49.0             51.3             +1.9 to +197.8
+======  =============  ===============  ===============  ================
+
+The differences have three causes:
+
+* The model's setup and hold arcs carry no derate, while inside the block
+  the clock and data paths are derated by 5% early and late. Inputs
+  therefore read better from the model, by up to a tenth of the clock's
+  arrival. At FF the block's tightest input hold (``pix_data[41]``, 0.0 ps)
+  reads +14.3 ps from the model, so an input hold slack read from the FF
+  model needs about 18 ps of margin, or flat timing.
+* For outputs, the model's clock-to-output arcs are delay arcs, which the
+  top's SDC derates like the block's own paths, so output setup agrees
+  within 8 ps.
+* ``write_timing_model`` keeps only the latest clock-to-output delay of each
+  output, and the top uses it for hold as well. Output hold is therefore
+  read up to 282 ps too well (``wld_ready``, whose shortest path is far
+  shorter than its longest), and the die top must take output hold from the
+  block's own figures or from flat timing. The check prints these figures
+  and does not compare them.
+
+The raw resets are bounded by ``set_max_delay`` and have no port budget, so
+their paths are not compared. The check fails when an input lies outside
+-10 ps to +10 ps plus 10% of its clock's late reference arrival, or an
+output setup slack outside -10 to +10 ps, when a port is timed in one of
+the two sessions only, or when a session does not finish.
+
+We damaged a copy of the views to see it fail: 50 ps added to every entry
+of ``res_valid``'s rising clock-to-output table in the SS model, and
+``pix_valid`` moved to the east edge in the abstract. With
+``HANDOFF_CHECK_VIEWS=build/handoff_check/damaged`` (and a work folder of its
+own), ``make handoff-check`` then failed with::
+
+    FAIL abstract: 1 problem(s)
+        pix_valid is on the east edge, not west
+    FAIL SS outputs setup: 1 ports outside -10 to +10 ps
+        res_valid: block 39.8 ps, model -10.8 ps (-50.5)
+    HANDOFF CHECK FAIL
+
+and passed every other item. The check took 11 minutes.
+
+Not run
+-------
+
+No whole sign-off run has compared the committed views yet, so the
+``[[rebuilt]]`` entries have only been read by ``signoff validate``. The
+models of ``scan_shift`` and ``mbist`` were not written, and no die top was
+timed with these views. The activity file and the IR voltages were copied as
+they stood: the activity from ``make virus-activity`` on the final netlist,
+and the voltages from route-4's whole sign-off run. ``make handoff`` must be
+run again after the closure run replaces this database.
+
+Closure-1
+---------
+
+The views were built again from run closure-1's database (``make
+handoff-views handoff-update``, then committed), and ``make handoff-check``
+passed on them. Model minus block, in ps:
+
+======  ===============  ===============  ===============
+Corner  Input setup      Input hold       Output setup
+======  ===============  ===============  ===============
+SS      +7.0 to +38.0    +9.1 to +26.9    +4.1 to +8.0
+TT      +5.2 to +27.0    +6.0 to +20.2    +0.6 to +5.0
+FF      +4.3 to +21.8    +4.1 to +16.7    -0.4 to +3.1
+======  ===============  ===============  ===============
+
+The abstract again had 213 pins on their edges, VDD and VSS on M9 and the
+keep-out obstructed on M1 to M9. The block's reference arrivals of
+``core_clk`` were 360.9 / 312.9 ps at SS, 278.4 / 240.7 ps at TT and
+232.0 / 201.2 ps at FF (late / early). The whole sign-off run of closure-1
+found the committed views equal to the ones built (``rebuilt``, 4 of 4).
+The limits above, output hold and the missing input derates, hold as
+before.

@@ -11,60 +11,93 @@ level, `raiatea_npu`, in ASAP7 at 900 MHz (`core_clk`, 1.111 ns), with a
 daisy-chained register ring on `ring_clk`, memory BIST for its nine SRAMs and
 full scan in eight chains.
 
-![Routed layout, run route-4](runs/layout_route.png)
+![Placed cells by unit, run closure-1](runs/layout_units.png)
 
-The specification is `doc/spec.rst`, the ports and registers are in
-`doc/interface.rst`, and the design review table is in
-`doc/design_review.rst`.
+The picture shows run closure-1's placed cells coloured by unit, with the
+nine SRAMs, the TSV keep-out and a tick for each pin on its edge (`make
+layout-units`). The specification is `doc/spec.rst`, the ports and
+registers are in `doc/interface.rst`, the design review table is in
+`doc/design_review.rst`, and the die top's integration notes are in
+`doc/integration.rst`.
 
 ## Targets and measured results
 
-Flow and sign-off figures are from run route-4 (commit 17e2aa0): the frozen
-outline routed to GDS, repaired by the ECO stage, and its whole sign-off run
-in func, scan_shift and mbist at SS, TT and FF. Earlier runs are in `runs/`.
+Flow and sign-off figures are from run closure-1 (commit 6ef859c): the frozen
+outline taken to GDS with the scan chains reordered after the clock tree and
+one ECO round, and its whole sign-off run (`signoff run
+signoff/raiatea_npu.toml -j 10 --record`) in func, scan_shift and mbist at
+SS, TT and FF. Earlier runs are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz at SS, 5% OCV | setup met: +14.3 ps at SS (func, mbist), +0.93 ns in scan_shift | route-4 |
-| Hold | met at every corner | -41.6 ps at FF, -28.2 ps at TT on one scan-in pin (`u_frow.r1_edge_zero/SI`); met at SS | route-4 |
+| Clock | 900 MHz at SS, 5% OCV | setup met: +27.7 ps at SS (func, mbist), +0.93 ns in scan_shift | closure-1 |
+| Hold | met at every corner | +4.8 ps at FF, +13.7 ps at TT, +26.0 ps at SS | closure-1 |
+| Port-register skew | within 5% of the period (55.6 ps) | 29.2 ps at SS, 29.9 ps at FF | closure-1 |
+| Clock slew | at most 60 ps at TT | 44.6 ps | closure-1 |
+| Slew | at most 0.32 ns | **17 pins over at SS (worst 0.486 ns), 1 at TT and FF** | closure-1 |
 | Power-virus lane rate | at least 95% | 97.76% (19,200 steps in 19,639 cycles) | bench, power_virus |
 | Sustained sparse network | fills at least 90% of the feature rows | 92.2% fill, lane rate 92.25% | bench, sparse_fill |
-| Size | about 50,000 cells, LANES 3 to 5 nearest | 64,898 logic cells at LANES = 3 (74,585 placed with buffers) | route-4 |
-| Power | power virus on the final netlist | 47.64 mW, SRAMs 23.54 mW | route-4 |
-| Outline | near 2:1 at 54% over the core less the keep-out | 1.46:1 (244.674 x 167.40 um die, frozen); 54.3% after routing (sign-off: 50.2% over the core) | route-4 |
-| Keep-out | no cell, wire, via or strap | empty, blocked on M1 to M9 | route-4 |
-| Pins | pixels and weights west, results east, ring south | 215 ports on their edges | route-4 |
-| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7 | route-4 |
-| Bumps | 50 um pitch, none over the keep-out | offset (27.5, 33.7) um, 14 bumps, one position left out | route-4 |
-| SLVT share | at most 28% of cells | 15.0% | route-4 |
-| Static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | VDD 1.88%, VSS 1.74% | route-4 |
-| DRC, routing | clean | 0 markers beyond stock rules, 0 router violations, LVS clean | route-4 |
-| Coverage | 90% of lines and branches | 99.93% lines, 99.48% branches | route-4 |
-| Sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF FAIL: hold (one pin), port skew (57.6 ps, limit 55.6), slew (7 pins) open | route-4 |
+| Size | about 50,000 cells, LANES 3 to 5 nearest | 64,898 logic cells at LANES = 3 (71,478 placed with buffers) | closure-1 |
+| Power | power virus on the final netlist | 47.48 mW, SRAMs 23.54 mW | closure-1 |
+| Static IR drop | at most 3% at 1.25 x virus power | VDD 2.35%, VSS 2.16% (1.88% and 1.73% at virus power) | closure-1 |
+| Outline | near 2:1 at 54% over the core less the keep-out | **1.46:1** (244.674 x 167.40 um die, frozen); 49.6% over the core | closure-1 |
+| Keep-out | no cell, wire, via or strap | empty, blocked on M1 to M9 | closure-1 |
+| Pins | pixels and weights west, results east, ring south | 213 signal pins on their edges | closure-1 |
+| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7 | closure-1 |
+| Bumps | 50 um pitch, none over the keep-out | offset (27.5, 33.7) um, 14 bumps, one position left out | closure-1 |
+| SLVT share | at most 28% of cells | 15.7% | closure-1 |
+| DRC, LVS, routing | clean | 0 markers beyond stock rules, LVS clean, 0 router violations | closure-1 |
+| Coverage, mutants | 90% of lines and branches | 99.93% lines, 99.48% branches, 86.7% of mutants killed | closure-1 |
+| Sign-off | `signoff run` gives SIGNOFF PASS | **SIGNOFF FAIL**: slew open | closure-1 |
 
-Figures from the bench come from `signoff run signoff/raiatea_npu.toml`.
-The flow figures name the run in `runs/`, where the table of runs and a record
-of each run are kept.
+The bench figures come from `signoff run signoff/raiatea_npu.toml`. The IR
+figure at 1.25 x virus power is the measured drop scaled by 1.25 (`make
+ir-maps`). Figures that rest on the SRAMs' typical-only views are estimates
+(see the integration notes).
 
 ## Status
 
-The RTL is frozen (see the specification's RTL freeze section). The outline
-is fixed at 244.674 x 167.40 um with the bump offset (27.5, 33.7) um.
+The block is not signed off. The RTL is frozen, and the outline is fixed at
+244.674 x 167.40 um with the bump offset (27.5, 33.7) um.
 
-The weight-store banks stand upright. Turned, as first planned, their pins
-cannot be reached (run route-3), so the outline is 1.46:1 rather than 2:1.
+Closed in run closure-1: setup and hold in every mode and corner, port
+budgets and port-register skew, clock slew, crossings, power, IR drop, DRC,
+LVS, routing, the bench on RTL and gates, coverage, mutants and equivalence,
+and the project's own scripts on the final database (floorplan check, scan
+shift through all eight chains, four-state reset check, SLVT share).
 
-Closed: the specification, the reference model, the full RTL at LANES = 3,
-the testbench (twelve runs, coverage and mutant bars met, also on the gate
-netlist), the constraints for the three modes, and the flow to GDS: scan in
-eight chains, the clock tree (tree buffers moved to their loads, each SRAM
-clock pin on a leaf buffer of its own), routing with no overflow and no DRC
-marker, an ECO stage on the routed database, and the project's own checks.
-In run route-4 setup, IR drop, power, crossings, clock slew, DRC and LVS pass.
+Open, each in `signoff/pending`:
 
-Open, each in `signoff/pending`: one hold miss at FF and TT that the ECO's
-routing left, port-register skew 2 ps over its limit at SS, and 7 pins just
-over the slew limit at SS. The design is not signed off.
+- Slew: 17 pins over 0.32 ns at SS (worst 0.486 ns on the `scan_enable`
+  tree), and one of them at TT and FF. The nets cross the keep-out, and the
+  ECO's repair judges the buffers that it adds without their routed length
+  (`runs/closure-1.rst`).
+- The outline is 1.46:1, not near 2:1, because the turned weight-store banks
+  cannot be routed (`runs/route-3.rst`, design review R1).
+
+Release 1.0 is not made yet. It needs `make signoff` and `signoff run
+signoff/raiatea_npu.toml --release` from a clean checkout with an empty
+build folder, which takes about four and a half hours.
+
+## Hand-off views
+
+`make handoff` writes the die top's views of the final database into
+`build/handoff/`:
+
+| View | Files | Target |
+|---|---|---|
+| Layout | `raiatea_npu.gds` | `handoff-views` |
+| Netlist | `raiatea_npu.v`, and `raiatea_npu_physical.v` with fill, tap and supply pins | `handoff-views` |
+| Abstract | `raiatea_npu.lef` | `handoff-views` |
+| Timing models | `raiatea_npu_ss.lib`, `_tt.lib`, `_ff.lib`, func mode, one corner a session | `handoff-views` |
+| Parasitics | `raiatea_npu_slow.spef`, `raiatea_npu_fast.spef` (one RC rule set) | `handoff-views` |
+| Constraints | `raiatea_npu_func.sdc`, `_scan_shift.sdc`, `_mbist.sdc` | `handoff-views` |
+| Activity, IR maps | `power_virus.saif`, `ir/` | `virus-activity`, then a sign-off run, then `handoff-power` |
+
+The abstract and the three models are committed in `views/` (`make
+handoff-update`), and every whole sign-off run checks that they equal the
+ones just built. `make handoff-check` times the models against the block
+(`runs/handoff-views.rst`).
 
 ## Tools
 
@@ -78,14 +111,17 @@ needed.
 
 ## Use
 
-    make ci              # the test command, about 40 minutes: model tests,
-                         # reset check, flow to placement and its checks,
-                         # scan shift, SLVT share, signoff --early, and
-                         # signoff --only lock,design,bench,coverage,mutants
+    make ci              # the test command, about 35 to 40 minutes: model
+                         # tests, reset check, flow to placement and its
+                         # checks, scan shift, SLVT share, signoff --early,
+                         # and signoff --only lock,design,bench,coverage,mutants
     make place-detail    # synthesis, floorplan, placement (build/flow)
     make check-floorplan # the floorplan check on the placed database
-    make final           # clock tree, routing, ECO, GDS (about 3 hours, 14 threads)
-    make                 # the whole sign-off: flow to GDS, signoff, own scripts
+    make final           # clock tree, routing, ECO rounds, GDS (about 3.5 hours)
+    make                 # the whole sign-off: flow to GDS, views, signoff, own scripts
+    make handoff         # the die top's views (after a sign-off run and virus-activity)
+    make virus-activity  # power-virus activity of the final netlist (about 35 minutes)
+    make ir-maps         # drop maps of both rails from the last sign-off run
     make cases           # regenerate the test cases from the model
 
 `build/` holds every result and is never committed.

@@ -102,7 +102,11 @@ route: cts
 # A round whose detailed routing stops on a pin without access (DRT-1231) is
 # run again, at most twice, with the nets of the pins named so far routed
 # again as well.
-ECO_ROUNDS ?= 3
+# One round is the default: a round takes 45 to 90 minutes on 14 threads
+# (run closure-1), and one round with the keep-out split of flow/eco.tcl is
+# what a whole flow, sign-off and release run can hold within a working
+# session. 'make eco ECO_ROUNDS=N' runs up to N.
+ECO_ROUNDS ?= 1
 ECO_LOG = $(FLOW_WORK)/logs/asap7/raiatea_npu/base/5_4_eco_$$round.log
 ECO_PINS = $(FLOW_RESULTS)/5_4_eco_$${round}_pins.txt
 ECO_STEPS = rm -f $(FLOW_RESULTS)/5_4_eco_*.odb $(FLOW_RESULTS)/5_4_eco_*_pins.txt && \

@@ -231,17 +231,211 @@ proc eco_gate_bypass {} {
     return $count
 }
 
+# Keep-out detours
+#
+# The TSV keep-out blocks every metal layer, so the routed wire of a net whose
+# loads lie on opposite sides of it (north and south within its span, or west
+# and east) goes round it. repair_design sizes and buffers a net by a Steiner
+# tree that runs straight through the keep-out, so such a net comes out of
+# routing slower than repair_design judged it. In run closure-1 the worst of
+# the 17 pins left over the slew limit, place8683/A (0.486 ns at SS), is a
+# load north of the keep-out on a net driven by a BUFx2 at its south-west
+# whose other loads lie south of it; the second worst net has its driver on
+# the north edge and every load south of it. For each net with a slew
+# violation in this round's extraction whose pins lie on opposite sides, the
+# loads on the side away from the driver go to a new buffer placed just
+# outside the keep-out's corner on the shorter way round. Each net is then
+# one that no straight Steiner tree crosses, and repair_design sizes and
+# buffers it from a length that its routing will have.
+set eco_keepout ""
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {$eco_keepout eq "" || [$box getDX] * [$box getDY] > [$eco_keepout getDX] * [$eco_keepout getDY]} {
+        set eco_keepout $box
+    }
+}
+
+# Side of the keep-out that a point faces (N, S, W, E), or "" for a point
+# that faces none (beside a corner)
+proc eco_side {x y} {
+    set box $::eco_keepout
+    if {$x > [$box xMin] && $x < [$box xMax]} {
+        if {$y >= [$box yMax]} {
+            return N
+        }
+        if {$y <= [$box yMin]} {
+            return S
+        }
+    }
+    if {$y > [$box yMin] && $y < [$box yMax]} {
+        if {$x <= [$box xMin]} {
+            return W
+        }
+        if {$x >= [$box xMax]} {
+            return E
+        }
+    }
+    return ""
+}
+
+proc eco_pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+# Slew violators of the extraction that this session read, by pin name
+proc eco_slew_violators {} {
+    set file $::env(REPORTS_DIR)/5_4_eco_${::eco_round}_slew.rpt
+    report_check_types -max_slew -violators > $file
+    set pins {}
+    set in [open $file]
+    foreach line [split [read $in] "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $in
+    if {[llength $pins] != [sta::max_slew_violation_count]} {
+        eco_fail "[llength $pins] slew violators read from $file, [sta::max_slew_violation_count] counted"
+    }
+    return $pins
+}
+
+proc eco_keepout_split {} {
+    set block [ord::get_db_block]
+    if {$::eco_keepout eq ""} {
+        eco_fail "no keep-out blockage in the database"
+    }
+    set box $::eco_keepout
+    set clearance [ord::microns_to_dbu 1.0]
+    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+    set violators [eco_slew_violators]
+    set nets [dict create]
+    foreach pin_name $violators {
+        if {[string first / $pin_name] >= 0} {
+            set object [get_pins -quiet $pin_name]
+        } else {
+            set object [get_ports -quiet $pin_name]
+        }
+        set sta_net [get_nets -quiet -of_objects $object]
+        if {[llength $object] != 1 || [llength $sta_net] != 1} {
+            eco_fail "no net for slew violator $pin_name"
+        }
+        dict set nets [sta::sta_to_db_net $sta_net] 1
+    }
+    set opposite {N S S N W E E W}
+    set corners [dict create \
+        N [list [list [$box xMin] [$box yMax] -1 1] [list [$box xMax] [$box yMax] 1 1]] \
+        S [list [list [$box xMin] [$box yMin] -1 -1] [list [$box xMax] [$box yMin] 1 -1]] \
+        W [list [list [$box xMin] [$box yMin] -1 -1] [list [$box xMin] [$box yMax] -1 1]] \
+        E [list [list [$box xMax] [$box yMin] 1 -1] [list [$box xMax] [$box yMax] 1 1]]]
+    set count 0
+    foreach net [dict keys $nets] {
+        set name [$net getName]
+        if {[$net getSigType] in {CLOCK POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [eco_pin_xy $driver] dx dy
+        # loads by the side that they face
+        set sides [dict create]
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver || [$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [eco_pin_xy $iterm] lx ly
+            set side [eco_side $lx $ly]
+            if {$side ne ""} {
+                dict lappend sides $side [list $iterm $lx $ly]
+            }
+        }
+        set driver_side [eco_side $dx $dy]
+        foreach {a b} {N S W E} {
+            if {$driver_side eq $a || $driver_side eq $b} {
+                set far [dict get $opposite $driver_side]
+                if {![dict exists $sides $far]} {
+                    continue
+                }
+            } elseif {[dict exists $sides $a] && [dict exists $sides $b]} {
+                # a driver beside a corner: the side farther from it
+                set distance [dict create]
+                foreach side [list $a $b] {
+                    set total 0
+                    foreach load [dict get $sides $side] {
+                        lassign $load iterm lx ly
+                        incr total [expr {abs($lx - $dx) + abs($ly - $dy)}]
+                    }
+                    dict set distance $side [expr {$total / [llength [dict get $sides $side]]}]
+                }
+                set far [expr {[dict get $distance $a] >= [dict get $distance $b] ? $a : $b}]
+            } else {
+                continue
+            }
+            set loads [dict get $sides $far]
+            set sum_x 0
+            set sum_y 0
+            foreach load $loads {
+                lassign $load iterm lx ly
+                incr sum_x $lx
+                incr sum_y $ly
+            }
+            set gx [expr {$sum_x / [llength $loads]}]
+            set gy [expr {$sum_y / [llength $loads]}]
+            # the corner on the shorter way from the driver to the loads
+            set best ""
+            foreach corner [dict get $corners $far] {
+                lassign $corner cx cy
+                set cost [expr {abs($dx - $cx) + abs($dy - $cy) + abs($gx - $cx) + abs($gy - $cy)}]
+                if {$best eq "" || $cost < $best_cost} {
+                    set best $corner
+                    set best_cost $cost
+                }
+            }
+            lassign $best cx cy sx sy
+            set bx [expr {$cx + $sx * $clearance}]
+            set by [expr {$cy + $sy * $clearance}]
+            set buffer [odb::dbInst_create $block $master "keepout_buf_${::eco_round}_$count"]
+            set far_net [odb::dbNet_create $block "keepout_net_${::eco_round}_$count"]
+            foreach load $loads {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $far_net
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $far_net
+            $buffer setLocation $bx $by
+            $buffer setPlacementStatus PLACED
+            utl::info FLW 917 [format "%s: %d loads on the keep-out's %s side, away from the driver, go to a buffer at (%.1f, %.1f) um." \
+                $name [llength $loads] $far [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]]
+            incr count
+            break
+        }
+    }
+    global_connect
+    utl::info FLW 918 "$count of [dict size $nets] nets with slew violations split at the keep-out."
+    return $count
+}
+
 # Hold margin: on route-3's routed database this session's extraction read
 # the same worst setup and hold slack as sign-off's, to 0.1 ps, so the
 # margin is 5 ps rather than the 15 ps that the earlier stages keep against
 # estimated parasitics. Every hold buffer adds area to a frozen outline.
 set eco_hold_margin 5
 eco_gate_bypass
+eco_keepout_split
 
 # Slew margin: in run route-4 the ECO repaired slew to the limit, and seven
 # pins came out of its routing up to 0.381 ns at SS (at most 0.32). Each of
 # their nets joins cells on opposite sides of the keep-out, so the routed wire
-# goes round it and is longer than the estimate for a new buffer's net.
+# goes round it and is longer than the estimate for a new buffer's net. The
+# margin alone (run closure-1) left 17 pins, the nets of which the keep-out
+# split above now takes apart first.
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose

@@ -557,8 +557,11 @@ supply.
 
 The supply grid has M1 and M2 rails, M5 and M6 straps over the logic and the
 macros, and a mesh on M7 to M9 under the bumps. The package's bumps stand at a
-50 um pitch, VDD and VSS in a checkerboard, each landing a 20 um square on M9.
-The array's offset from the die's south-west corner is (27.5, 33.7) um. The
+50 um pitch, VDD and VSS in a checkerboard, each landing a 20 um square
+centred on its bump. Every landing spans two M9 straps of its own net and two
+of the other, so it joins only its own net's two straps, through vias from the
+kit's Pad layer above M9; a solid square on M9 would short the rails. The
+array's offset from the die's south-west corner is (27.5, 33.7) um. The
 middle of its three rows lies at the keep-out's half height, and the position
 at (77.5, 83.7) um falls inside the keep-out and is left out. The landings
 next to it are 8.0 um or more from the keep-out, and every landing lies at

@@ -17,6 +17,7 @@ route-3         b05eaab     GDS, sign-off       -45.4     -100        -29.0 ps  
 freeze-place    923c572+    detailed placement  +27.1     0           not read     n/r       n/r   cells 9,115, die 40,958
 route-4         17e2aa0     GDS, sign-off       +14.3     0           -41.6 ps     0         0     cells 9,828, die 40,958
 closure-1       6ef859c     GDS, sign-off       +27.7     0           none         0         0     cells 9,603, die 40,958
+closure-2       443e345     GDS, sign-off       +25.3     0           none         0         0     cells 9,605, die 40,958
 ==============  ==========  ==================  ========  ==========  ===========  ========  ====  ===========================
 
 The bench, coverage and mutant results on the RTL are in ``bench.rst``.
@@ -30,12 +31,16 @@ sign-off's sum over the failing endpoints); its figures are also in
 commit 923c572 with the frozen cell-area setting of the commit after it. The
 route-4 figures are its whole sign-off run's (setup at SS, hold at FF, one
 endpoint), with its record in ``signoff.csv``. The closure-1 figures are its
-whole sign-off run's (hold +4.8 ps at FF); ``signoff.csv`` now holds them.
+whole sign-off run's (hold +4.8 ps at FF). Run closure-2 is closure-1's
+database after one round of the ECO with the keep-out split (commit
+3e55b97's ECO script, run by hand as a second round); its figures are its
+second whole sign-off run's, SIGNOFF PASS on commit 443e345 (hold +4.9 ps
+at FF), and ``signoff.csv`` now holds them.
 
-The layout picture of run closure-1 is ``layout_units.png`` (``make
+The layout picture of run closure-2 is ``layout_units.png`` (``make
 layout-units``): the placed cells coloured by unit, the SRAMs and the
 keep-out outlined, and a tick for each pin on its edge. ``ir_vdd.png`` and
-``ir_vss.png`` are closure-1's drop maps (``make ir-maps``), red being the
+``ir_vss.png`` are closure-2's drop maps (``make ir-maps``), red being the
 worst drop of either rail (13.2 mV), with each rail's landings and feed
 points in black. ``layout_route.png`` is route-4's routed layout and
 ``layout_place.png`` the earlier floorplan of run place-lanes3, with the

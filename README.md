@@ -11,9 +11,9 @@ level, `raiatea_npu`, in ASAP7 at 900 MHz (`core_clk`, 1.111 ns), with a
 daisy-chained register ring on `ring_clk`, memory BIST for its nine SRAMs and
 full scan in eight chains.
 
-![Placed cells by unit, run closure-1](runs/layout_units.png)
+![Placed cells by unit, run closure-2](runs/layout_units.png)
 
-The picture shows run closure-1's placed cells coloured by unit, with the
+The picture shows run closure-2's placed cells coloured by unit, with the
 nine SRAMs, the TSV keep-out and a tick for each pin on its edge (`make
 layout-units`). The specification is `doc/spec.rst`, the ports and
 registers are in `doc/interface.rst`, the design review table is in
@@ -22,33 +22,34 @@ registers are in `doc/interface.rst`, the design review table is in
 
 ## Targets and measured results
 
-Flow and sign-off figures are from run closure-1 (commit 6ef859c): the frozen
-outline taken to GDS with the scan chains reordered after the clock tree and
-one ECO round, and its whole sign-off run (`signoff run
-signoff/raiatea_npu.toml -j 10 --record`) in func, scan_shift and mbist at
+Flow and sign-off figures are from run closure-2: run closure-1's routed
+database (commit 6ef859c's flow, scan chains reordered after the clock tree,
+one ECO round) after one more ECO round with the keep-out split of commit
+3e55b97, and its whole sign-off run on commit 443e345 (`signoff run
+signoff/raiatea_npu.toml -j 6 --record`) in func, scan_shift and mbist at
 SS, TT and FF. Earlier runs are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz at SS, 5% OCV | setup met: +27.7 ps at SS (func, mbist), +0.93 ns in scan_shift | closure-1 |
-| Hold | met at every corner | +4.8 ps at FF, +13.7 ps at TT, +26.0 ps at SS | closure-1 |
-| Port-register skew | within 5% of the period (55.6 ps) | 29.2 ps at SS, 29.9 ps at FF | closure-1 |
-| Clock slew | at most 60 ps at TT | 44.6 ps | closure-1 |
-| Slew | at most 0.32 ns | **17 pins over at SS (worst 0.486 ns), 1 at TT and FF** | closure-1 |
+| Clock | 900 MHz at SS, 5% OCV | setup met: +25.3 ps at SS (func, mbist), +0.93 ns in scan_shift | closure-2 |
+| Hold | met at every corner | +4.9 ps at FF, +13.7 ps at TT, +26.0 ps at SS | closure-2 |
+| Port-register skew | within 5% of the period (55.6 ps) | 29.5 ps at SS, 30.2 ps at FF | closure-2 |
+| Clock slew | at most 60 ps at TT | 41.5 ps | closure-2 |
+| Slew | at most 0.32 ns | 0 pins over; worst 0.318 ns at SS, 0.268 ns at TT, 0.253 ns at FF | closure-2 |
 | Power-virus lane rate | at least 95% | 97.76% (19,200 steps in 19,639 cycles) | bench, power_virus |
 | Sustained sparse network | fills at least 90% of the feature rows | 92.2% fill, lane rate 92.25% | bench, sparse_fill |
-| Size | about 50,000 cells, LANES 3 to 5 nearest | 64,898 logic cells at LANES = 3 (71,478 placed with buffers) | closure-1 |
-| Power | power virus on the final netlist | 47.48 mW, SRAMs 23.54 mW | closure-1 |
-| Static IR drop | at most 3% at 1.25 x virus power | VDD 2.35%, VSS 2.16% (1.88% and 1.73% at virus power) | closure-1 |
-| Outline | near 2:1 at 54% over the core less the keep-out | **1.46:1** (244.674 x 167.40 um die, frozen); 49.6% over the core | closure-1 |
-| Keep-out | no cell, wire, via or strap | empty, blocked on M1 to M9 | closure-1 |
-| Pins | pixels and weights west, results east, ring south | 213 signal pins on their edges | closure-1 |
-| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7 | closure-1 |
-| Bumps | 50 um pitch, none over the keep-out | offset (27.5, 33.7) um, 14 bumps, one position left out | closure-1 |
-| SLVT share | at most 28% of cells | 15.7% | closure-1 |
-| DRC, LVS, routing | clean | 0 markers beyond stock rules, LVS clean, 0 router violations | closure-1 |
-| Coverage, mutants | 90% of lines and branches | 99.93% lines, 99.48% branches, 86.7% of mutants killed | closure-1 |
-| Sign-off | `signoff run` gives SIGNOFF PASS | **SIGNOFF FAIL**: slew open | closure-1 |
+| Size | about 50,000 cells, LANES 3 to 5 nearest | 64,898 logic cells at LANES = 3 (71,499 placed with buffers) | closure-2 |
+| Power | power virus on the final netlist | 47.48 mW, SRAMs 23.54 mW | closure-1, closure-2 |
+| Static IR drop | at most 3% at 1.25 x virus power | VDD 2.35%, VSS 2.16% (1.88% and 1.72% at virus power) | closure-2 |
+| Outline | near 2:1 at 54% over the core less the keep-out | **1.46:1** (244.674 x 167.40 um die, frozen); 49.6% over the core | closure-2 |
+| Keep-out | no cell, wire, via or strap | empty, blocked on M1 to M9 | closure-2 |
+| Pins | pixels and weights west, results east, ring south | 213 signal pins on their edges | closure-2 |
+| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7 | closure-2 |
+| Bumps | 50 um pitch, none over the keep-out | offset (27.5, 33.7) um, 14 bumps, one position left out | closure-2 |
+| SLVT share | at most 28% of cells | 15.7% | closure-2 |
+| DRC, LVS, routing | clean | 0 markers beyond stock rules, LVS clean, 0 router violations | closure-2 |
+| Coverage, mutants | 90% of lines and branches | 99.93% lines, 99.48% branches, 86.7% of mutants killed | closure-2 |
+| Sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF PASS (the outline's aspect listed in `signoff/pending`) | closure-2 |
 
 The bench figures come from `signoff run signoff/raiatea_npu.toml`. The IR
 figure at 1.25 x virus power is the measured drop scaled by 1.25 (`make
@@ -57,27 +58,31 @@ ir-maps`). Figures that rest on the SRAMs' typical-only views are estimates
 
 ## Status
 
-The block is not signed off. The RTL is frozen, and the outline is fixed at
-244.674 x 167.40 um with the bump offset (27.5, 33.7) um.
+Run closure-2's whole sign-off run gave SIGNOFF PASS on commit 443e345. The
+RTL is frozen, and the outline is fixed at 244.674 x 167.40 um with the bump
+offset (27.5, 33.7) um.
 
-Closed in run closure-1: setup and hold in every mode and corner, port
-budgets and port-register skew, clock slew, crossings, power, IR drop, DRC,
-LVS, routing, the bench on RTL and gates, coverage, mutants and equivalence,
-and the project's own scripts on the final database (floorplan check, scan
-shift through all eight chains, four-state reset check, SLVT share).
+Closed: setup and hold in every mode and corner, slew, port budgets and
+port-register skew, clock slew, crossings, power, IR drop, DRC, LVS, routing,
+the bench on RTL and gates, coverage, mutants and equivalence, the committed
+views, and the project's own scripts on the final database (floorplan check,
+scan shift through all eight chains, four-state reset check, SLVT share).
+The slew miss of closure-1 was on six nets whose loads lie across the TSV
+keep-out from their drivers; the ECO now hands those loads to a buffer at
+the keep-out's corner before its repair (run closure-2's record). The worst
+slew left, 0.318 ns at SS, is 2 ps under the limit.
 
-Open, each in `signoff/pending`:
+Open, in `signoff/pending`:
 
-- Slew: 17 pins over 0.32 ns at SS (worst 0.486 ns on the `scan_enable`
-  tree), and one of them at TT and FF. The nets cross the keep-out, and the
-  ECO's repair judges the buffers that it adds without their routed length
-  (`runs/closure-1.rst`).
 - The outline is 1.46:1, not near 2:1, because the turned weight-store banks
-  cannot be routed (`runs/route-3.rst`, design review R1).
+  cannot be routed (run route-3, design review R1).
 
-Release 1.0 is not made yet. It needs `make signoff` and `signoff run
-signoff/raiatea_npu.toml --release` from a clean checkout with an empty
-build folder, which takes about four and a half hours.
+Closure-2's database is closure-1's with one more ECO round run by hand, so
+a clean `make` builds a different one: the committed flow runs the keep-out
+split in its first and only default ECO round. Release 1.0 is not recorded
+at this commit. It is `make signoff` and `signoff run
+signoff/raiatea_npu.toml --release` from a clean checkout with an empty build
+folder, about four and a half hours.
 
 ## Hand-off views
 
@@ -117,7 +122,8 @@ needed.
                          # and signoff --only lock,design,bench,coverage,mutants
     make place-detail    # synthesis, floorplan, placement (build/flow)
     make check-floorplan # the floorplan check on the placed database
-    make final           # clock tree, routing, ECO rounds, GDS (about 3.5 hours)
+    make final           # clock tree, routing, one ECO round, GDS (about 3 hours);
+                         # ECO_ROUNDS=N for up to N rounds
     make                 # the whole sign-off: flow to GDS, views, signoff, own scripts
     make handoff         # the die top's views (after a sign-off run and virus-activity)
     make virus-activity  # power-virus activity of the final netlist (about 35 minutes)

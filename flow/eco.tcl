@@ -304,17 +304,10 @@ proc eco_slew_violators {} {
     return $pins
 }
 
-proc eco_keepout_split {} {
-    set block [ord::get_db_block]
-    if {$::eco_keepout eq ""} {
-        eco_fail "no keep-out blockage in the database"
-    }
-    set box $::eco_keepout
-    set clearance [ord::microns_to_dbu 1.0]
-    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-    set violators [eco_slew_violators]
+# dbNet of each slew violator, once
+proc eco_violator_nets {} {
     set nets [dict create]
-    foreach pin_name $violators {
+    foreach pin_name [eco_slew_violators] {
         if {[string first / $pin_name] >= 0} {
             set object [get_pins -quiet $pin_name]
         } else {
@@ -326,6 +319,33 @@ proc eco_keepout_split {} {
         }
         dict set nets [sta::sta_to_db_net $sta_net] 1
     }
+    return [dict keys $nets]
+}
+
+# dbNet of each signal net that this round made or whose pins it changed
+proc eco_changed_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $::before_nets $name] || [dict get $::before_nets $name] ne [net_pins $net]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+set eco_split_count 0
+proc eco_keepout_split {nets label} {
+    set block [ord::get_db_block]
+    if {$::eco_keepout eq ""} {
+        eco_fail "no keep-out blockage in the database"
+    }
+    set box $::eco_keepout
+    set clearance [ord::microns_to_dbu 1.0]
+    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
     set opposite {N S S N W E E W}
     set corners [dict create \
         N [list [list [$box xMin] [$box yMax] -1 1] [list [$box xMax] [$box yMax] 1 1]] \
@@ -333,7 +353,7 @@ proc eco_keepout_split {} {
         W [list [list [$box xMin] [$box yMin] -1 -1] [list [$box xMin] [$box yMax] -1 1]] \
         E [list [list [$box xMax] [$box yMin] 1 -1] [list [$box xMax] [$box yMax] 1 1]]]
     set count 0
-    foreach net [dict keys $nets] {
+    foreach net $nets {
         set name [$net getName]
         if {[$net getSigType] in {CLOCK POWER GROUND} || [$net isSpecial]} {
             continue
@@ -400,8 +420,8 @@ proc eco_keepout_split {} {
             lassign $best cx cy sx sy
             set bx [expr {$cx + $sx * $clearance}]
             set by [expr {$cy + $sy * $clearance}]
-            set buffer [odb::dbInst_create $block $master "keepout_buf_${::eco_round}_$count"]
-            set far_net [odb::dbNet_create $block "keepout_net_${::eco_round}_$count"]
+            set buffer [odb::dbInst_create $block $master "keepout_buf_${::eco_round}_$::eco_split_count"]
+            set far_net [odb::dbNet_create $block "keepout_net_${::eco_round}_$::eco_split_count"]
             foreach load $loads {
                 set iterm [lindex $load 0]
                 $iterm disconnect
@@ -414,21 +434,41 @@ proc eco_keepout_split {} {
             utl::info FLW 917 [format "%s: %d loads on the keep-out's %s side, away from the driver, go to a buffer at (%.1f, %.1f) um." \
                 $name [llength $loads] $far [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]]
             incr count
+            incr ::eco_split_count
             break
         }
     }
     global_connect
-    utl::info FLW 918 "$count of [dict size $nets] nets with slew violations split at the keep-out."
+    utl::info FLW 918 "$count of [llength $nets] $label split at the keep-out."
     return $count
 }
 
+# Legalize with the unchanged cells locked
+proc eco_legalize {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::before_insts $name] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        if {[lindex [dict get $::before_insts $name] 0] ne [[$inst getMaster] getName]} {
+            continue
+        }
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
 # Hold margin: on route-3's routed database this session's extraction read
 # the same worst setup and hold slack as sign-off's, to 0.1 ps, so the
 # margin is 5 ps rather than the 15 ps that the earlier stages keep against
 # estimated parasitics. Every hold buffer adds area to a frozen outline.
 set eco_hold_margin 5
 eco_gate_bypass
-eco_keepout_split
+eco_keepout_split [eco_violator_nets] "nets with slew violations"
 
 # Slew margin: in run route-4 the ECO repaired slew to the limit, and seven
 # pins came out of its routing up to 0.381 ns at SS (at most 0.32). Each of
@@ -437,26 +477,26 @@ eco_keepout_split
 # margin alone (run closure-1) left 17 pins, the nets of which the keep-out
 # split above now takes apart first.
 repair_design -slew_margin 20 -cap_margin 10 -verbose
+
+# Keep-out detours that the repair makes
+#
+# repair_design buffers a long net at points of its Steiner tree, and a point
+# in the keep-out is legalized to the nearest edge. In run release-1's
+# round, the split above took 25 nets apart, but the repair then put
+# wire11146 in the keep-out, legalized to its north edge, driving five loads
+# south of it, and they came out of routing at 0.392 ns at SS. That net did
+# not exist when the split ran. So the new and resized cells are legalized,
+# each net that this round made or changed is split in the same way where
+# its loads face the keep-out's far side from its driver, and repair_design
+# runs again on what the split leaves.
+eco_legalize
+if {[eco_keepout_split [eco_changed_nets] "nets made or changed by this round"] > 0} {
+    repair_design -slew_margin 20 -cap_margin 10 -verbose
+}
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
-# Legalize with the unchanged cells locked
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_insts $name] || [$inst getPlacementStatus] ne "PLACED"} {
-        continue
-    }
-    if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
-        continue
-    }
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+eco_legalize
 check_placement -verbose
 
 # Destroy the wires of every net whose pins changed, or whose cells are new,

@@ -18,6 +18,7 @@ freeze-place    923c572+    detailed placement  +27.1     0           not read  
 route-4         17e2aa0     GDS, sign-off       +14.3     0           -41.6 ps     0         0     cells 9,828, die 40,958
 closure-1       6ef859c     GDS, sign-off       +27.7     0           none         0         0     cells 9,603, die 40,958
 closure-2       443e345     GDS, sign-off       +25.3     0           none         0         0     cells 9,605, die 40,958
+release-1       3e55b97     GDS, sign-off       +27.2     0           none         0         0     cells 9,606, die 40,958
 ==============  ==========  ==================  ========  ==========  ===========  ========  ====  ===========================
 
 The bench, coverage and mutant results on the RTL are in ``bench.rst``.
@@ -35,7 +36,10 @@ whole sign-off run's (hold +4.8 ps at FF). Run closure-2 is closure-1's
 database after one round of the ECO with the keep-out split (commit
 3e55b97's ECO script, run by hand as a second round); its figures are its
 second whole sign-off run's, SIGNOFF PASS on commit 443e345 (hold +4.9 ps
-at FF), and ``signoff.csv`` now holds them.
+at FF), and ``signoff.csv`` now holds them. Run release-1 is ``make
+signoff`` from a clean checkout of commit 3e55b97 with an empty build folder
+(SIGNOFF FAIL: slew open on 5 pins, and the committed models were
+closure-1's); its figures are that run's, from its log.
 
 The layout picture of run closure-2 is ``layout_units.png`` (``make
 layout-units``): the placed cells coloured by unit, the SRAMs and the

@@ -78,11 +78,20 @@ Open, in `signoff/pending`:
   cannot be routed (run route-3, design review R1).
 
 Closure-2's database is closure-1's with one more ECO round run by hand, so
-a clean `make` builds a different one: the committed flow runs the keep-out
-split in its first and only default ECO round. Release 1.0 is not recorded
-at this commit. It is `make signoff` and `signoff run
-signoff/raiatea_npu.toml --release` from a clean checkout with an empty build
-folder, about four and a half hours.
+a clean `make` builds a different one.
+
+Release 1.0 is not made. Run release-1, `make signoff` from a clean checkout
+of commit 3e55b97 with an empty build folder (5 h 13 min), gave SIGNOFF FAIL:
+5 pins over the slew limit on one net (worst 0.392 ns at SS), made by the
+ECO's own repair after its keep-out split had run, and Liberty models in
+`views/` that were closure-1's (run release-1's record). The ECO script
+since then splits again after its repair; one round of it on the same routed
+database left no slew violation in its own extraction, but has not been
+through a sign-off run. The block is therefore not signed off from a clean
+build: the committed flow's result is not yet known, and `views/` holds
+closure-2's models, which a clean build of this commit need not reproduce.
+Release 1.0 needs that clean `make signoff`, its views committed, and
+`signoff run signoff/raiatea_npu.toml --release`.
 
 ## Hand-off views
 

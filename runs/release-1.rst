@@ -34,8 +34,10 @@ chains, SLVT 15.68% of 71,505 cells, floorplan check, clock report).
 Figures of the run: setup +27.2 ps at SS, hold +4.9 ps at FF, 9,605.9 um2
 of cells, 436,740 um of wire, 47.48 mW at virus power.
 
-The ``--release`` run that followed read the same commit, and the record of
-its verdict is not in this file.
+The ``signoff run signoff/raiatea_npu.toml --release`` that followed on the
+same checkout and build (12:25 to 13:10) gave SIGNOFF FAIL, 27 groups passed,
+failed ``electrical`` and ``rebuilt`` with the same items: under
+``--release`` the slew row no longer stands in for the miss.
 
 After this run
 --------------

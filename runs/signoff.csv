@@ -2,16 +2,16 @@ name,figure,value
 raiatea_npu,bench_cycles,19639
 raiatea_npu,bench_lane_rate_pct,97.76
 raiatea_npu,bench_sparse_lane_rate_pct,92.25
-raiatea_npu,cell_area_um2,9605.13
+raiatea_npu,cell_area_um2,9611.11
 raiatea_npu,core_area_um2,40736.2
 raiatea_npu,die_area_um2,40958.4
 raiatea_npu,excepted_endpoints,274
 raiatea_npu,exceptions,17
-raiatea_npu,hold_slack_ns,0.004868
+raiatea_npu,hold_slack_ns,0.004363
 raiatea_npu,max_delays_ns,1.111
 raiatea_npu,period_ns,1.111
-raiatea_npu,power_mw,47.4753
-raiatea_npu,setup_slack_ns,0.025305
+raiatea_npu,power_mw,47.4852
+raiatea_npu,setup_slack_ns,0.027911
 raiatea_npu,synth_cells,74694
 raiatea_npu,timed_endpoints,51398
-raiatea_npu,wire_length_um,436836
+raiatea_npu,wire_length_um,437143

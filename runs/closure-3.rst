@@ -62,6 +62,11 @@ specification's 3%, with the worst nodes where closure-1 and closure-2 had
 them, so no change was made at the hot spots. ``ir_vdd.png``, ``ir_vss.png``
 and ``layout_units.png`` are this run's.
 
+The project's own scripts on this run's ``6_final.odb`` all passed: the
+four-state reset check, scan shift through all eight chains in the order of
+``scan_chains_cts.txt``, the SLVT share (15.67% of 71,551 cells) and the
+floorplan check.
+
 Most of the second split's 43 nets are the repair's own buffers between the
 keep-out's north or east edge and loads south of it, so some paths now go
 round the keep-out twice; setup at SS still improved. Moving such a buffer

@@ -65,7 +65,9 @@ and the outline is fixed at 244.674 x 167.40 um with the bump offset
 Closed: setup and hold in every mode and corner, slew, port budgets and
 port-register skew, clock slew, crossings, power, IR drop, DRC, LVS, routing,
 the bench on RTL and gates, coverage, mutants and equivalence, and the
-committed views. The slew misses of closure-1 and release-1 were on nets
+committed views, and the project's own scripts on closure-3's final
+database (floorplan check, scan shift through all eight chains, four-state
+reset check, SLVT share). The slew misses of closure-1 and release-1 were on nets
 whose loads lie across the TSV keep-out from their drivers; the ECO now
 hands those loads to a buffer at the keep-out's corner, before its repair
 and again on the nets that the repair makes (runs closure-2, release-1 and

@@ -10,8 +10,8 @@ Raiatea-NPU interface, and how the block works is in the Raiatea-NPU
 specification.
 
 Figures measured on a layout name the run that gave them. For now that is
-closure-1, the frozen outline taken to GDS and through a whole sign-off run (see
-the table of runs). A later run will replace them. Figures without a run are
+closure-3, the routed block after the ECO stage and its whole sign-off run,
+which gave SIGNOFF PASS (see the table of runs). Figures without a run are
 fixed settings of the design.
 
 
@@ -30,7 +30,7 @@ and the clocks, resets, ring and test ports on the south edge west of the
 keep-out.
 
 The tables below are generated from the final database by ``make pin-table``
-and were last made from closure-1's ``6_final.odb``.
+and were last made from closure-3's ``6_final.odb``.
 
 .. include:: integration_pins.rst
 
@@ -88,19 +88,19 @@ IR drop budget
 The specification allows a static drop of 3% of the 0.7 V supply (21 mV)
 per rail at 1.25 times the power-virus power. The die top and the package
 share this limit with the block, since their drops add. The block's own drop,
-from the landings to the cells, was measured at the virus power on closure-1,
+from the landings to the cells, was measured at the virus power on closure-3,
 and static drop scales linearly with current.
 
 ====  ========================  =====================  =======================
 Rail  At virus power            At 1.25 x virus power  Left above the block
 ====  ========================  =====================  =======================
 VDD   13.2 mV (1.88%)           16.4 mV (2.35%)        4.6 mV (0.65%)
-VSS   12.1 mV (1.73%)           15.1 mV (2.16%)        5.9 mV (0.84%)
+VSS   12.1 mV (1.72%)           15.1 mV (2.16%)        5.9 mV (0.84%)
 ====  ========================  =====================  =======================
 
 The block's figure takes the feed points as ideal, so the bumps, the package
 and anything between them and the landings must fit in the last column. The
-virus power on closure-1 is 47.48 mW, which is 68 mA per rail at 0.7 V and 85 mA
+virus power on closure-3 is 47.49 mW, which is 68 mA per rail at 0.7 V and 85 mA
 at 1.25 times, shared by seven bumps on each rail. ``make ir-maps`` draws the
 drop maps of both rails from sign-off's IR results and prints these figures,
 and ``make virus-activity`` writes the virus's activity on the final netlist.
@@ -113,12 +113,12 @@ Clocks and port budgets
 asynchronous to each other and need no phase or frequency relation. Both trees
 are inside the block, and the SRAM clock pins are on the ``core_clk`` tree
 with the registers. The mean clock arrival at the block's registers, from the
-clock pin, was measured by sign-off on closure-1 with extracted parasitics:
+clock pin, was measured by sign-off on closure-3 with extracted parasitics:
 
 ============  ======  ======  ======
 Clock         SS      TT      FF
 ============  ======  ======  ======
-``core_clk``  337 ps  260 ps  217 ps
+``core_clk``  337 ps  259 ps  217 ps
 ``ring_clk``  74 ps   56 ps   46 ps
 ============  ======  ======  ======
 
@@ -138,8 +138,18 @@ arrival to ``pix_data`` settling at the pin. If the image signal processor's
 output register is clocked 337 ps after the ``core_clk`` pin at SS, its clock
 to output and its wire to the pin must fit in those 445 ps.
 
-The block's own port registers lie within 29.9 ps of the mean at every
-corner (closure-1), against a limit of 55.6 ps.
+The block's own port registers lie within 30.7 ps of the mean at every
+corner (closure-3), against a limit of 55.6 ps.
+
+The hand-off SDC of each mode sets these budgets with ``at_mean_arrival``,
+which it takes from the sign-off command's SDC helper by that command's
+install path (``/opt/signoff/sdc.tcl``). The helper averages the clock
+arrival at the block's registers in the layout that is loaded, so the files
+serve for timing the block itself, on its netlist and parasitics, on a
+machine that has the command. A die top that reads the block through its
+timing models has none of the block's registers to average: there the
+budgets count from the clock at the block's pin plus the insertion delay in
+the table above, as the hand-off check of the models does.
 
 
 Resets
@@ -197,7 +207,7 @@ every clock gate and drives every internal reset straight from its pin, so a
 low reset pin would clear the chains. Capture, with ``test_mode`` at 1 and
 ``scan_enable`` at 0, is not a signed-off mode.
 
-The chains of closure-1:
+The chains of closure-3:
 
 =======  ============  ===============================  ==========  ==============
 Chain    Clock         Ports                            Flops       ``scan_out``
@@ -213,7 +223,7 @@ The eight reset-synchronizer flops have an asynchronous set and reset, have no
 scan version and are on no chain. The flow writes the order of the flops in
 each chain beside the database (``scan_chains_cts.txt``, written once the
 clock tree is built), and the order can change with every run.
-``make scan-shift`` passed through all eight chains on closure-1's final
+``make scan-shift`` passed through all eight chains on closure-3's final
 database.
 
 Memory BIST
@@ -244,5 +254,5 @@ figures rest on these views and are estimates:
 * the SRAMs' clock arrival, against which the tree balances the registers,
 * the SRAM power, which is the 4.0, 2.5 and 2.0 mW per macro that the
   specification gives for IR analysis rather than the model's own
-  (23.54 mW of closure-1's 47.48 mW), and with it the supply current and the IR
+  (23.54 mW of closure-3's 47.49 mW), and with it the supply current and the IR
   drop above.

@@ -9,10 +9,11 @@ signal pins are on the west, south and east edges. What the ports do is in the
 Raiatea-NPU interface, and how the block works is in the Raiatea-NPU
 specification.
 
-Figures measured on a layout name the run that gave them. For now that is
-closure-3, the routed block after the ECO stage and its whole sign-off run,
-which gave SIGNOFF PASS (see the table of runs). Figures without a run are
-fixed settings of the design.
+Figures measured on a layout name the run that gave them: release-2, the
+clean-checkout build and sign-off of release 1.0 (SIGNOFF PASS, with the
+outline's aspect ratio listed as open), whose databases equal those of the
+earlier run closure-3 byte for byte (see the table of runs). Figures without
+a run are fixed settings of the design.
 
 
 Outline and pins
@@ -30,7 +31,7 @@ and the clocks, resets, ring and test ports on the south edge west of the
 keep-out.
 
 The tables below are generated from the final database by ``make pin-table``
-and were last made from closure-3's ``6_final.odb``.
+and were last made from closure-3's ``6_final.odb``, which equals release-2's.
 
 .. include:: integration_pins.rst
 
@@ -88,7 +89,7 @@ IR drop budget
 The specification allows a static drop of 3% of the 0.7 V supply (21 mV)
 per rail at 1.25 times the power-virus power. The die top and the package
 share this limit with the block, since their drops add. The block's own drop,
-from the landings to the cells, was measured at the virus power on closure-3,
+from the landings to the cells, was measured at the virus power on release-2,
 and static drop scales linearly with current.
 
 ====  ========================  =====================  =======================
@@ -100,7 +101,7 @@ VSS   12.1 mV (1.72%)           15.1 mV (2.16%)        5.9 mV (0.84%)
 
 The block's figure takes the feed points as ideal, so the bumps, the package
 and anything between them and the landings must fit in the last column. The
-virus power on closure-3 is 47.49 mW, which is 68 mA per rail at 0.7 V and 85 mA
+virus power on release-2 is 47.49 mW, which is 68 mA per rail at 0.7 V and 85 mA
 at 1.25 times, shared by seven bumps on each rail. ``make ir-maps`` draws the
 drop maps of both rails from sign-off's IR results and prints these figures,
 and ``make virus-activity`` writes the virus's activity on the final netlist.
@@ -113,7 +114,7 @@ Clocks and port budgets
 asynchronous to each other and need no phase or frequency relation. Both trees
 are inside the block, and the SRAM clock pins are on the ``core_clk`` tree
 with the registers. The mean clock arrival at the block's registers, from the
-clock pin, was measured by sign-off on closure-3 with extracted parasitics:
+clock pin, was measured by sign-off on release-2 with extracted parasitics:
 
 ============  ======  ======  ======
 Clock         SS      TT      FF
@@ -139,7 +140,7 @@ output register is clocked 337 ps after the ``core_clk`` pin at SS, its clock
 to output and its wire to the pin must fit in those 445 ps.
 
 The block's own port registers lie within 30.7 ps of the mean at every
-corner (closure-3), against a limit of 55.6 ps.
+corner (release-2), against a limit of 55.6 ps.
 
 The hand-off SDC of each mode sets these budgets with ``at_mean_arrival``,
 which it takes from the sign-off command's SDC helper by that command's
@@ -207,7 +208,7 @@ every clock gate and drives every internal reset straight from its pin, so a
 low reset pin would clear the chains. Capture, with ``test_mode`` at 1 and
 ``scan_enable`` at 0, is not a signed-off mode.
 
-The chains of closure-3:
+The chains of release-2:
 
 =======  ============  ===============================  ==========  ==============
 Chain    Clock         Ports                            Flops       ``scan_out``
@@ -223,7 +224,7 @@ The eight reset-synchronizer flops have an asynchronous set and reset, have no
 scan version and are on no chain. The flow writes the order of the flops in
 each chain beside the database (``scan_chains_cts.txt``, written once the
 clock tree is built), and the order can change with every run.
-``make scan-shift`` passed through all eight chains on closure-3's final
+``make scan-shift`` passed through all eight chains on release-2's final
 database.
 
 Memory BIST
@@ -254,5 +255,5 @@ figures rest on these views and are estimates:
 * the SRAMs' clock arrival, against which the tree balances the registers,
 * the SRAM power, which is the 4.0, 2.5 and 2.0 mW per macro that the
   specification gives for IR analysis rather than the model's own
-  (23.54 mW of closure-3's 47.49 mW), and with it the supply current and the IR
+  (23.54 mW of release-2's 47.49 mW), and with it the supply current and the IR
   drop above.

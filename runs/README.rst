@@ -20,6 +20,7 @@ closure-1       6ef859c     GDS, sign-off       +27.7     0           none      
 closure-2       443e345     GDS, sign-off       +25.3     0           none         0         0     cells 9,605, die 40,958
 release-1       3e55b97     GDS, sign-off       +27.2     0           none         0         0     cells 9,606, die 40,958
 closure-3       ce25ded     GDS, sign-off       +27.9     0           none         0         0     cells 9,611, die 40,958
+release-2       563c781     GDS, sign-off       +27.9     0           none         0         0     cells 9,611, die 40,958
 ==============  ==========  ==================  ========  ==========  ===========  ========  ====  ===========================
 
 The bench, coverage and mutant results on the RTL are in ``bench.rst``.
@@ -43,12 +44,16 @@ signoff`` from a clean checkout of commit 3e55b97 with an empty build folder
 closure-1's); its figures are that run's, from its log. Run closure-3 is
 one round of commit 9b11d79's ECO on the flow's routed database, run by
 hand; its figures are its whole sign-off run's, SIGNOFF PASS on commit
-ce25ded, and ``signoff.csv`` now holds them.
+ce25ded, and ``signoff.csv`` now holds them. Run release-2 is release 1.0: ``make
+signoff`` from a clean checkout of commit 563c781 with an empty build folder
+(SIGNOFF PASS), then ``signoff run --release`` on the same build; its
+databases equal closure-3's byte for byte, and its figures are its ``make
+signoff`` run's.
 
-The layout picture of run closure-3 is ``layout_units.png`` (``make
+The layout picture of runs closure-3 and release-2 is ``layout_units.png`` (``make
 layout-units``): the placed cells coloured by unit, the SRAMs and the
 keep-out outlined, and a tick for each pin on its edge. ``ir_vdd.png`` and
-``ir_vss.png`` are closure-3's drop maps (``make ir-maps``), red being the
+``ir_vss.png`` are closure-3's drop maps (release-2's are the same) (``make ir-maps``), red being the
 worst drop of either rail (13.2 mV), with each rail's landings and feed
 points in black. ``layout_route.png`` is route-4's routed layout and
 ``layout_place.png`` the earlier floorplan of run place-lanes3, with the

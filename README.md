@@ -11,9 +11,10 @@ level, `raiatea_npu`, in ASAP7 at 900 MHz (`core_clk`, 1.111 ns), with a
 daisy-chained register ring on `ring_clk`, memory BIST for its nine SRAMs and
 full scan in eight chains.
 
-![Placed cells by unit, run closure-3](runs/layout_units.png)
+![Placed cells by unit, run release-2](runs/layout_units.png)
 
-The picture shows run closure-3's placed cells coloured by unit, with the
+The picture shows run release-2's placed cells (the same layout as run
+closure-3's, from which it was drawn) coloured by unit, with the
 nine SRAMs, the TSV keep-out and a tick for each pin on its edge (`make
 layout-units`). The specification is `doc/spec.rst`, the ports and
 registers are in `doc/interface.rst`, the design review table is in
@@ -22,33 +23,36 @@ registers are in `doc/interface.rst`, the design review table is in
 
 ## Targets and measured results
 
-Flow and sign-off figures are from run closure-3: the flow's routed database
-(scan chains reordered after the clock tree) through one round of the ECO of
-commit 9b11d79, run by hand, and its whole sign-off run on commit ce25ded
-(`signoff run signoff/raiatea_npu.toml -j 10 --record`) in func, scan_shift
-and mbist at SS, TT and FF. Earlier runs are in `runs/`.
+Release 1.0 is commit 563c781 (tag `v1.0`). Flow and sign-off figures are
+from run release-2, the release run: a clean checkout of that commit with an
+empty build folder, `make signoff` (the flow to GDS, the hand-off views, the
+whole `signoff run signoff/raiatea_npu.toml` in func, scan_shift and mbist at
+SS, TT and FF, and the project's own scripts), then `signoff run
+signoff/raiatea_npu.toml --release` on the same build. Its databases equal
+those of run closure-3 byte for byte, so `runs/signoff.csv` (closure-3's
+recorded run) holds the same figures. Earlier runs are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz at SS, 5% OCV | setup met: +27.9 ps at SS (func, mbist), +0.93 ns in scan_shift | closure-3 |
-| Hold | met at every corner | +5.1 ps at FF, +13.4 ps at TT, +25.6 ps at SS | closure-3 |
-| Port-register skew | within 5% of the period (55.6 ps) | 30.3 ps at SS, 30.7 ps at FF | closure-3 |
-| Clock slew | at most 60 ps at TT | 44.8 ps | closure-3 |
-| Slew | at most 0.32 ns | 0 pins over; worst 0.274 ns at SS, 0.246 ns at TT, 0.255 ns at FF | closure-3 |
+| Clock | 900 MHz at SS, 5% OCV | setup met: +27.9 ps at SS (func, mbist), +0.93 ns in scan_shift | release-2 |
+| Hold | met at every corner | +5.1 ps at FF, +13.4 ps at TT, +25.6 ps at SS | release-2 |
+| Port-register skew | within 5% of the period (55.6 ps) | 30.3 ps at SS, 30.7 ps at FF | release-2 |
+| Clock slew | at most 60 ps at TT | 44.8 ps | release-2 |
+| Slew | at most 0.32 ns | 0 pins over; worst 0.274 ns at SS, 0.246 ns at TT, 0.255 ns at FF | release-2 |
 | Power-virus lane rate | at least 95% | 97.76% (19,200 steps in 19,639 cycles) | bench, power_virus |
 | Sustained sparse network | fills at least 90% of the feature rows | 92.2% fill, lane rate 92.25% | bench, sparse_fill |
-| Size | about 50,000 cells, LANES 3 to 5 nearest | 64,898 logic cells at LANES = 3 (71,551 placed with buffers) | closure-3 |
-| Power | power virus on the final netlist | 47.49 mW (SRAMs 23.54 mW in closure-1) | closure-3 |
-| Static IR drop | at most 3% at 1.25 x virus power | VDD 2.35%, VSS 2.16% (1.88% and 1.72% at virus power) | closure-3 |
-| Outline | near 2:1 at 54% over the core less the keep-out | **1.46:1** (244.674 x 167.40 um die, frozen); 49.6% over the core | closure-3 |
-| Keep-out | no cell, wire, via or strap | empty, blocked on M1 to M9 | closure-3 |
-| Pins | pixels and weights west, results east, ring south | 213 signal pins on their edges | closure-3 |
-| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7 | closure-3 |
-| Bumps | 50 um pitch, none over the keep-out | offset (27.5, 33.7) um, 14 bumps, one position left out | closure-3 |
-| SLVT share | at most 28% of cells | 15.7% | closure-3 |
-| DRC, LVS, routing | clean | 0 markers beyond stock rules, LVS clean, 0 router violations | closure-3 |
-| Coverage, mutants | 90% of lines and branches | 99.93% lines, 99.48% branches, 86.7% of mutants killed | closure-3 |
-| Sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF PASS (the outline's aspect listed in `signoff/pending`) | closure-3 |
+| Size | about 50,000 cells, LANES 3 to 5 nearest | 64,898 logic cells at LANES = 3 (71,551 placed with buffers) | release-2 |
+| Power | power virus on the final netlist | 47.49 mW (SRAMs 23.54 mW) | release-2 |
+| Static IR drop | at most 3% at 1.25 x virus power | VDD 2.35%, VSS 2.16% (1.88% and 1.72% at virus power) | release-2 |
+| Outline | near 2:1 at 54% over the core less the keep-out | **1.46:1** (244.674 x 167.40 um die, frozen); 53.8% over the core less the keep-out, 49.7% over the core | release-2 |
+| Keep-out | no cell, wire, via or strap | empty, blocked on M1 to M9 | release-2 |
+| Pins | pixels and weights west, results east, ring south | 213 signal pins on their edges | release-2 |
+| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7 | release-2 |
+| Bumps | 50 um pitch, none over the keep-out | offset (27.5, 33.7) um, 14 bumps, one position left out | release-2 |
+| SLVT share | at most 28% of cells | 15.7% | release-2 |
+| DRC, LVS, routing | clean | 0 markers beyond stock rules, LVS clean, 0 router violations | release-2 |
+| Coverage, mutants | 90% of lines and branches | 99.93% lines, 99.48% branches, 86.7% of mutants killed | release-2 |
+| Sign-off | `signoff run` gives SIGNOFF PASS | `make signoff`: SIGNOFF PASS (the outline's aspect listed in `signoff/pending`); `--release`: SIGNOFF PASS | release-2 |
 
 The bench figures come from `signoff run signoff/raiatea_npu.toml`. The IR
 figure at 1.25 x virus power is the measured drop scaled by 1.25 (`make
@@ -57,36 +61,49 @@ ir-maps`). Figures that rest on the SRAMs' typical-only views are estimates
 
 ## Status
 
-Run closure-3's whole sign-off run gave SIGNOFF PASS on commit ce25ded, with
-the committed flow's ECO script and the committed views. The RTL is frozen,
-and the outline is fixed at 244.674 x 167.40 um with the bump offset
-(27.5, 33.7) um.
+Release 1.0 is commit 563c781, made by run release-2 from a clean checkout
+with an empty build folder (`runs/release-2.rst`):
+
+- `make signoff`: SIGNOFF PASS, 29 groups passed, and the project's own
+  scripts passed (floorplan check, scan shift through all eight chains,
+  four-state reset check, SLVT share 15.67%). The hand-off abstract and
+  Liberty models that it built equal the committed ones in `views/`.
+- `signoff run signoff/raiatea_npu.toml --release` on the same build:
+  SIGNOFF PASS, 29 groups passed, nothing open under the release bars. In
+  the clean checkout's folder the command had no copy of the specification's
+  limits to compare (`lock` not applicable); `signoff run --only lock` on
+  another checkout of the same commit passed.
+
+The block is **not signed off in its aspect ratio**, which the sign-off
+command does not measure: the outline is 1.46:1 (244.674 x 167.40 um), not
+near 2:1 as the specification asks, because the
+two weight-store banks, turned by 90 degrees into strips, cannot be routed
+(the kit's pins on their edge cannot be reached; run route-3, design review
+R1), and standing upright they set the height. This is the one row in
+`signoff/pending`.
 
 Closed: setup and hold in every mode and corner, slew, port budgets and
 port-register skew, clock slew, crossings, power, IR drop, DRC, LVS, routing,
 the bench on RTL and gates, coverage, mutants and equivalence, and the
-committed views, and the project's own scripts on closure-3's final
-database (floorplan check, scan shift through all eight chains, four-state
-reset check, SLVT share). The slew misses of closure-1 and release-1 were on nets
-whose loads lie across the TSV keep-out from their drivers; the ECO now
-hands those loads to a buffer at the keep-out's corner, before its repair
-and again on the nets that the repair makes (runs closure-2, release-1 and
-closure-3).
+committed views. The RTL is frozen, and the outline is fixed at 244.674 x
+167.40 um with the bump offset (27.5, 33.7) um.
 
-Open, in `signoff/pending`:
+Also open:
 
-- The outline is 1.46:1, not near 2:1, because the turned weight-store banks
-  cannot be routed (run route-3, design review R1).
-
-Not signed off from a clean build, and release 1.0 is not made. Closure-3's
-ECO round was run by hand on the flow's routed database; a clean `make`
-runs the same round but may route one net differently (run closure-3's
-record). The only clean-checkout run so far, release-1 on commit 3e55b97,
-gave SIGNOFF FAIL on 5 slew pins (worst 0.392 ns), which the later ECO
-script addresses, and on views that were an earlier run's. The project's
-own scripts passed on release-1's database. Release 1.0 needs `make
-signoff` from a clean checkout with an empty build folder (about five
-hours) and `signoff run signoff/raiatea_npu.toml --release`.
+- The ECO stage's first attempt stops on DRT-1231 (a pin without an access
+  point) at the same pin in every clean build; its second attempt, with that
+  net routed again, is clean. A clean `make signoff` takes about 4 h 15 min,
+  40 minutes of it that first attempt.
+- Some repair buffers of the ECO's second keep-out split sit on the
+  keep-out's north or east edge with their loads south of it, so a few
+  paths go round the keep-out twice. Setup is met; moving such a buffer to
+  its loads' side was not tried.
+- The hand-off SDCs take their budget reference from the sign-off command's
+  SDC helper (see the integration notes).
+- CI (`make ci`) takes about 40 minutes on a quiet machine, not 20: the
+  flow's global placement alone takes 12 to 13 minutes and detailed
+  placement with its resizing 8 to 10, and the checks on those databases
+  wait for them.
 
 ## Hand-off views
 

@@ -530,7 +530,7 @@ measured 9,886 um2 of standard cells (taps, fill and decap aside). With
 the core is 244.134 x 166.86 um (1.46:1) and the die, one row height larger on
 every side, 244.674 x 167.40 um (40,958 um2). A 2:1 outline and 54% cannot
 both be kept with upright banks, since a 2:1 core of this height would hold
-the same cells at about 39%. We keep the utilization.
+the same cells at about 39%. The utilization is kept.
 
 The keep-out is centred a third of the die width from the west edge and at
 half height (x 53.62 to 109.51 um, y 55.62 to 111.78 um). It carries a

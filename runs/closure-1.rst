@@ -11,7 +11,7 @@ Hold on the scan link
 ---------------------
 
 The miss was ``g_lane[2].u_lane.out_word[49]`` to ``u_frow.r1_edge_zero/SI``,
--41.6 ps at FF. We first checked whether the ECO's routing had moved the
+-41.6 ps at FF. The first question was whether the ECO's routing had moved the
 clocks. A fresh session on each database with the ECO's own extraction, at
 FF without derates, gave these clock arrivals (ps)::
 

@@ -50,7 +50,7 @@ an estimate at SS and FF.
 
 Two commands of the SDC are left out while the models are written, because
 ``write_timing_model`` keeps them in the arcs and the die top would add its
-own again. We measured both at SS against the block (model minus block
+own again. Both were measured at SS against the block (model minus block
 slack, the comparison described below):
 
 ===================================================  ===================  ===================  ===================
@@ -168,7 +168,7 @@ their paths are not compared. The check fails when an input lies outside
 output setup slack outside -10 to +10 ps, when a port is timed in one of
 the two sessions only, or when a session does not finish.
 
-We damaged a copy of the views to see it fail: 50 ps added to every entry
+A copy of the views was damaged to see the check fail: 50 ps added to every entry
 of ``res_valid``'s rising clock-to-output table in the SS model, and
 ``pix_valid`` moved to the east edge in the abstract. With
 ``HANDOFF_CHECK_VIEWS=build/handoff_check/damaged`` (and a work folder of its
@@ -185,8 +185,9 @@ and passed every other item. The check took 11 minutes.
 Not run
 -------
 
-No whole sign-off run has compared the committed views yet, so the
-``[[rebuilt]]`` entries have only been read by ``signoff validate``. The
+At the time of route-4 no whole sign-off run had compared the committed
+views, so the ``[[rebuilt]]`` entries had only been read by ``signoff
+validate`` (closure-1 and the release below did compare them). The
 models of ``scan_shift`` and ``mbist`` were not written, and no die top was
 timed with these views. The activity file and the IR voltages were copied as
 they stood: the activity from ``make virus-activity`` on the final netlist,
@@ -215,3 +216,32 @@ keep-out obstructed on M1 to M9. The block's reference arrivals of
 found the committed views equal to the ones built (``rebuilt``, 4 of 4).
 The limits above, output hold and the missing input derates, hold as
 before.
+
+Release 1.0
+-----------
+
+The committed views are those of run closure-3 (``make handoff-views
+handoff-update``, commit ce25ded). Run release-2 built them again from a
+clean checkout of commit 563c781, and both of its sign-off runs found them
+equal to the committed ones (``rebuilt``, 4 of 4). ``make handoff-check`` on
+closure-3's views and database, which equal release-2's, passed in 10
+minutes. Model minus block, in ps:
+
+======  ===============  ===============  ===============
+Corner  Input setup      Input hold       Output setup
+======  ===============  ===============  ===============
+SS      +7.0 to +38.1    +9.1 to +27.0    +4.0 to +8.0
+TT      +5.2 to +27.0    +6.0 to +20.4    +0.6 to +5.0
+FF      +4.3 to +21.8    +4.1 to +16.8    -0.5 to +3.1
+======  ===============  ===============  ===============
+
+The block's worst port slacks were: at SS input setup 28.2 ps
+(``pix_first``), input hold 37.9 ps (``scan_in[6]``) and output setup
+39.0 ps (``res_valid``); at TT input hold 19.0 ps (``wld_data[1]``); at FF
+input hold 6.6 ps (``wld_data[1]``, 17.8 ps from the model). The block's
+reference arrivals of ``core_clk`` were 360.8 / 312.9 ps at SS, 277.8 /
+241.1 ps at TT and 232.0 / 201.0 ps at FF (late / early), and of
+``ring_clk`` 80.6 / 67.9, 60.4 / 51.2 and 49.4 / 42.0 ps. The abstract had
+213 pins on their edges, VDD and VSS on M9 and the keep-out obstructed on
+M1 to M9. The limits above, output hold and the missing input derates, hold
+as before.

@@ -101,7 +101,9 @@ route: cts
 # becomes 5_route.odb, which the last stage reads (flow/eco.tcl).
 # A round whose detailed routing stops on a pin without access (DRT-1231) is
 # run again, at most twice, with the nets of the pins named so far routed
-# again as well.
+# again as well. flow/eco.tcl routes again the nets that caused it in runs
+# closure-3 and release-2, so a retry is a warning, and the round's report
+# counts it.
 # One round is the default: a round takes 45 to 90 minutes on 14 threads
 # (run closure-1), and one round with the keep-out split of flow/eco.tcl is
 # what a whole flow, sign-off and release run can hold within a working
@@ -117,6 +119,7 @@ ECO_STEPS = rm -f $(FLOW_RESULTS)/5_4_eco_*.odb $(FLOW_RESULTS)/5_4_eco_*_pins.t
 			grep -q "DRT-1231" $(ECO_LOG) && [ $$attempt -lt 3 ] || exit 1; \
 			cp $(ECO_LOG) $(FLOW_WORK)/logs/asap7/raiatea_npu/base/5_4_eco_$${round}_attempt$$attempt.log; \
 			sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOG) >> $(ECO_PINS); \
+			echo "WARNING: ECO round $$round, attempt $$attempt stopped on DRT-1231 at $$(tail -1 $(ECO_PINS)); running it again"; \
 		done; \
 		last=$$round; \
 		if grep -q "ECO CLEAN" $(ECO_LOG); then break; fi; \
@@ -163,7 +166,7 @@ bump-sources:
 
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 
-.PHONY: ci cases views layout-units reset-xcheck scan-shift scan-shift-test check-vt check-vt-test clock-report signoff
+.PHONY: keepout-detours ci cases views layout-units reset-xcheck scan-shift scan-shift-test check-vt check-vt-test clock-report signoff
 ci:
 	scripts/ci.sh
 
@@ -194,6 +197,21 @@ check-vt-test:
 clock-report:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report \
 		CLOCK_DB=$(abspath $(FLOW_RESULTS)/4_cts.odb)
+
+# Paths round the keep-out twice: setup at SS and hold at FF through each
+# chain's far buffer, from the final database
+DETOUR_DB ?= $(FINAL_DB)
+DETOUR_DIR ?= build/keepout_detours
+keepout-detours:
+	@mkdir -p $(DETOUR_DIR)
+	env DETOUR_DB=$(DETOUR_DB) DETOUR_SPEF=$(FLOW_RESULTS)/6_final.spef DETOUR_SDC=constraints/raiatea_npu_func.sdc \
+		DETOUR_LIBS='$(call handoff_libs,ss)' DETOUR_SIDE=max DETOUR_OUT=$(DETOUR_DIR)/setup_ss.tsv \
+		openroad -no_init -no_splash -threads 2 -exit scripts/keepout_detours.tcl > $(DETOUR_DIR)/setup_ss.log 2>&1
+	env DETOUR_DB=$(DETOUR_DB) DETOUR_SPEF=$(FLOW_RESULTS)/6_final.spef DETOUR_SDC=constraints/raiatea_npu_func.sdc \
+		DETOUR_LIBS='$(call handoff_libs,ff)' DETOUR_SIDE=min DETOUR_OUT=$(DETOUR_DIR)/hold_ff.tsv \
+		openroad -no_init -no_splash -threads 2 -exit scripts/keepout_detours.tcl > $(DETOUR_DIR)/hold_ff.log 2>&1
+	@grep -h "DETOURS DONE" $(DETOUR_DIR)/setup_ss.log $(DETOUR_DIR)/hold_ff.log
+	@cat $(DETOUR_DIR)/setup_ss.tsv $(DETOUR_DIR)/hold_ff.tsv
 
 # The whole sign-off: the flow to GDS, the command, and the project's own
 # scripts on the final database.

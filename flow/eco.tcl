@@ -338,7 +338,8 @@ proc eco_changed_nets {} {
 }
 
 set eco_split_count 0
-proc eco_keepout_split {nets label} {
+set eco_move_count 0
+proc eco_keepout_split {nets label {mode split}} {
     set block [ord::get_db_block]
     if {$::eco_keepout eq ""} {
         eco_fail "no keep-out blockage in the database"
@@ -353,6 +354,7 @@ proc eco_keepout_split {nets label} {
         W [list [list [$box xMin] [$box yMin] -1 -1] [list [$box xMin] [$box yMax] -1 1]] \
         E [list [list [$box xMax] [$box yMin] 1 -1] [list [$box xMax] [$box yMax] 1 1]]]
     set count 0
+    set moved 0
     foreach net $nets {
         set name [$net getName]
         if {[$net getSigType] in {CLOCK POWER GROUND} || [$net isSpecial]} {
@@ -407,6 +409,24 @@ proc eco_keepout_split {nets label} {
             }
             set gx [expr {$sum_x / [llength $loads]}]
             set gy [expr {$sum_y / [llength $loads]}]
+
+            # A buffer of this round between two points on the far side
+            # moves to its loads. Split instead, its path would go round the
+            # keep-out twice (runs closure-3 and release-2).
+            set driver_inst [$driver getInst]
+            if {$mode eq "move" && [eco_movable $driver_inst $net $far]} {
+                $driver_inst setLocation $gx $gy
+                $driver_inst setPlacementStatus PLACED
+                utl::info FLW 919 [format "%s: %s, fed and loaded on the keep-out's %s side, moves to its %d loads at (%.1f, %.1f) um." \
+                    $name [$driver_inst getName] $far [llength $loads] [ord::dbu_to_microns $gx] [ord::dbu_to_microns $gy]]
+                incr count
+                incr moved
+                incr ::eco_move_count
+                break
+            }
+            if {$mode eq "move"} {
+                break
+            }
             # the corner on the shorter way from the driver to the loads
             set best ""
             foreach corner [dict get $corners $far] {
@@ -439,8 +459,49 @@ proc eco_keepout_split {nets label} {
         }
     }
     global_connect
-    utl::info FLW 918 "$count of [llength $nets] $label split at the keep-out."
+    utl::info FLW 918 "$count of [llength $nets] $label taken apart at the keep-out, $moved of them by moving the driver."
     return $count
+}
+
+# A buffer or inverter that this round made, whose loads all face the far
+# side and whose own driver lies on that side or beside one of its corners.
+# There it sends the path out to the near side and back.
+proc eco_beyond {x y side} {
+    set box $::eco_keepout
+    switch $side {
+        N {expr {$y >= [$box yMax]}}
+        S {expr {$y <= [$box yMin]}}
+        W {expr {$x <= [$box xMin]}}
+        E {expr {$x >= [$box xMax]}}
+    }
+}
+
+proc eco_movable {inst net far} {
+    if {[dict exists $::before_insts [$inst getName]]} {
+        return 0
+    }
+    if {![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst || [$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [eco_pin_xy $iterm] lx ly
+        if {[eco_side $lx $ly] ne $far} {
+            return 0
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set source [[$iterm getNet] getFirstOutput]
+            if {$source eq "NULL"} {
+                return 0
+            }
+            return [eco_beyond {*}[eco_pin_xy $source] $far]
+        }
+    }
+    return 0
 }
 
 # Legalize with the unchanged cells locked
@@ -490,7 +551,10 @@ repair_design -slew_margin 20 -cap_margin 10 -verbose
 # its loads face the keep-out's far side from its driver, and repair_design
 # runs again on what the split leaves.
 eco_legalize
-if {[eco_keepout_split [eco_changed_nets] "nets made or changed by this round"] > 0} {
+set eco_changed [eco_changed_nets]
+set eco_taken [eco_keepout_split $eco_changed "nets made or changed by this round" move]
+incr eco_taken [eco_keepout_split $eco_changed "nets made or changed by this round"]
+if {$eco_taken > 0} {
     repair_design -slew_margin 20 -cap_margin 10 -verbose
 }
 repair_timing -setup -repair_tns 100 -verbose
@@ -528,6 +592,92 @@ dict for {name entry} $before_insts {
         incr removed_count
     }
 }
+# Wires that reach a pin on a gcell line
+#
+# In every clean build, the first attempt of round 1 stopped in the router's
+# third pass with DRT-1231 on g_lane[2].u_lane.acc[96]$_SDFFE_PN0P_/SI, a
+# pin that no cell of the round is near. The route stage left that net's M2
+# wire ending at x = 80.940 um, a gcell line, on the pin's M2 shape (80.819
+# to 80.942 um), whose access points all lie west of the line. The third
+# pass's workers start on that line, and a worker takes in every pin that a
+# wire end inside it touches, but then finds none of the pin's access points
+# inside it. Every net whose wire meets one of its pins on a gcell line that
+# cuts the pin's shape is therefore routed again from the access points.
+proc eco_line_index {lines value} {
+    set low 0
+    set high [expr {[llength $lines] - 1}]
+    while {$low < $high} {
+        set middle [expr {($low + $high + 1) / 2}]
+        if {[lindex $lines $middle] <= $value} {
+            set low $middle
+        } else {
+            set high [expr {$middle - 1}]
+        }
+    }
+    return $low
+}
+
+proc eco_cuts {lines low high} {
+    set line [lindex $lines [expr {[eco_line_index $lines $low] + 1}]]
+    expr {$line ne "" && $line < $high}
+}
+
+proc eco_on_cut {lines value low high} {
+    expr {[lindex $lines [eco_line_index $lines $value]] == $value && $value > $low && $value < $high}
+}
+
+proc eco_gcell_line_nets {} {
+    set grid [[ord::get_db_block] getGCellGrid]
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
+    set nets {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set shapes {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            if {![eco_cuts $grid_x [$box xMin] [$box xMax]] && ![eco_cuts $grid_y [$box yMin] [$box yMax]]} {
+                continue
+            }
+            foreach geometry [$iterm getGeometries] {
+                lassign $geometry layer rect
+                lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+        }
+        if {![llength $shapes]} {
+            continue
+        }
+        $decoder begin [$net getWire]
+        set found 0
+        while {!$found} {
+            set opcode [$decoder next]
+            if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+                break
+            }
+            if {$opcode ni [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+                continue
+            }
+            lassign [$decoder getPoint] x y
+            set layer [[$decoder getLayer] getName]
+            foreach shape $shapes {
+                lassign $shape shape_layer x0 y0 x1 y1
+                if {$shape_layer eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1
+                    && ([eco_on_cut $grid_x $x $x0 $x1] || [eco_on_cut $grid_y $y $y0 $y1])} {
+                    set found 1
+                    break
+                }
+            }
+        }
+        if {$found} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+
 # Pins that an earlier attempt of this round could not reach (DRT-1231).
 # Their nets are routed again too: left with their wires, nets next to the
 # new cells can lose every access point in the router's later passes.
@@ -547,8 +697,13 @@ if {[file exists $retry_file]} {
         }
     }
     close $retry_in
-    utl::info FLW 916 "Routing again [dict size $retry_nets] nets of pins without access in an earlier attempt."
+    utl::warn FLW 916 "Routing again [dict size $retry_nets] nets of pins without access in an earlier attempt of this round."
 }
+set line_nets [dict create]
+foreach name [eco_gcell_line_nets] {
+    dict set line_nets $name 1
+}
+utl::info FLW 920 "Routing again [dict size $line_nets] nets whose wire meets a pin on a gcell line that cuts the pin."
 
 set rerouted 0
 set clock_nets_rerouted {}
@@ -558,7 +713,7 @@ foreach net [$block getNets] {
     }
     set name [$net getName]
     set dirty [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]
-        || [dict exists $retry_nets $name]}]
+        || [dict exists $retry_nets $name] || [dict exists $line_nets $name]}]
     if {!$dirty} {
         foreach iterm [$net getITerms] {
             if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
@@ -598,7 +753,11 @@ check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/$eco_output
 eco_extract $eco_output 5_4_eco_${eco_round}_after
 lappend report_lines {*}[eco_report "round $eco_round after"]
-eco_write_report [list "ECO round $eco_round on $eco_input: $new_count cells new, $resized_count resized, $moved_count moved, $removed_count removed; $rerouted nets routed again, [llength $clock_nets_rerouted] of them clock nets" {*}$report_lines]
+set attempt_note "first attempt"
+if {[dict size $retry_nets]} {
+    set attempt_note "WARNING: an earlier attempt of this round stopped on DRT-1231 ([dict size $retry_nets] nets of its pins routed again)"
+}
+eco_write_report [list "ECO round $eco_round on $eco_input: $new_count cells new, $resized_count resized, $moved_count moved, $removed_count removed; $rerouted nets routed again, [llength $clock_nets_rerouted] of them clock nets, [dict size $line_nets] for a wire on a gcell line at a pin; $::eco_move_count repair buffers moved to their loads' side of the keep-out; $attempt_note" {*}$report_lines]
 if {[eco_clean]} {
     puts "ECO CLEAN"
 }

@@ -166,7 +166,7 @@ bump-sources:
 
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 
-.PHONY: keepout-detours ci cases views layout-units reset-xcheck scan-shift scan-shift-test check-vt check-vt-test clock-report signoff
+.PHONY: keepout-detours keepout-detours-test ci cases views layout-units reset-xcheck scan-shift scan-shift-test check-vt check-vt-test clock-report signoff
 ci:
 	scripts/ci.sh
 
@@ -212,6 +212,9 @@ keepout-detours:
 		openroad -no_init -no_splash -threads 2 -exit scripts/keepout_detours.tcl > $(DETOUR_DIR)/hold_ff.log 2>&1
 	@grep -h "DETOURS DONE" $(DETOUR_DIR)/setup_ss.log $(DETOUR_DIR)/hold_ff.log
 	@cat $(DETOUR_DIR)/setup_ss.tsv $(DETOUR_DIR)/hold_ff.tsv
+
+keepout-detours-test:
+	env DETOUR_LIBS='$(call handoff_libs,ss)' tests/flow/keepout_detours_fault.sh $(DETOUR_DB) $(FLOW_RESULTS)/6_final.spef
 
 # The whole sign-off: the flow to GDS, the command, and the project's own
 # scripts on the final database.

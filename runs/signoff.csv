@@ -7,11 +7,11 @@ raiatea_npu,core_area_um2,40736.2
 raiatea_npu,die_area_um2,40958.4
 raiatea_npu,excepted_endpoints,274
 raiatea_npu,exceptions,17
-raiatea_npu,hold_slack_ns,0.004363
+raiatea_npu,hold_slack_ns,0.005111
 raiatea_npu,max_delays_ns,1.111
 raiatea_npu,period_ns,1.111
-raiatea_npu,power_mw,47.4852
-raiatea_npu,setup_slack_ns,0.027911
+raiatea_npu,power_mw,47.4845
+raiatea_npu,setup_slack_ns,0.027506
 raiatea_npu,synth_cells,74694
 raiatea_npu,timed_endpoints,51398
-raiatea_npu,wire_length_um,437143
+raiatea_npu,wire_length_um,437130

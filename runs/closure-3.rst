@@ -45,7 +45,8 @@ Figure                         closure-2              closure-3
 pins over the slew limit       0 (worst 0.318 ns SS)  0 (worst 0.274 ns SS)
 setup, SS (func, mbist)        +25.3 ps               +27.9 ps
 setup, scan_shift, SS          +0.93 ns               +0.93 ns
-hold, FF / TT / SS             +4.9 / +13.7 / +26.0   +5.1 / +13.4 / +25.6 ps
+hold, func, FF / TT / SS       +4.9 / +13.7 / +26.0   +5.1 / +13.4 / +25.6 ps
+hold, scan_shift, FF           not recorded           +4.36 ps
 port-register skew, SS / FF    29.5 / 30.2 ps         30.3 / 30.7 ps
 register skew, SS              61.0 ps                62.4 ps
 clock slew, TT                 41.5 ps                44.8 ps

@@ -57,7 +57,8 @@ Figure                          release-2
 ==============================  ===========================================
 setup, SS (func, mbist)         +27.9 ps
 setup, scan_shift, SS           +0.93 ns
-hold, FF / TT / SS              +5.1 / +13.4 / +25.6 ps
+hold, func and mbist, FF/TT/SS  +5.1 / +13.4 / +25.6 ps
+hold, scan_shift, FF            +4.36 ps
 slew                            0 pins over 0.32 ns; worst 0.274 ns at SS
 port-register skew, SS / FF     30.3 / 30.7 ps (limit 55.6)
 register skew, SS               62.4 ps

@@ -23,8 +23,8 @@ registers are in `doc/interface.rst`, the design review table is in
 
 ## Targets and measured results
 
-Release 1.0 is commit 563c781 (tag `v1.0`). Flow and sign-off figures are
-from run release-2, the release run: a clean checkout of that commit with an
+Release 1.0 is commit 563c781, recorded in `runs/release-2.rst`. The figures
+below are the sign-off command's, from run release-2, the release run: a clean checkout of that commit with an
 empty build folder, `make signoff` (the flow to GDS, the hand-off views, the
 whole `signoff run signoff/raiatea_npu.toml` in func, scan_shift and mbist at
 SS, TT and FF, and the project's own scripts), then `signoff run
@@ -34,9 +34,9 @@ recorded run) holds the same figures. Earlier runs are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz at SS, 5% OCV | setup met: +27.9 ps at SS (func, mbist), +0.93 ns in scan_shift | release-2 |
-| Hold | met at every corner | +5.1 ps at FF, +13.4 ps at TT, +25.6 ps at SS | release-2 |
-| Port-register skew | within 5% of the period (55.6 ps) | 30.3 ps at SS, 30.7 ps at FF | release-2 |
+| Clock | 900 MHz at SS, 5% OCV | setup met: +27.9 ps at SS in func and mbist, +0.93 ns at SS in scan_shift | release-2 |
+| Hold | met at every corner | worst +4.36 ps (scan_shift, FF); func and mbist +5.1 ps at FF, +13.4 ps at TT, +25.6 ps at SS | release-2 |
+| Port-register skew | within 5% of the period (55.6 ps) | func and mbist, core_clk: 30.3 ps at SS, 30.7 ps at TT and FF | release-2 |
 | Clock slew | at most 60 ps at TT | 44.8 ps | release-2 |
 | Slew | at most 0.32 ns | 0 pins over; worst 0.274 ns at SS, 0.246 ns at TT, 0.255 ns at FF | release-2 |
 | Power-virus lane rate | at least 95% | 97.76% (19,200 steps in 19,639 cycles) | bench, power_virus |

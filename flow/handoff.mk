@@ -31,7 +31,7 @@ handoff_lib_setting_ff = BC_NLDM_LIB_FILES
 # corner, as in the flow and in sign-off.
 handoff_libs = $(call flow_setting,$(handoff_lib_setting_$(1))) $(call flow_setting,ADDITIONAL_LIBS)
 
-.PHONY: handoff handoff-views handoff-power handoff-check handoff-update
+.PHONY: handoff handoff-views handoff-power handoff-check handoff-abstract-check handoff-update
 handoff: handoff-views handoff-power
 
 handoff-views: $(HANDOFF_VIEWS)
@@ -48,10 +48,16 @@ $(HANDOFF_DIR)/raiatea_npu.v: $(FLOW_RESULTS)/6_final.v
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/raiatea_npu.lef $(HANDOFF_DIR)/raiatea_npu_physical.v &: $(HANDOFF_DB) flow/handoff_abstract.tcl
+# The abstract opens the keep-out and the bump landings, which follow from
+# the floorplan's geometry and its bump offset.
+HANDOFF_BUMP_OFFSET = $(shell sed -n 's/^export NPU_BUMP_OFFSET = //p' flow/floorplan.mk)
+
+$(HANDOFF_DIR)/raiatea_npu.lef $(HANDOFF_DIR)/raiatea_npu_physical.v &: $(HANDOFF_DB) flow/handoff_abstract.tcl \
+		flow/geometry.tcl flow/floorplan.mk
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@echo "handoff: abstract and physical netlist"
 	@env HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LEF=$(HANDOFF_DIR)/raiatea_npu.lef \
+		HANDOFF_BUMP_OFFSET='$(HANDOFF_BUMP_OFFSET)' \
 		HANDOFF_PHYSICAL_NETLIST=$(HANDOFF_DIR)/raiatea_npu_physical.v \
 		openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_abstract.tcl \
 		> $(HANDOFF_DIR)/logs/abstract.log 2>&1 \
@@ -111,6 +117,18 @@ handoff-check: $(if $(filter $(HANDOFF_DIR),$(HANDOFF_CHECK_VIEWS)),$(HANDOFF_DI
 		HANDOFF_LIBS_SS='$(call handoff_libs,ss)' HANDOFF_LIBS_TT='$(call handoff_libs,tt)' \
 		HANDOFF_LIBS_FF='$(call handoff_libs,ff)' \
 		python3 scripts/handoff_check.py $(HANDOFF_CHECK_VIEWS) $(HANDOFF_CHECK_DIR)
+
+# The abstract alone against the floorplan: keep-out opening, obstruction,
+# pins and bump landings. HANDOFF_ABSTRACT may name another abstract, such as
+# the committed one.
+HANDOFF_ABSTRACT ?= $(HANDOFF_DIR)/raiatea_npu.lef
+HANDOFF_ABSTRACT_CHECK_DIR ?= build/handoff_abstract_check
+
+handoff-abstract-check: $(filter $(HANDOFF_DIR)/raiatea_npu.lef,$(HANDOFF_ABSTRACT))
+	@env HANDOFF_DB=$(HANDOFF_DB) HANDOFF_GEOMETRY=flow/geometry.tcl HANDOFF_BUMP_OFFSET='$(HANDOFF_BUMP_OFFSET)' \
+		HANDOFF_TECH_LEF='$(call flow_setting,TECH_LEF)' HANDOFF_THREADS=$(HANDOFF_THREADS) \
+		HANDOFF_SIGNOFF_CONFIG=signoff/raiatea_npu.toml \
+		python3 scripts/handoff_abstract_check.py $(HANDOFF_ABSTRACT) $(HANDOFF_ABSTRACT_CHECK_DIR)
 
 # The committed abstract and models, renewed from a hand-off build
 handoff-update: $(HANDOFF_DIR)/raiatea_npu.lef $(HANDOFF_LIBERTY)

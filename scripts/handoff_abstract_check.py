@@ -53,7 +53,8 @@ def verdict(label, problems, summary):
         for problem in problems[:12]:
             say(f"    {problem}")
         if len(problems) > 12:
-            say(f"    and {len(problems) - 12} more")
+            print(f"    and {len(problems) - 12} more in {work / 'report.txt'}", flush=True)
+            lines.extend(f"    {problem}" for problem in problems[12:])
     else:
         say(f"PASS {label}: {summary}")
 
@@ -263,6 +264,9 @@ verdict("pins", problems, f"{len(signal_pins)} signal pins on their edges and on
 
 # Keep-out opening and outline
 problems = []
+outline = obstructions.get("OVERLAP", [])
+if not outline:
+    problems.append("no OVERLAP outline")
 for layer in sorted(obstructions):
     inner = [box for box in obstructions[layer] if overlaps(box, keepout)]
     if inner:
@@ -271,10 +275,7 @@ for name, pin in sorted(pins.items()):
     for layer, box in pin["shapes"]:
         if overlaps(box, keepout):
             problems.append(f"{name}: pin shape on {layer} inside the keep-out, {show(box)}")
-outline = obstructions.get("OVERLAP", [])
-if not outline:
-    problems.append("no OVERLAP outline")
-else:
+if outline:
     if any(not inside(box, die) for box in outline):
         problems.append("OVERLAP reaches outside the die")
     missing = uncovered(subtract([die], keepout), outline)

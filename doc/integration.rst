@@ -53,15 +53,39 @@ Every macro stands upright (R0 or mirrored about the vertical axis). A
 production memory that allows only the cell rows' orientation fits the same
 floorplan.
 
+Keep-out in the abstract
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The keep-out is x 53.622 to 109.512 um and y 55.620 to 111.780 um (55.89 x
+56.16 um), a square of a third of the die height centred a third of the die
+width in from the west edge, rounded outward to the placement grid. The block
+has no cell, wire, via or strap inside it.
+
+The abstract (``raiatea_npu.lef``, built from release-2's database) obstructs
+the whole die on M1 to M9, on Pad and on the six threshold-voltage implant
+layers, with the keep-out cut out of every one of them. Its ``OVERLAP`` shapes
+are the die less the keep-out (four rectangles), so a placer that reads them
+sees a rectilinear block with a square hole and can place the TSV field there.
+Note that the kit's tech LEF has its ``OVERLAP`` layer commented out. OpenROAD
+therefore warns once when it reads the abstract (ODB-0176, undefined layer
+``OVERLAP``) and takes the block as its full rectangle, although it reads every
+other obstruction and pin. With OpenROAD the TSV field has to be placed by
+hand and fixed in the hole. No die top has been built with this abstract.
+
+The opening only tells the top's tools that the block has nothing there. To
+keep its own wires out, the die top must put a placement blockage and a
+routing blockage on every layer over the keep-out, M1 to M9 and Pad, and leave
+out of the blockage only the shapes that the TSV field itself needs. Its power
+grid must not run straps across the keep-out either.
+
 
 Supply
 ------
 
-The block has no supply pins on its edges. Its VDD and VSS pins are its M9
+The block has no supply pins on its edges. The package's bumps land on its M9
 straps, each 1.6 um wide. Each net has a strap every 10 um, with VDD centred at
 x = 9.77 um plus multiples of 10 um and VSS 5 um to the west of each. The
-straps run the height of the die and stop at the keep-out. The package's bumps
-land on them.
+straps run the height of the die and stop 1 um short of the keep-out.
 
 ======================================  ==========================================
 Bump array                              Value
@@ -80,8 +104,24 @@ Every landing covers two straps of its own net and two of the other. A landing
 must therefore join only its own net's two straps, through vias from the kit's
 Pad layer above M9, because a solid 20 um square on M9 would short the rails.
 The offset is derived under "Floorplan" in the Raiatea-NPU specification.
+
+The abstract leaves each landing open on Pad, in a 26 um square centred on the
+bump. The opening is 3 um wider than the landing on every side, which is the
+Pad layer's spacing for wide shapes, so that the top's own 20 um landing keeps
+its spacing to the obstruction. Under each landing the two straps of its own
+net are pin shapes of that net (1.6 x 20 um each), and the other net's two
+straps are covered by the M9 obstruction. The VDD and VSS pins have no other
+shapes, 14 on each net. For example, the first bump (VDD at 27.5, 33.7 um) has
+its opening at x 14.5 to 40.5 um and y 20.7 to 46.7 um, VDD pin shapes at
+x 18.97 and 28.97 um (y 23.7 to 43.7 um), and the VSS straps at x 23.97 and
+33.97 um obstructed.
+
+The die top draws the Pad landing and its V9 vias onto the two pin shapes.
 Sign-off's IR analysis feeds each rail at three points along each of its two
-straps under every landing.
+straps under every landing (``[power] sources`` in the sign-off
+configuration), and all 42 points of each rail lie on pin shapes of their own
+net. The block's IR figures below therefore hold for bumps landed as
+the abstract shows them, and ``make handoff-abstract-check`` checks it.
 
 IR drop budget
 ~~~~~~~~~~~~~~

@@ -245,3 +245,107 @@ reference arrivals of ``core_clk`` were 360.8 / 312.9 ps at SS, 277.8 /
 213 pins on their edges, VDD and VSS on M9 and the keep-out obstructed on
 M1 to M9. The limits above, output hold and the missing input derates, hold
 as before.
+
+Abstract opening and bump landings
+----------------------------------
+
+The 1.0 abstract could not be placed or supplied by the die top. It came
+straight from ``write_abstract_lef -bloat_occupied_layers``, which obstructs
+every occupied layer over the whole block, so the TSV keep-out was closed on
+M1 to M9, on Pad and on the implant layers, and the TSV field could not be
+placed in it. Pad was obstructed everywhere, so the package bumps had nowhere
+to land, and the VDD and VSS pins were the full M9 straps, so under every
+landing the other net's straps were pin shapes too.
+
+``flow/handoff_abstract.tcl`` now keeps the tool's signal pins and list of
+occupied layers and writes the rest itself from release-2's database and the
+floorplan's own rules (``keepout_box`` and ``bump_positions`` of
+``flow/geometry.tcl`` with the bump offset of ``flow/floorplan.mk``). Every
+occupied layer is obstructed over the die less the keep-out, Pad also less a
+26 um opening at each of the 14 landings, and M9 also less the supply pins.
+The VDD and VSS pins are the two own-net straps under each landing, clipped to
+the 20 um square, and an ``OVERLAP`` obstruction gives the die less the
+keep-out as the outline. Sign-off's IR feed points were left as they were,
+because they already sit on those straps.
+
+``make handoff-abstract-check`` (``scripts/handoff_abstract_check.py``) takes
+the die, keep-out, landings, straps, ports and used layers from release-2's
+database in one openroad session, reads the abstract after the kit's tech LEF
+in a second, and holds the file to the first. The keep-out is therefore the
+one that the floorplan rounds to its grid (x 53.622 to 109.512 um), not the
+unrounded square of ``scripts/handoff_check.py`` (x 53.66 to 109.46 um). The
+check fails unless the signal pins lie on their edges on M7 or below and the
+supply pins on M9, nothing is obstructed inside the keep-out on any layer, the
+``OVERLAP`` outline is the die less the keep-out, and the rest of the die is
+obstructed on every used layer except at pins and landings. At each landing
+Pad must be open, its own net's straps must be pin shapes that carry
+sign-off's feed points, and the other net's straps must be obstructed.
+On the 1.0 abstract (commit 77e287e) it failed::
+
+    PASS read: read_lef after the tech LEF gave every obstruction and pin shape
+    PASS pins: 213 signal pins on their edges and on M7 or below, VDD and VSS on M9 only, SIZE equal to the die
+    FAIL opening: 17 problem(s)
+        no OVERLAP outline
+        LVTN: 1 obstruction(s) inside the keep-out, such as x 0.000 to 244.674, y 0.000 to 167.153 um
+        M1: 1 obstruction(s) inside the keep-out, such as x 0.000 to 244.674, y 0.000 to 167.153 um
+    FAIL obstruction: 16 problem(s)
+        M1: 60.4 um2 open outside the keep-out, pins and landings, such as x 0.000 to 244.674, y 167.153 to 167.400 um
+    FAIL landings: 88 problem(s)
+        VDD landing x 17.500 to 37.500, y 23.700 to 43.700 um: Pad obstructed
+        VDD landing x 17.500 to 37.500, y 23.700 to 43.700 um: VSS pin shapes exposed under it
+        VDD pin shape x 18.970 to 20.570, y 0.261 to 167.139 um lies outside the VDD landings
+    ABSTRACT CHECK FAIL
+
+The obstruction failure is a second fault of the old file. Its obstructions
+stopped at the block's shapes (y 167.153 um), which left a 0.25 um strip
+along the north edge open on every layer. On the abstract built from
+release-2's database (``make build/handoff/raiatea_npu.lef``, then copied to
+``views/``) it passed in 8 seconds::
+
+    PASS read: read_lef after the tech LEF gave every obstruction and pin shape, with OVERLAP reported as undefined (ODB-0176), since the kit's tech LEF has no OVERLAP layer
+    PASS opening: nothing obstructed inside the keep-out on 17 layers, OVERLAP outline is the die less the keep-out (4 rectangles)
+    PASS obstruction: the block less the keep-out obstructed on LVTN, LVTP, M1, M2, M3, M4, M5, M6, M7, M8, M9, Pad, RVTN, RVTP, SLVTN, SLVTP, open only at the pins and the landings
+    PASS landings: 14 landings (7 VDD, 7 VSS) open on Pad, 14 VDD and 14 VSS strap pieces under their own landings as pin shapes, the other net's straps obstructed there, 42 + 42 sign-off feed points on them
+    ABSTRACT CHECK PASS
+
+=====================================  ===========================  ===========================
+Abstract                               1.0 (commit 77e287e)         1.0.1
+=====================================  ===========================  ===========================
+obstructed layers                      M1 to M9, Pad, 6 implants    the same 16
+keep-out (x 53.622 to 109.512 um)      obstructed on all 16         open on all 16 and OVERLAP
+obstruction extent                     y 0 to 167.153 um            the die, y 0 to 167.4 um
+``OVERLAP`` outline                    none                         die less keep-out
+Pad at the 14 landings                 obstructed                   open, 26 um squares
+VDD, VSS pin shapes                    30 full straps each          14 straps under own landings
+other net's straps under a landing     pin shapes                   obstructed on M9
+OpenROAD ``read_lef``                  no message                   one warning, ODB-0176
+``make handoff-abstract-check``        FAIL                         PASS
+=====================================  ===========================  ===========================
+
+Four damaged copies of the new abstract also failed, each on its own item: a
+Pad rectangle taken out (``obstruction``, 5,064.8 um2 of Pad open), a 1 um
+square added on M5 inside the keep-out (``opening``), one VDD pin shape moved
+onto a VSS strap (``landings``, with its three feed points on no VDD pin) and
+one ``OVERLAP`` rectangle taken out (``opening``).
+
+The kit's tech LEF has its ``OVERLAP`` layer commented out, so OpenROAD
+reports the abstract's ``OVERLAP`` shapes as an undefined layer and ignores
+them. OpenROAD drops the rest of an obstruction after such a layer, so the
+generator writes ``OVERLAP`` last, and the check compares every other
+obstruction and pin shape that OpenROAD read with the file. Any other error
+or warning from ``read_lef`` fails the check.
+
+``make handoff-check`` was run with the new abstract, the committed models and
+release-2's netlist (``HANDOFF_CHECK_VIEWS``). Its timing part read the
+abstract and passed at SS, TT and FF with the same model minus block ranges
+as for release 1.0 above. Its abstract part failed, as it must, on the rule
+that the 1.0 file met::
+
+    FAIL abstract: 9 problem(s)
+        no obstruction covers the keep-out on M1
+    HANDOFF CHECK FAIL
+
+That part of ``scripts/handoff_check.py`` still wants the keep-out
+obstructed, and ``make handoff-abstract-check`` now covers the abstract. No
+die top was placed or routed with the new abstract, and no top-level DRC was
+run on a bump landed in an opening.

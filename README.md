@@ -100,6 +100,9 @@ Also open:
   its loads' side was not tried.
 - The hand-off SDCs take their budget reference from the sign-off command's
   SDC helper (see the integration notes).
+- The abstract part of `make handoff-check` still expects the keep-out
+  obstructed, so it fails on the abstract with the keep-out opening, whose own
+  check is `make handoff-abstract-check`. The timing part passes.
 - CI (`make ci`) takes about 40 minutes on a quiet machine, not 20: the
   flow's global placement alone takes 12 to 13 minutes and detailed
   placement with its resizing 8 to 10, and the checks on those databases
@@ -122,8 +125,9 @@ Also open:
 
 The abstract and the three models are committed in `views/` (`make
 handoff-update`), and every whole sign-off run checks that they equal the
-ones just built. `make handoff-check` times the models against the block
-(`runs/handoff-views.rst`).
+ones just built. `make handoff-check` times the models against the block, and
+`make handoff-abstract-check` holds the abstract's keep-out opening, obstructions,
+pins and bump landings to the floorplan (`runs/handoff-views.rst`).
 
 ## Tools
 

@@ -65,11 +65,11 @@ set keepout [to_dbu [keepout_box]]
 # Every bump outside the keep-out lands on a 20 um square. Its own net's M9
 # straps inside the square become that net's pin shapes, the same straps that
 # carry sign-off's IR feed points (flow/bump_sources.tcl).
+lassign [keepout_box] keepout_x0 keepout_y0 keepout_x1 keepout_y1
 set landings {}
 set supply_shapes {VDD {} VSS {}}
 foreach position [bump_positions $::env(HANDOFF_BUMP_OFFSET)] {
     lassign $position column row x y net
-    lassign [keepout_box] keepout_x0 keepout_y0 keepout_x1 keepout_y1
     if {$x > $keepout_x0 && $x < $keepout_x1 && $y > $keepout_y0 && $y < $keepout_y1} {
         continue
     }

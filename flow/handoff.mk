@@ -11,7 +11,7 @@ HANDOFF_SDC_INPUTS = $(HANDOFF_SDC) constraints/raiatea_npu_common.sdc
 HANDOFF_MODES = func scan_shift mbist
 HANDOFF_CORNERS = ss tt ff
 
-HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/raiatea_npu_$(corner).lib)
+HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/raiatea_npu_$(corner).lib $(HANDOFF_DIR)/raiatea_npu_$(corner)_early.lib)
 HANDOFF_VIEWS = $(HANDOFF_DIR)/raiatea_npu.gds \
 	$(HANDOFF_DIR)/raiatea_npu.v $(HANDOFF_DIR)/raiatea_npu_physical.v \
 	$(HANDOFF_DIR)/raiatea_npu.lef $(HANDOFF_LIBERTY) \
@@ -59,16 +59,21 @@ $(HANDOFF_DIR)/raiatea_npu.lef $(HANDOFF_DIR)/raiatea_npu_physical.v &: $(HANDOF
 		|| { rm -f $(HANDOFF_DIR)/raiatea_npu.lef $(HANDOFF_DIR)/raiatea_npu_physical.v; \
 			tail -20 $(HANDOFF_DIR)/logs/abstract.log; exit 1; }
 
-# Timing models, one openroad session a corner
-$(HANDOFF_DIR)/raiatea_npu_%.lib: $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_SDC_INPUTS) flow/handoff_model.tcl
+# Timing models, late (max) and early (min), one openroad session a corner
+define handoff_model_rule
+$(HANDOFF_DIR)/raiatea_npu_$(1).lib $(HANDOFF_DIR)/raiatea_npu_$(1)_early.lib &: $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_SDC_INPUTS) flow/handoff_model.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs
-	@echo "handoff: $(handoff_corner_$*) model"
-	@env HANDOFF_CORNER=$(handoff_corner_$*) HANDOFF_LIBS='$(call handoff_libs,$*)' \
-		HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_LIB=$@ \
+	@echo "handoff: $(handoff_corner_$(1)) models"
+	@env HANDOFF_CORNER=$(handoff_corner_$(1)) HANDOFF_LIBS='$$(call handoff_libs,$(1))' \
+		HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_SDC) \
+		HANDOFF_LIB=$(HANDOFF_DIR)/raiatea_npu_$(1).lib HANDOFF_LIB_EARLY=$(HANDOFF_DIR)/raiatea_npu_$(1)_early.lib \
 		openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_model.tcl \
-		> $(HANDOFF_DIR)/logs/model_$*.log 2>&1 \
-		&& grep -q "HANDOFF MODEL .* written" $(HANDOFF_DIR)/logs/model_$*.log \
-		|| { rm -f $@; tail -20 $(HANDOFF_DIR)/logs/model_$*.log; exit 1; }
+		> $(HANDOFF_DIR)/logs/model_$(1).log 2>&1 \
+		&& grep -q "HANDOFF MODEL .* written" $(HANDOFF_DIR)/logs/model_$(1).log \
+		|| { rm -f $(HANDOFF_DIR)/raiatea_npu_$(1).lib $(HANDOFF_DIR)/raiatea_npu_$(1)_early.lib; \
+			tail -20 $(HANDOFF_DIR)/logs/model_$(1).log; exit 1; }
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_rule,$(corner))))
 
 # Parasitics
 # ASAP7 has one RC rule set, so the slow and the fast file are the same

@@ -11,11 +11,12 @@ RESETS = {"core_rst_n", "ring_rst_n"}
 SIGNAL_TOP_LAYER = 7
 SUPPLY_LAYER = "M9"
 
-# Tolerances in ps. The model's setup and hold arcs carry no OCV derate, while
-# the block's own paths are derated 5% early and late on clock and data, so on
-# inputs the model may read up to a tenth of the clock's arrival better.
-MARGIN_PS = 10.0
-INPUT_OCV_SHARE = 0.10
+# Model slack less block slack, at every port with a budget and for setup and
+# hold alike: at most 1 ps better, and worse by at most a tenth of the clock's
+# reference arrival, which is the most that the block's 5% early and late
+# derates on its own tree can move a slack.
+BETTER_PS = 1.0
+WORSE_SHARE = 0.10
 
 views, work = Path(sys.argv[1]), Path(sys.argv[2])
 work.mkdir(parents=True, exist_ok=True)
@@ -52,7 +53,8 @@ def setting(name):
 lef_file = views / "raiatea_npu.lef"
 netlist_file = views / "raiatea_npu.v"
 liberty_files = {corner: views / f"raiatea_npu_{corner.lower()}.lib" for corner in CORNERS}
-for path in [lef_file, netlist_file, *liberty_files.values()]:
+early_files = {corner: views / f"raiatea_npu_{corner.lower()}_early.lib" for corner in CORNERS}
+for path in [lef_file, netlist_file, *liberty_files.values(), *early_files.values()]:
     if not path.is_file():
         stop(f"inputs: {path} does not exist (make handoff-views)")
 
@@ -200,7 +202,8 @@ for corner in CORNERS:
     block_references, block = run_ports(f"block_{corner.lower()}", {
         **common, "PORTS_DB": setting("HANDOFF_DB"), "PORTS_SPEF": setting("HANDOFF_SPEF")})
     model_references, model = run_ports(f"model_{corner.lower()}", {
-        **common, "PORTS_MODEL": str(liberty_files[corner]), "PORTS_TECH_LEF": setting("HANDOFF_TECH_LEF"),
+        **common, "PORTS_MODEL": str(liberty_files[corner]), "PORTS_MODEL_EARLY": str(early_files[corner]),
+        "PORTS_TECH_LEF": setting("HANDOFF_TECH_LEF"),
         "PORTS_ABSTRACT": str(lef_file), "PORTS_WRAPPER": str(wrapper_file)})
 
     if set(block) != set(model) or set(block) != {name for name in ports if name not in ("core_clk", "ring_clk")}:
@@ -231,10 +234,14 @@ for corner in CORNERS:
             shift = block_references[ours[0]][index] - model_references[ours[0]][index]
             sign = {("input", "max"): -1, ("input", "min"): 1, ("output", "max"): 1, ("output", "min"): -1}[direction, side]
             moved = theirs[1] + sign * shift
-            groups.setdefault((direction, side), []).append((moved - ours[1], name, ours[1], moved, block_references[ours[0]][0]))
+            groups.setdefault((direction, side), []).append((moved - ours[1], name, ours[1], moved, block_references[ours[0]][index]))
 
     say(f"{corner}: references core_clk {block_references['core_clk'][0]:.1f}/{block_references['core_clk'][1]:.1f} ps, "
         f"ring_clk {block_references['ring_clk'][0]:.1f}/{block_references['ring_clk'][1]:.1f} ps (late/early) in the block")
+    for direction in ("input", "output"):
+        for side in ("max", "min"):
+            if (direction, side) not in groups:
+                say(f"FAIL {corner} {direction}s {'setup' if side == 'max' else 'hold'}: no port compared", True)
     for (direction, side), rows in sorted(groups.items()):
         label = f"{corner} {direction}s {'setup' if side == 'max' else 'hold'}"
         rows.sort()
@@ -242,16 +249,12 @@ for corner in CORNERS:
         worst_model = min(rows, key=lambda row: row[3])
         summary = (f"{len(rows)} ports, worst slack {worst_block[2]:.1f} ps ({worst_block[1]}) in the block, "
                    f"{worst_model[3]:.1f} ps ({worst_model[1]}) from the model, model - block {rows[0][0]:+.1f} to {rows[-1][0]:+.1f} ps")
-        if direction == "output" and side == "min":
-            say(f"NOTE {label}: {summary}. Not compared: the model gives hold the latest clock-to-output delay.")
-            continue
-        share = INPUT_OCV_SHARE if direction == "input" else 0.0
-        wrong = [row for row in rows if row[0] < -MARGIN_PS or row[0] > MARGIN_PS + share * row[4]]
-        allowed = f"{-MARGIN_PS:+.0f} to +{MARGIN_PS:.0f} ps" + (f" + {share:.0%} of the reference" if share else "")
+        wrong = [row for row in rows if row[0] < -WORSE_SHARE * row[4] or row[0] > BETTER_PS]
+        allowed = f"-{WORSE_SHARE:.0%} of the reference to +{BETTER_PS:.0f} ps"
         if wrong:
             say(f"FAIL {label}: {len(wrong)} ports outside {allowed}", True)
             for difference, name, ours, moved, reference in sorted(wrong, key=lambda row: -abs(row[0]))[:10]:
-                say(f"    {name}: block {ours:.1f} ps, model {moved:.1f} ps ({difference:+.1f})")
+                say(f"    {name}: block {ours:.1f} ps, model {moved:.1f} ps ({difference:+.1f}, reference {reference:.1f} ps)")
         else:
             say(f"PASS {label}: {summary} (allowed {allowed})")
     if skipped:

@@ -18,7 +18,8 @@ if {[info exists ::env(PORTS_DB)]} {
     read_db $::env(PORTS_DB)
     read_spef $::env(PORTS_SPEF)
 } else {
-    read_liberty $::env(PORTS_MODEL)
+    read_liberty -max $::env(PORTS_MODEL)
+    read_liberty -min $::env(PORTS_MODEL_EARLY)
     read_lef $::env(PORTS_TECH_LEF)
     read_lef $::env(PORTS_ABSTRACT)
     read_verilog $::env(PORTS_WRAPPER)
@@ -31,6 +32,11 @@ source $::env(PORTS_SDC)
 # commands do not reach, so the parasitics are read again as sign-off does.
 if {[info exists ::env(PORTS_DB)]} {
     read_spef $::env(PORTS_SPEF)
+} else {
+    # The models' arcs carry the block's OCV already, as the integration notes
+    # tell the die top.
+    set_timing_derate -cell_delay -early 1.0 [get_cells u_npu]
+    set_timing_derate -cell_delay -late 1.0 [get_cells u_npu]
 }
 
 set out [open $::env(PORTS_OUT) w]
@@ -67,9 +73,9 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     set row [list port $name $direction]
     foreach side {max min} {
         if {$direction eq "input"} {
-            set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+            set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
         } else {
-            set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+            set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
         }
         if {![llength $ends]} {
             lappend row none none none

@@ -73,8 +73,11 @@ proc input_paths {} {
                 set first [lindex $points 1]
                 set net_delay [expr {[get_property $first arrival] - [get_property [lindex $points 0] arrival]}]
                 set data_delay [expr {[ps [$path_end data_arrival_time]] - [get_property $first arrival]}]
-                dict set found $name $side $rf [list $port [get_property $first pin] $net_delay $data_delay \
-                    [clock_of $path_end input] [ps [$path_end target_clk_delay]] [ps [$path_end margin]]]
+                set clock [clock_of $path_end input]
+                set latency [ps [$path_end target_clk_delay]]
+                set margin [ps [$path_end margin]]
+                set first [get_property $first pin]
+                dict set found $name $side $rf [list $port $first $net_delay $data_delay $clock $latency $margin]
             }
         }
     }
@@ -145,7 +148,7 @@ foreach port [all_outputs] {
 set pin_capacitance {}
 foreach line [split [read [set source_file [open $raw]]] \n] {
     regexp {^\s*pin\("([^"]+)"\)} $line -> pin
-    if {[regexp {^\s*capacitance : ([-0-9.]+)} $line -> capacitance]} {
+    if {[regexp {^\s*capacitance : ([-0-9.]+)} $line -> capacitance] && ![dict exists $pin_capacitance $pin]} {
         dict set pin_capacitance $pin $capacitance
     }
 }
@@ -157,6 +160,7 @@ foreach port [all_inputs] {
         sta::set_elmore $pin $load 0
     }
 }
+
 set top_nets {}
 foreach clock {core_clk ring_clk} {
     foreach side {max min} {

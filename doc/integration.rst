@@ -149,8 +149,70 @@ arrival at the block's registers in the layout that is loaded, so the files
 serve for timing the block itself, on its netlist and parasitics, on a
 machine that has the command. A die top that reads the block through its
 timing models has none of the block's registers to average: there the
-budgets count from the clock at the block's pin plus the insertion delay in
-the table above, as the hand-off check of the models does.
+budgets count from the clock at the block's pin plus the reference arrivals
+given under "Timing models" below.
+
+
+Timing models
+-------------
+
+The Liberty models of the block are written from the routed and extracted
+database in the functional mode, one corner a file, and come in pairs. The
+late model serves setup and the early model serves hold:
+
+======  =========================  ===============================
+Corner  ``read_liberty -max``      ``read_liberty -min``
+======  =========================  ===============================
+SS      ``raiatea_npu_ss.lib``     ``raiatea_npu_ss_early.lib``
+TT      ``raiatea_npu_tt.lib``     ``raiatea_npu_tt_early.lib``
+FF      ``raiatea_npu_ff.lib``     ``raiatea_npu_ff_early.lib``
+======  =========================  ===============================
+
+Both files of a corner have the same setup and hold arcs on the inputs. They
+differ in the clock-to-output delays, which are the latest arrival of each
+output in the late model and the earliest in the early one, so output hold
+is timed on the block's shortest path. In OpenSTA the late file is read
+first (with ``-corner`` when several corners are loaded), because the
+netlist links to the first library that defines ``raiatea_npu``.
+
+Every arc already carries the block's sign-off OCV, 5% early and late on
+clock and data. The die top must therefore not derate the block instance a
+second time. After its own global derates it sets, for an instance
+``u_npu``::
+
+    set_timing_derate -cell_delay -early 1.0 [get_cells u_npu]
+    set_timing_derate -cell_delay -late 1.0 [get_cells u_npu]
+
+and puts no ``-cell_check`` derate on it. The top's own cells and nets keep
+their derates.
+
+The arcs count from the block's pins. The top's tool adds the delay of each
+net into the block, computed for its own driver on the pin's capacitance
+(which holds the block's wire), and it does the same for ``core_clk`` and
+``ring_clk``. The setup and hold values are single numbers taken with the
+specification's driver (``BUFx4_ASAP7_75t_R``) on every input, and the
+clock-to-output tables are exact at the specification's 10 fF load. A driver
+with a slower edge than that buffer slows the block's first gate, so such a
+driver must be timed flat or given the difference as margin.
+
+Port budgets count from the clock at the block's pin plus the block's
+reference arrival of that clock: the late arrival in setup analysis and the
+early arrival in hold analysis. The figures of release-2 are:
+
+============  ============================  ============================
+Corner        ``core_clk``, late / early    ``ring_clk``, late / early
+============  ============================  ============================
+SS            360.8 / 312.9 ps              80.6 / 67.9 ps
+TT            277.8 / 241.1 ps              60.4 / 51.2 ps
+FF            232.0 / 201.0 ps              49.4 / 42.0 ps
+============  ============================  ============================
+
+Read in this way, at every port with a budget the models give the block's own
+setup and hold slack or up to a tenth of this reference arrival less, so the
+die top needs no margin of its own for the block's ports. ``make
+handoff-check`` times the models exactly so against the block at all three
+corners. The arcs of ``core_rst_n`` and ``ring_rst_n`` come from the block's
+one-period bound on the raw resets, have no budget and carry no OCV.
 
 
 Resets

@@ -20,7 +20,8 @@ File in ``build/handoff``         Contents
 ``raiatea_npu.v``                 netlist without fill, tap and decap cells (74,585 cells, 9 SRAMs)
 ``raiatea_npu_physical.v``        netlist with them and with the supply pins (191,452 cells)
 ``raiatea_npu.lef``               abstract from ``write_abstract_lef -bloat_occupied_layers``
-``raiatea_npu_{ss,tt,ff}.lib``    timing models, ``func`` mode, one corner each
+``raiatea_npu_{ss,tt,ff}.lib``    timing models, ``func`` mode, one corner each (and, from release
+                                  1.0.1, ``raiatea_npu_{ss,tt,ff}_early.lib``)
 ``raiatea_npu_{slow,fast}.spef``  parasitics of the routed block
 ``raiatea_npu_{mode}.sdc``        sign-off constraints of ``func``, ``scan_shift`` and ``mbist``
 ``power_virus.saif``              power-virus activity from ``make virus-activity``
@@ -150,17 +151,17 @@ The differences have three causes:
   the clock and data paths are derated by 5% early and late. Inputs
   therefore read better from the model, by up to a tenth of the clock's
   arrival. At FF the block's tightest input hold (``pix_data[41]``, 0.0 ps)
-  reads +14.3 ps from the model, so an input hold slack read from the FF
-  model needs about 18 ps of margin, or flat timing.
+  reads +14.3 ps from the model.
 * For outputs, the model's clock-to-output arcs are delay arcs, which the
   top's SDC derates like the block's own paths, so output setup agrees
   within 8 ps.
 * ``write_timing_model`` keeps only the latest clock-to-output delay of each
   output, and the top uses it for hold as well. Output hold is therefore
   read up to 282 ps too well (``wld_ready``, whose shortest path is far
-  shorter than its longest), and the die top must take output hold from the
-  block's own figures or from flat timing. The check prints these figures
-  and does not compare them.
+  shorter than its longest). The check printed these figures and did not
+  compare them.
+
+All three causes are removed in release 1.0.1 (below).
 
 The raw resets are bounded by ``set_max_delay`` and have no port budget, so
 their paths are not compared. The check fails when an input lies outside
@@ -245,3 +246,107 @@ reference arrivals of ``core_clk`` were 360.8 / 312.9 ps at SS, 277.8 /
 213 pins on their edges, VDD and VSS on M9 and the keep-out obstructed on
 M1 to M9. The limits above, output hold and the missing input derates, hold
 as before.
+
+
+Release 1.0.1
+-------------
+
+The release 1.0 models read better than the block at the die top.
+``write_timing_model`` sets every derate of the SDC aside, so the setup and
+hold arcs had no OCV, and it keeps only the latest clock-to-output delay of
+each output, which the top also used for hold. Input setup read up to 38 ps
+better at SS, input hold at FF 17.8 ps on ``wld_data[1]`` where the block
+has 6.6 ps, and output hold up to 282 ps better. The check allowed +10 ps
+plus 10% of the reference on inputs and did not compare output hold, and the
+top was asked for margin of its own.
+
+``flow/handoff_model.tcl`` still writes the tool's model for its pins, table
+templates and load axes, and then takes every number that the top reads from
+the block's own timing in the same session, with the sign-off SDC and its
+derates:
+
+* Each input's setup and hold, per transition, from its worst path: the data
+  delay less the capture clock's latency plus the setup time, and the
+  latency less the data delay plus the hold time.
+* Each output's clock-to-output table, moved so that it gives the latest
+  derated arrival at the 10 fF load (plus the pin's capacitance, which the
+  top's tool adds) in ``raiatea_npu_<corner>.lib``, and the earliest in
+  ``raiatea_npu_<corner>_early.lib``.
+* The delay of every input and clock net is counted as the top counts it.
+  The top drives the model pin's capacitance as one lump, while the block's
+  own timing has the driving cell on the net's parasitics, so each port net
+  is made a lumped capacitance in the session (``set_pi_model``) and the
+  block's arrivals are taken less that delay.
+
+The arcs therefore hold the OCV, and the die top reads the late model with
+``-max``, the early one with ``-min``, and sets its cell-delay derate on the
+block instance to 1.0 (integration notes, "Timing models").
+``scripts/handoff_ports.tcl`` reads the models in exactly this way, and
+``scripts/handoff_check.py`` now holds all four comparisons (input setup and
+hold, output setup and hold) at every port with a budget at SS, TT and FF to
+-10% of the reference to +1 ps. The worst path of each port is now taken by
+slack across path groups. The raw resets keep the writer's arcs (no OCV) and
+stay uncompared, since they have a one-period bound and no budget.
+
+Two faults of the generator were found by the check and fixed before the
+figures below. A first version subtracted the block's clock-net delay from
+the latency instead of the top's, which put a uniform 17.4 ps into every
+``core_clk`` arc at SS. A later one read each bus's own capacitance (0 fF in
+the ``bus`` group) in place of its last bit's, so ``ring_in_data[0]``,
+``pix_data[0]`` and ``scan_in[0]`` were lumped too light and read up to
+1.5 ps better in input hold at SS.
+
+``make handoff-views`` (10 minutes) and ``make handoff-check`` (11 minutes)
+on release-2's database gave, in ps:
+
+======  ============  ===========================  ===========================  =============
+Corner  Check         Block, worst (ps)            Model, worst (ps)            Model - block
+======  ============  ===========================  ===========================  =============
+SS      input setup   28.2 (``pix_first``)         28.2 (``pix_first``)         -0.0 to +0.0
+SS      input hold    37.9 (``scan_in[6]``)        37.9 (``scan_in[6]``)        -0.0 to +0.0
+SS      output setup  39.0 (``res_valid``)         39.0 (``res_valid``)         -0.0 to +0.0
+SS      output hold   101.0 (``res_data[53]``)     101.1 (``res_data[53]``)     -0.0 to +0.0
+TT      input setup   204.8 (``res_ready``)        204.9 (``res_ready``)        -0.0 to +0.0
+TT      input hold    19.0 (``wld_data[1]``)       19.0 (``wld_data[1]``)       -0.0 to +0.0
+TT      output setup  143.0 (``res_valid``)        143.0 (``res_valid``)        -0.0 to +0.0
+TT      output hold   68.7 (``ring_out_data[7]``)  68.7 (``ring_out_data[7]``)  -0.0 to +0.0
+FF      input setup   259.0 (``res_ready``)        259.0 (``res_ready``)        -0.0 to +0.0
+FF      input hold    6.6 (``wld_data[1]``)        6.6 (``wld_data[1]``)        -0.0 to +0.0
+FF      output setup  204.0 (``res_valid``)        204.0 (``res_valid``)        -0.0 to +0.0
+FF      output hold   49.3 (``ring_out_data[7]``)  49.3 (``ring_out_data[7]``)  -0.0 to +0.0
+======  ============  ===========================  ===========================  =============
+
+Every comparison passed (``HANDOFF CHECK PASS``), over 119 inputs and 87
+outputs at each corner, and the abstract check passed as before. The
+references were those of the 1.0 record (``core_clk`` 360.8 / 312.9 ps at
+SS, 277.8 / 241.1 ps at TT, 232.0 / 201.0 ps at FF). The models agree with
+the block to within 0.05 ps, because every number in their arcs is the
+block's own, and the block's port paths carry no clock reconvergence credit
+(0.000 ps in their reports), which the models could not reproduce.
+
+The failing run used the release 1.0 models (commit 77e287e) in
+``build/handoff_check/release_1_0``, each also copied as the early model with
+its library renamed, since 1.0 gave the top one model a corner, with the
+current abstract and netlist. ``make handoff-check
+HANDOFF_CHECK_VIEWS=build/handoff_check/release_1_0`` failed at every corner
+and in all four comparisons (12 FAIL lines), for example::
+
+    FAIL SS inputs setup: 119 ports outside -10% of the reference to +1 ps
+        pix_first: block 28.2 ps, model 66.3 ps (+38.1, reference 360.8 ps)
+    FAIL SS outputs hold: 87 ports outside -10% of the reference to +1 ps
+        wld_ready: block 183.8 ps, model 496.2 ps (+312.5, reference 312.9 ps)
+    FAIL FF inputs hold: 119 ports outside -10% of the reference to +1 ps
+        pix_valid: block 27.7 ps, model 44.5 ps (+16.8, reference 201.0 ps)
+    HANDOFF CHECK FAIL
+
+Read the new way, the 1.0 models also lose the top's derate on their
+clock-to-output arcs, so their output setup reads about 5% better than it did
+before (``res_valid`` +40.8 ps at SS).
+
+``make handoff-update`` then copied the abstract and the six models into
+``views/``. Not run: a whole sign-off run, which compares the committed views
+with the ones built (``[[rebuilt]]``). No die top was timed with the models,
+and the models of ``scan_shift`` and ``mbist`` were not written. The arcs
+hold for the specification's driver and load, and a slower driver at the top
+must be timed flat or given margin.
+

@@ -115,15 +115,16 @@ Also open:
 | Layout | `raiatea_npu.gds` | `handoff-views` |
 | Netlist | `raiatea_npu.v`, and `raiatea_npu_physical.v` with fill, tap and supply pins | `handoff-views` |
 | Abstract | `raiatea_npu.lef` | `handoff-views` |
-| Timing models | `raiatea_npu_ss.lib`, `_tt.lib`, `_ff.lib`, func mode, one corner a session | `handoff-views` |
+| Timing models | `raiatea_npu_ss.lib`, `_tt.lib`, `_ff.lib` (late) and `_ss_early.lib`, `_tt_early.lib`, `_ff_early.lib` (early), func mode, one corner a session | `handoff-views` |
 | Parasitics | `raiatea_npu_slow.spef`, `raiatea_npu_fast.spef` (one RC rule set) | `handoff-views` |
 | Constraints | `raiatea_npu_func.sdc`, `_scan_shift.sdc`, `_mbist.sdc` | `handoff-views` |
 | Activity, IR maps | `power_virus.saif`, `ir/` | `virus-activity`, then a sign-off run, then `handoff-power` |
 
-The abstract and the three models are committed in `views/` (`make
+The abstract and the six models are committed in `views/` (`make
 handoff-update`), and every whole sign-off run checks that they equal the
-ones just built. `make handoff-check` times the models against the block
-(`runs/handoff-views.rst`).
+ones just built. The models carry the block's OCV, and the integration notes
+say how the die top reads them. `make handoff-check` times the models against
+the block (`runs/handoff-views.rst`).
 
 ## Tools
 

@@ -112,16 +112,19 @@ handoff-power:
 	cp $(HANDOFF_IR)/VDD.voltage.csv $(HANDOFF_IR)/VSS.voltage.csv $(HANDOFF_DIR)/ir/ && \
 	$(MAKE) --no-print-directory ir-maps IR_DIR=$(HANDOFF_IR) IR_MAP_DIR=$(HANDOFF_DIR)/ir
 
-# Models and abstract against the block. HANDOFF_CHECK_VIEWS may name another
-# folder of views, such as a damaged copy.
+# Models against the block, then the abstract against the floorplan.
+# HANDOFF_CHECK_VIEWS may name another folder of views, such as a damaged copy.
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF_DIR)
 
 handoff-check: $(if $(filter $(HANDOFF_DIR),$(HANDOFF_CHECK_VIEWS)),$(HANDOFF_DIR)/raiatea_npu.lef $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/raiatea_npu.v)
-	@env HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_SDC) \
+	@status=0; \
+	env HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_SDC) \
 		HANDOFF_TECH_LEF='$(call flow_setting,TECH_LEF)' HANDOFF_THREADS=$(HANDOFF_THREADS) \
 		HANDOFF_LIBS_SS='$(call handoff_libs,ss)' HANDOFF_LIBS_TT='$(call handoff_libs,tt)' \
 		HANDOFF_LIBS_FF='$(call handoff_libs,ff)' \
-		python3 scripts/handoff_check.py $(HANDOFF_CHECK_VIEWS) $(HANDOFF_CHECK_DIR)
+		python3 scripts/handoff_check.py $(HANDOFF_CHECK_VIEWS) $(HANDOFF_CHECK_DIR) || status=1; \
+	$(MAKE) --no-print-directory handoff-abstract-check HANDOFF_ABSTRACT=$(HANDOFF_CHECK_VIEWS)/raiatea_npu.lef || status=1; \
+	exit $$status
 
 # The abstract alone against the floorplan: keep-out opening, obstruction,
 # pins and bump landings. HANDOFF_ABSTRACT may name another abstract, such as

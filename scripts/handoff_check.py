@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off views against the routed block: python3 scripts/handoff_check.py VIEWS_DIR WORK_DIR."""
+"""Liberty models against the routed block: python3 scripts/handoff_check.py VIEWS_DIR WORK_DIR."""
 import os
 import re
 import subprocess
@@ -8,8 +8,6 @@ from pathlib import Path
 
 CORNERS = ["SS", "TT", "FF"]
 RESETS = {"core_rst_n", "ring_rst_n"}
-SIGNAL_TOP_LAYER = 7
-SUPPLY_LAYER = "M9"
 
 # Model slack less block slack, at every port with a budget and for setup and
 # hold alike: at most 1 ps better, and worse by at most a tenth of the clock's
@@ -74,89 +72,6 @@ for direction, high, low, name in declarations:
             ports[f"{name}[{bit}]"] = direction
     else:
         ports[name] = direction
-
-# Abstract: pins, their layers and sides, supply pins and obstructions
-lef = lef_file.read_text()
-size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", lef, re.M)
-if not size:
-    stop(f"abstract: no SIZE in {lef_file}")
-width, height = float(size[1]), float(size[2])
-pins = {}
-for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", lef, re.M | re.S):
-    name, block = match[1], match[2]
-    use = re.search(r"USE\s+(\w+)", block)
-    direction = re.search(r"DIRECTION\s+(\w+)", block)
-    shapes = []
-    layer = None
-    for word in re.finditer(r"LAYER\s+(\S+)\s*;|RECT\s+([-\d.\s]+);", block):
-        if word[1]:
-            layer = word[1]
-        else:
-            shapes.append((layer, *map(float, word[2].split())))
-    pins[name] = {"use": use[1] if use else "SIGNAL", "direction": direction[1] if direction else "", "shapes": shapes}
-obstructions = {}
-obs_block = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", lef, re.M | re.S)
-if obs_block:
-    layer = None
-    for word in re.finditer(r"LAYER\s+(\S+)\s*;|RECT\s+([-\d.\s]+);", obs_block[1]):
-        if word[1]:
-            layer = word[1]
-        else:
-            obstructions.setdefault(layer, []).append(tuple(map(float, word[2].split())))
-
-# The keep-out by the floorplan's rule: side a third of the die height,
-# centred a third of the width in from the west edge, at half height
-side = height / 3
-keepout = (width / 3 - side / 2, height / 2 - side / 2, width / 3 + side / 2, height / 2 + side / 2)
-
-problems = []
-signal_pins = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
-for name in sorted(set(ports) ^ set(signal_pins)):
-    problems.append(f"{name} is {'in the netlist only' if name in ports else 'in the abstract only'}")
-for name, pin in sorted(signal_pins.items()):
-    if not pin["shapes"]:
-        problems.append(f"{name} has no shape")
-        continue
-    layer, x0, y0, x1, y1 = pin["shapes"][0]
-    level = re.fullmatch(r"M(\d+)", layer or "")
-    if not level or int(level[1]) > SIGNAL_TOP_LAYER:
-        problems.append(f"{name} is on {layer}, above M{SIGNAL_TOP_LAYER}")
-    if x0 <= 1e-3:
-        found = "west"
-    elif x1 >= width - 1e-3:
-        found = "east"
-    elif y0 <= 1e-3:
-        found = "south"
-    elif y1 >= height - 1e-3:
-        found = "north"
-    else:
-        found = "inside"
-    wanted = "west" if name.startswith(("pix_", "wld_")) else "east" if name.startswith("res_") else "south"
-    if found != wanted:
-        problems.append(f"{name} is on the {found} edge, not {wanted}")
-    elif wanted == "south" and x1 > keepout[0]:
-        problems.append(f"{name} is not west of the keep-out's column")
-    direction = {"INPUT": "input", "OUTPUT": "output"}.get(pin["direction"])
-    if name in ports and direction != ports[name]:
-        problems.append(f"{name} is {pin['direction']} in the abstract and {ports[name]} in the netlist")
-for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
-    pin = pins.get(net)
-    if not pin or pin["use"] != use:
-        problems.append(f"no {use} pin {net}")
-    elif not any(shape[0] == SUPPLY_LAYER for shape in pin["shapes"]):
-        problems.append(f"{net} has no shape on {SUPPLY_LAYER}")
-for layer in [f"M{level}" for level in range(1, 10)]:
-    if not any(box[0] <= keepout[0] + 1e-3 and box[1] <= keepout[1] + 1e-3
-               and box[2] >= keepout[2] - 1e-3 and box[3] >= keepout[3] - 1e-3
-               for box in obstructions.get(layer, [])):
-        problems.append(f"no obstruction covers the keep-out on {layer}")
-if problems:
-    say(f"FAIL abstract: {len(problems)} problem(s)", True)
-    for problem in problems[:20]:
-        say(f"    {problem}")
-else:
-    say(f"PASS abstract: {len(signal_pins)} pins on their edges and on M{SIGNAL_TOP_LAYER} or below, "
-        f"VDD and VSS on {SUPPLY_LAYER}, keep-out x {keepout[0]:.2f} to {keepout[2]:.2f} um obstructed on M1 to M9")
 
 # Wrapper: the model and the block's ports, wired straight through
 names = []

@@ -453,3 +453,45 @@ and the models of ``scan_shift`` and ``mbist`` were not written. The arcs
 hold for the specification's driver and load, and a slower driver at the top
 must be timed flat or given margin.
 
+
+Closure-4
+---------
+
+The views of run closure-4 (the ECO round in one attempt, see its record)
+were built with the generators above by ``make handoff-views`` and copied to
+``views/`` by ``make handoff-update``. ``make handoff-check`` now runs the
+models' timing check and then ``make handoff-abstract-check``, whose own
+record is the abstract section above, and the timing script no longer has an
+abstract part. Both passed:
+
+======  =============  ========================  ========================  ===============
+Corner  Check          Block worst (ps)          Model worst (ps)          Model - block
+======  =============  ========================  ========================  ===============
+SS      input setup    27.5 (``pix_first``)      27.5                      -0.0 to +0.0
+SS      input hold     37.1 (``scan_in[6]``)     37.1                      -0.0 to +0.0
+SS      output setup   39.8 (``res_valid``)      39.8                      -0.0 to +0.0
+SS      output hold    101.1                     101.1                     -0.0 to +0.0
+TT      input setup    204.7 (``res_ready``)     204.7                     -0.0 to +0.0
+TT      input hold     18.8 (``wld_data[1]``)    18.8                      -0.0 to +0.0
+TT      output setup   143.2 (``res_valid``)     143.2                     -0.0 to +0.0
+TT      output hold    68.7                      68.7                      -0.0 to +0.0
+FF      input setup    259.2 (``res_ready``)     259.2                     -0.0 to +0.0
+FF      input hold     6.7 (``wld_data[1]``)     6.7                       -0.0 to +0.0
+FF      output setup   203.9 (``res_valid``)     203.9                     -0.0 to +0.0
+FF      output hold    49.3                      49.3                      -0.0 to +0.0
+======  =============  ========================  ========================  ===============
+
+The references of ``core_clk`` were 361.5 / 312.1 ps at SS, 278.0 / 240.9 ps
+at TT and 231.9 / 201.2 ps at FF (late / early), and those of ``ring_clk``
+80.6 / 67.9, 60.4 / 51.2 and 49.4 / 42.0 ps. They differ from release-2's
+by up to 0.8 ps because the 50 nets routed again move the mean clock arrival
+slightly, so that sign-off's nearest register is another one at SS. The
+abstract check gave::
+
+    PASS opening: nothing obstructed inside the keep-out on 17 layers, OVERLAP outline is the die less the keep-out (4 rectangles)
+    PASS landings: 14 landings (7 VDD, 7 VSS) open on Pad, 14 VDD and 14 VSS strap pieces under their own landings as pin shapes, the other net's straps obstructed there, 42 + 42 sign-off feed points on them
+    ABSTRACT CHECK PASS
+
+The abstract built from closure-4's database equals the one built from
+release-2's. ``signoff run signoff/raiatea_npu.toml --only rebuilt`` then
+found the seven committed views equal to the ones built (7 of 7).

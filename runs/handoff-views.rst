@@ -483,9 +483,9 @@ FF      output hold    49.3                      49.3                      -0.0 
 
 The references of ``core_clk`` were 361.5 / 312.1 ps at SS, 278.0 / 240.9 ps
 at TT and 231.9 / 201.2 ps at FF (late / early), and those of ``ring_clk``
-80.6 / 67.9, 60.4 / 51.2 and 49.4 / 42.0 ps. They differ from release-2's
-by up to 0.8 ps because the 50 nets routed again move the mean clock arrival
-slightly, so that sign-off's nearest register is another one at SS. The
+80.6 / 67.9, 60.4 / 51.2 and 49.4 / 42.0 ps. Those of ``core_clk`` differ
+from release-2's by up to 0.8 ps after the 50 nets were routed again; whether
+the reference register or only its arrival changed was not looked into. The
 abstract check gave::
 
     PASS opening: nothing obstructed inside the keep-out on 17 layers, OVERLAP outline is the die less the keep-out (4 rectangles)

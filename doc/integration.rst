@@ -9,11 +9,12 @@ signal pins are on the west, south and east edges. What the ports do is in the
 Raiatea-NPU interface, and how the block works is in the Raiatea-NPU
 specification.
 
-Figures measured on a layout name the run that gave them: release-2, the
-clean-checkout build and sign-off of release 1.0 (SIGNOFF PASS, with the
-outline's aspect ratio listed as open), whose databases equal those of the
-earlier run closure-3 byte for byte (see the table of runs). Figures without
-a run are fixed settings of the design.
+Figures measured on a layout name the run that gave them, mostly closure-4:
+the whole sign-off run (SIGNOFF PASS, with the outline's aspect ratio listed
+as open) of the database that release 1.0.1 is built from. Its cells and
+their places equal those of release 1.0 (run release-2), and the wires of 50
+nets differ (see the table of runs). Figures without a run are fixed settings
+of the design.
 
 
 Outline and pins
@@ -31,7 +32,7 @@ and the clocks, resets, ring and test ports on the south edge west of the
 keep-out.
 
 The tables below are generated from the final database by ``make pin-table``
-and were last made from closure-3's ``6_final.odb``, which equals release-2's.
+and were last made from closure-4's ``6_final.odb``.
 
 .. include:: integration_pins.rst
 
@@ -61,7 +62,7 @@ The keep-out is x 53.622 to 109.512 um and y 55.620 to 111.780 um (55.89 x
 width in from the west edge, rounded outward to the placement grid. The block
 has no cell, wire, via or strap inside it.
 
-The abstract (``raiatea_npu.lef``, built from release-2's database) obstructs
+The abstract (``raiatea_npu.lef``, built from closure-4's database) obstructs
 the whole die on M1 to M9, on Pad and on the six threshold-voltage implant
 layers, with the keep-out cut out of every one of them. Its ``OVERLAP`` shapes
 are the die less the keep-out (four rectangles), so a placer that reads them
@@ -129,7 +130,7 @@ IR drop budget
 The specification allows a static drop of 3% of the 0.7 V supply (21 mV)
 per rail at 1.25 times the power-virus power. The die top and the package
 share this limit with the block, since their drops add. The block's own drop,
-from the landings to the cells, was measured at the virus power on release-2,
+from the landings to the cells, was measured at the virus power on closure-4,
 and static drop scales linearly with current.
 
 ====  ========================  =====================  =======================
@@ -141,7 +142,7 @@ VSS   12.1 mV (1.72%)           15.1 mV (2.16%)        5.9 mV (0.84%)
 
 The block's figure takes the feed points as ideal, so the bumps, the package
 and anything between them and the landings must fit in the last column. The
-virus power on release-2 is 47.49 mW, which is 68 mA per rail at 0.7 V and 85 mA
+virus power on closure-4 is 47.48 mW, which is 68 mA per rail at 0.7 V and 85 mA
 at 1.25 times, shared by seven bumps on each rail. ``make ir-maps`` draws the
 drop maps of both rails from sign-off's IR results and prints these figures,
 and ``make virus-activity`` writes the virus's activity on the final netlist.
@@ -154,7 +155,7 @@ Clocks and port budgets
 asynchronous to each other and need no phase or frequency relation. Both trees
 are inside the block, and the SRAM clock pins are on the ``core_clk`` tree
 with the registers. The mean clock arrival at the block's registers, from the
-clock pin, was measured by sign-off on release-2 with extracted parasitics:
+clock pin, was measured by sign-off on closure-4 with extracted parasitics:
 
 ============  ======  ======  ======
 Clock         SS      TT      FF
@@ -180,7 +181,7 @@ output register is clocked 337 ps after the ``core_clk`` pin at SS, its clock
 to output and its wire to the pin must fit in those 445 ps.
 
 The block's own port registers lie within 30.7 ps of the mean at every
-corner (release-2), against a limit of 55.6 ps.
+corner (closure-4), against a limit of 55.6 ps.
 
 The hand-off SDC of each mode sets these budgets with ``at_mean_arrival``,
 which it takes from the sign-off command's SDC helper by that command's
@@ -237,14 +238,15 @@ driver must be timed flat or given the difference as margin.
 
 Port budgets count from the clock at the block's pin plus the block's
 reference arrival of that clock: the late arrival in setup analysis and the
-early arrival in hold analysis. The figures of release-2 are:
+early arrival in hold analysis. The figures of closure-4, in the
+functional mode, are:
 
 ============  ============================  ============================
 Corner        ``core_clk``, late / early    ``ring_clk``, late / early
 ============  ============================  ============================
-SS            360.8 / 312.9 ps              80.6 / 67.9 ps
-TT            277.8 / 241.1 ps              60.4 / 51.2 ps
-FF            232.0 / 201.0 ps              49.4 / 42.0 ps
+SS            361.5 / 312.1 ps              80.6 / 67.9 ps
+TT            278.0 / 240.9 ps              60.4 / 51.2 ps
+FF            231.9 / 201.2 ps              49.4 / 42.0 ps
 ============  ============================  ============================
 
 Read in this way, at every port with a budget the models give the block's own
@@ -310,7 +312,7 @@ every clock gate and drives every internal reset straight from its pin, so a
 low reset pin would clear the chains. Capture, with ``test_mode`` at 1 and
 ``scan_enable`` at 0, is not a signed-off mode.
 
-The chains of release-2:
+The chains of closure-4:
 
 =======  ============  ===============================  ==========  ==============
 Chain    Clock         Ports                            Flops       ``scan_out``
@@ -326,7 +328,7 @@ The eight reset-synchronizer flops have an asynchronous set and reset, have no
 scan version and are on no chain. The flow writes the order of the flops in
 each chain beside the database (``scan_chains_cts.txt``, written once the
 clock tree is built), and the order can change with every run.
-``make scan-shift`` passed through all eight chains on release-2's final
+``make scan-shift`` passed through all eight chains on closure-4's final
 database.
 
 Memory BIST
@@ -357,5 +359,5 @@ figures rest on these views and are estimates:
 * the SRAMs' clock arrival, against which the tree balances the registers,
 * the SRAM power, which is the 4.0, 2.5 and 2.0 mW per macro that the
   specification gives for IR analysis rather than the model's own
-  (23.54 mW of release-2's 47.49 mW), and with it the supply current and the IR
+  (23.54 mW of closure-4's 47.48 mW), and with it the supply current and the IR
   drop above.

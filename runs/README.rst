@@ -21,6 +21,7 @@ closure-2       443e345     GDS, sign-off       +25.3     0           none      
 release-1       3e55b97     GDS, sign-off       +27.2     0           none         0         0     cells 9,606, die 40,958
 closure-3       ce25ded     GDS, sign-off       +27.9     0           none         0         0     cells 9,611, die 40,958
 release-2       563c781     GDS, sign-off       +27.9     0           none         0         0     cells 9,611, die 40,958
+closure-4       647aad7     GDS, sign-off       +27.5     0           none         0         0     cells 9,611, die 40,958
 ==============  ==========  ==================  ========  ==========  ===========  ========  ====  ===========================
 
 The bench, coverage and mutant results on the RTL are in ``bench.rst``.
@@ -48,13 +49,19 @@ ce25ded, and ``signoff.csv`` now holds them. Run release-2 is release 1.0: ``mak
 signoff`` from a clean checkout of commit 563c781 with an empty build folder
 (SIGNOFF PASS), then ``signoff run --release`` on the same build; its
 databases equal closure-3's byte for byte, and its figures are its ``make
-signoff`` run's.
+signoff`` run's. Run closure-4 is one round of commit 558e5ee's ECO, whose only change to
+the database is that 50 nets with a wire on a gcell line at one of their
+pins are routed again, on the flow's routed database (``make eco final`` in
+a copy of closure-3's build). It routed in one attempt, and its figures are
+its whole sign-off run's, SIGNOFF PASS on commit 647aad7, which
+``signoff.csv`` now holds.
 
-The layout picture of runs closure-3 and release-2 is ``layout_units.png`` (``make
-layout-units``): the placed cells coloured by unit, the SRAMs and the
+The layout picture of runs closure-3, release-2 and closure-4, which have
+the same placement, is ``layout_units.png`` (``make layout-units``): the
+placed cells coloured by unit, the SRAMs and the
 keep-out outlined, and a tick for each pin on its edge. ``ir_vdd.png`` and
-``ir_vss.png`` are closure-3's drop maps (release-2's are the same) (``make ir-maps``), red being the
-worst drop of either rail (13.2 mV), with each rail's landings and feed
+``ir_vss.png`` are closure-4's drop maps (``make ir-maps``), which show the
+same drops as closure-3's and release-2's, red being the worst drop of either rail (13.2 mV), with each rail's landings and feed
 points in black. ``layout_route.png`` is route-4's routed layout and
 ``layout_place.png`` the earlier floorplan of run place-lanes3, with the
 weight store turned. ``handoff-views.rst`` records the check of the hand-off

@@ -11,48 +11,46 @@ level, `raiatea_npu`, in ASAP7 at 900 MHz (`core_clk`, 1.111 ns), with a
 daisy-chained register ring on `ring_clk`, memory BIST for its nine SRAMs and
 full scan in eight chains.
 
-![Placed cells by unit, run release-2](runs/layout_units.png)
+![Placed cells by unit, run closure-4](runs/layout_units.png)
 
-The picture shows run release-2's placed cells (the same layout as run
-closure-3's, from which it was drawn) coloured by unit, with the
-nine SRAMs, the TSV keep-out and a tick for each pin on its edge (`make
-layout-units`). The specification is `doc/spec.rst`, the ports and
-registers are in `doc/interface.rst`, the design review table is in
-`doc/design_review.rst`, and the die top's integration notes are in
-`doc/integration.rst`.
+The picture shows run closure-4's placed cells (the same placement as
+release 1.0's) coloured by unit, with the nine SRAMs, the TSV keep-out and a
+tick for each pin on its edge (`make layout-units`). The specification is
+`doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
+design review table is in `doc/design_review.rst`, and the die top's
+integration notes are in `doc/integration.rst`.
 
 ## Targets and measured results
 
-Release 1.0 is commit 563c781, recorded in `runs/release-2.rst`. The figures
-below are the sign-off command's, from run release-2, the release run: a clean checkout of that commit with an
-empty build folder, `make signoff` (the flow to GDS, the hand-off views, the
-whole `signoff run signoff/raiatea_npu.toml` in func, scan_shift and mbist at
-SS, TT and FF, and the project's own scripts), then `signoff run
-signoff/raiatea_npu.toml --release` on the same build. Its databases equal
-those of run closure-3 byte for byte, so `runs/signoff.csv` (closure-3's
-recorded run) holds the same figures. Earlier runs are in `runs/`.
+The figures below are the sign-off command's, from run closure-4 (`signoff
+run signoff/raiatea_npu.toml -j 8 --record` in func, scan_shift and mbist at
+SS, TT and FF, on commit 647aad7, `runs/closure-4.rst`), and
+`runs/signoff.csv` holds them. Closure-4 is the database that release 1.0.1
+is built from, made by `make eco final` on the flow's routed database; the
+clean-checkout release run has not been made yet (see Status). Earlier runs
+are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz at SS, 5% OCV | setup met: +27.9 ps at SS in func and mbist, +0.93 ns at SS in scan_shift | release-2 |
-| Hold | met at every corner | worst +4.36 ps (scan_shift, FF); func and mbist +5.1 ps at FF, +13.4 ps at TT, +25.6 ps at SS | release-2 |
-| Port-register skew | within 5% of the period (55.6 ps) | func and mbist, core_clk: 30.3 ps at SS, 30.7 ps at TT and FF | release-2 |
-| Clock slew | at most 60 ps at TT | 44.8 ps | release-2 |
-| Slew | at most 0.32 ns | 0 pins over; worst 0.274 ns at SS, 0.246 ns at TT, 0.255 ns at FF | release-2 |
+| Clock | 900 MHz at SS, 5% OCV | setup met: +27.5 ps at SS in func and mbist, +0.93 ns at SS in scan_shift | closure-4 |
+| Hold | met at every corner | +5.11 ps at FF, +13.4 ps at TT, +25.6 ps at SS, in every mode | closure-4 |
+| Port-register skew | within 5% of the period (55.6 ps) | func and mbist, core_clk: 30.2 ps at SS, 30.6 ps at TT and FF | closure-4 |
+| Clock slew | at most 60 ps at TT | 44.7 ps | closure-4 |
+| Slew | at most 0.32 ns | 0 pins over; worst 0.274 ns at SS, 0.246 ns at TT, 0.255 ns at FF | closure-4 |
 | Power-virus lane rate | at least 95% | 97.76% (19,200 steps in 19,639 cycles) | bench, power_virus |
 | Sustained sparse network | fills at least 90% of the feature rows | 92.2% fill, lane rate 92.25% | bench, sparse_fill |
-| Size | about 50,000 cells, LANES 3 to 5 nearest | 64,898 logic cells at LANES = 3 (71,551 placed with buffers) | release-2 |
-| Power | power virus on the final netlist | 47.49 mW (SRAMs 23.54 mW) | release-2 |
-| Static IR drop | at most 3% at 1.25 x virus power | VDD 2.35%, VSS 2.16% (1.88% and 1.72% at virus power) | release-2 |
-| Outline | near 2:1 at 54% over the core less the keep-out | **1.46:1** (244.674 x 167.40 um die, frozen); 53.8% over the core less the keep-out, 49.7% over the core | release-2 |
-| Keep-out | no cell, wire, via or strap | empty, blocked on M1 to M9 | release-2 |
-| Pins | pixels and weights west, results east, ring south | 213 signal pins on their edges | release-2 |
-| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7 | release-2 |
-| Bumps | 50 um pitch, none over the keep-out | offset (27.5, 33.7) um, 14 bumps, one position left out | release-2 |
-| SLVT share | at most 28% of cells | 15.7% | release-2 |
-| DRC, LVS, routing | clean | 0 markers beyond stock rules, LVS clean, 0 router violations | release-2 |
-| Coverage, mutants | 90% of lines and branches | 99.93% lines, 99.48% branches, 86.7% of mutants killed | release-2 |
-| Sign-off | `signoff run` gives SIGNOFF PASS | `make signoff`: SIGNOFF PASS (the outline's aspect listed in `signoff/pending`); `--release`: SIGNOFF PASS | release-2 |
+| Size | about 50,000 cells, LANES 3 to 5 nearest | 64,898 logic cells at LANES = 3 (71,551 placed with buffers) | closure-4 |
+| Power | power virus on the final netlist | 47.48 mW (SRAMs 23.54 mW) | closure-4 |
+| Static IR drop | at most 3% at 1.25 x virus power | VDD 2.35%, VSS 2.16% (1.88% and 1.72% at virus power) | closure-4 |
+| Outline | near 2:1 at 54% over the core less the keep-out | **1.46:1** (244.674 x 167.40 um die, frozen); 53.8% over the core less the keep-out, 49.7% over the core | closure-4 |
+| Keep-out | no cell, wire, via or strap | empty, blocked on M1 to M9 | closure-4 |
+| Pins | pixels and weights west, results east, ring south | 213 signal pins on their edges | closure-4 |
+| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7 | closure-4 |
+| Bumps | 50 um pitch, none over the keep-out | offset (27.5, 33.7) um, 14 bumps, one position left out | closure-4 |
+| SLVT share | at most 28% of cells | 15.7% | closure-4 |
+| DRC, LVS, routing | clean | 0 markers beyond stock rules, LVS clean, 0 router violations | closure-4 |
+| Coverage, mutants | 90% of lines and branches | 99.93% lines, 99.48% branches, 86.7% of mutants killed | closure-4 |
+| Sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF PASS (the outline's aspect listed in `signoff/pending`) | closure-4 |
 
 The bench figures come from `signoff run signoff/raiatea_npu.toml`. The IR
 figure at 1.25 x virus power is the measured drop scaled by 1.25 (`make
@@ -62,17 +60,45 @@ ir-maps`). Figures that rest on the SRAMs' typical-only views are estimates
 ## Status
 
 Release 1.0 is commit 563c781, made by run release-2 from a clean checkout
-with an empty build folder (`runs/release-2.rst`):
+with an empty build folder (`runs/release-2.rst`): `make signoff` gave
+SIGNOFF PASS and the project's own scripts passed, and `signoff run
+signoff/raiatea_npu.toml --release` on the same build gave SIGNOFF PASS.
 
-- `make signoff`: SIGNOFF PASS, 29 groups passed, and the project's own
-  scripts passed (floorplan check, scan shift through all eight chains,
-  four-state reset check, SLVT share 15.67%). The hand-off abstract and
-  Liberty models that it built equal the committed ones in `views/`.
-- `signoff run signoff/raiatea_npu.toml --release` on the same build:
-  SIGNOFF PASS, 29 groups passed, nothing open under the release bars. In
-  the clean checkout's folder the command had no copy of the specification's
-  limits to compare (`lock` not applicable); `signoff run --only lock` on
-  another checkout of the same commit passed.
+Release 1.0.1 changes the following from 1.0. Its clean-checkout release run
+(`make signoff`, then `--release`, recorded as run release-3) has not been
+made yet, so 1.0.1 is not released.
+
+- The ECO round routes in one attempt. Its first attempt used to stop on
+  DRT-1231 at `g_lane[2].u_lane.acc[96]$_SDFFE_PN0P_/SI` in every clean
+  build, because the route stage left that net's wire touching the pin on a
+  gcell line, away from all of the pin's access points. The ECO now routes
+  again every net whose wire meets one of its pins on a gcell line that cuts
+  the pin (50 nets). The round took 50 minutes in one attempt instead of 83
+  in two (run closure-4). A retry on another pin stays possible, and is
+  printed as a warning and counted in the round's report.
+- `make keepout-detours` reports paths that go round the TSV keep-out
+  twice. Release 1.0's database has none, so the remark of run closure-3
+  that some did was wrong. The ECO's second keep-out split now moves such a
+  buffer to its loads before it splits anything; in closure-4 no buffer
+  qualified.
+- The Liberty models carry the block's sign-off OCV, and each corner has a
+  late model (`raiatea_npu_<corner>.lib`, read with `-max`) and an early one
+  (`raiatea_npu_<corner>_early.lib`, read with `-min`) with the earliest
+  clock-to-output for hold. `make handoff-check` holds input setup, input
+  hold, output setup and output hold at every budgeted port and corner to
+  within +1 ps and -10% of the reference arrival of the block. On closure-4's
+  views model minus block is -0.0 to +0.0 ps everywhere, and the same check
+  fails on the 1.0 models.
+- The abstract has the keep-out as an opening on every layer, an `OVERLAP`
+  outline of the die less the keep-out, and the 14 bump landings open on
+  Pad over their own net's M9 straps, which are its only supply pin shapes
+  and carry sign-off's IR feed points. `make handoff-abstract-check` checks
+  it, and fails on the 1.0 abstract.
+- The hand-off SDCs no longer read the sign-off command's helper (see the
+  integration notes), and `make handoff-sdc-check` compares their port
+  slacks with sign-off's constraints.
+- The target table gives the sign-off command's figures, with their mode and
+  corner.
 
 The block is **not signed off in its aspect ratio**, which the sign-off
 command does not measure: the outline is 1.46:1 (244.674 x 167.40 um), not
@@ -82,27 +108,22 @@ two weight-store banks, turned by 90 degrees into strips, cannot be routed
 R1), and standing upright they set the height. This is the one row in
 `signoff/pending`.
 
-Closed: setup and hold in every mode and corner, slew, port budgets and
-port-register skew, clock slew, crossings, power, IR drop, DRC, LVS, routing,
-the bench on RTL and gates, coverage, mutants and equivalence, and the
-committed views. The RTL is frozen, and the outline is fixed at 244.674 x
-167.40 um with the bump offset (27.5, 33.7) um.
+Closed in run closure-4: setup and hold in every mode and corner, slew, port
+budgets and port-register skew, clock slew, crossings, power, IR drop, DRC,
+LVS, routing, the bench on RTL and gates, coverage, mutants and
+equivalence, and the committed views. The RTL is frozen, and the outline is
+fixed at 244.674 x 167.40 um with the bump offset (27.5, 33.7) um.
 
 Also open:
 
-- The ECO stage's first attempt stops on DRT-1231 (a pin without an access
-  point) at the same pin in every clean build; its second attempt, with that
-  net routed again, is clean. A clean `make signoff` takes about 4 h 15 min,
-  40 minutes of it that first attempt.
-- Some repair buffers of the ECO's second keep-out split sit on the
-  keep-out's north or east edge with their loads south of it, so a few
-  paths go round the keep-out twice. Setup is met; moving such a buffer to
-  its loads' side was not tried.
-- The hand-off SDCs take their budget reference from the sign-off command's
-  SDC helper (see the integration notes).
-- The abstract part of `make handoff-check` still expects the keep-out
-  obstructed, so it fails on the abstract with the keep-out opening, whose own
-  check is `make handoff-abstract-check`. The timing part passes.
+- Release 1.0.1's clean-checkout run, as above.
+- The kit's tech LEF has no `OVERLAP` layer, so OpenROAD warns on the
+  abstract's outline (ODB-0176) and takes the block as a full rectangle. With
+  OpenROAD the die top must place the TSV field in the opening by hand. No
+  die top has been built with the new abstract.
+- The models are exact for the specification's driver and 10 fF load; a
+  slower driver at the top must be timed flat or given margin. Only the
+  functional mode has models.
 - CI (`make ci`) takes about 40 minutes on a quiet machine, not 20: the
   flow's global placement alone takes 12 to 13 minutes and detailed
   placement with its resizing 8 to 10, and the checks on those databases

@@ -598,10 +598,10 @@ dict for {name entry} $before_insts {
 # third pass with DRT-1231 on g_lane[2].u_lane.acc[96]$_SDFFE_PN0P_/SI, a
 # pin that no cell of the round is near. The route stage left that net's M2
 # wire ending at x = 80.940 um, a gcell line, on the pin's M2 shape (80.819
-# to 80.942 um), whose access points all lie west of the line. The third
-# pass's workers start on that line, and a worker takes in every pin that a
-# wire end inside it touches, but then finds none of the pin's access points
-# inside it. Every net whose wire meets one of its pins on a gcell line that
+# to 80.942 um), with its preferred access point west of the line. A worker
+# takes in every pin that a wire end inside its box touches, and a third-pass
+# worker whose box starts on that line then finds none of the pin's access
+# points inside it. Every net whose wire meets one of its pins on a gcell line that
 # cuts the pin's shape is therefore routed again from the access points.
 proc eco_line_index {lines value} {
     set low 0

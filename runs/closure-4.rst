@@ -17,8 +17,8 @@ moved or resized. What is special is the net's own wire. The route stage
 left net ``_002693_`` reaching the pin on M2, with a wire point at x =
 80.940 um, which is a gcell line (gcells are 0.57 um wide). The pin's M2
 shape runs from x = 80.819 to 80.942 um, so the line cuts it 2 nm from its
-east end, and the pin's access point is at (80.865, 43.317) um on M1, west
-of the line. The router's worker boxes are whole gcells, and a worker takes
+east end, and the pin's preferred access point is at (80.865, 43.317) um
+on M1, west of the line. The router's worker boxes are whole gcells, and a worker takes
 in every pin that a wire end inside its box touches, then looks for that
 pin's access points inside the box (the router's ``initNet_term``, which
 raises DRT-1231). For a worker whose box starts at x = 80.940 um, the wire

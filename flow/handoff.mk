@@ -31,7 +31,7 @@ handoff_lib_setting_ff = BC_NLDM_LIB_FILES
 # corner, as in the flow and in sign-off.
 handoff_libs = $(call flow_setting,$(handoff_lib_setting_$(1))) $(call flow_setting,ADDITIONAL_LIBS)
 
-.PHONY: handoff handoff-views handoff-power handoff-check handoff-update
+.PHONY: handoff handoff-views handoff-power handoff-check handoff-sdc-check handoff-update
 handoff: handoff-views handoff-power
 
 handoff-views: $(HANDOFF_VIEWS)
@@ -78,9 +78,17 @@ $(HANDOFF_DIR)/raiatea_npu_slow.spef $(HANDOFF_DIR)/raiatea_npu_fast.spef: $(HAN
 	cp $< $@
 
 # Constraints by mode
-$(HANDOFF_DIR)/raiatea_npu_%.sdc: constraints/raiatea_npu_%.sdc constraints/raiatea_npu_common.sdc flow/handoff_sdc.py
+HANDOFF_SDC_WORK = build/handoff_sdc
+
+# The budget reference is resolved on the routed block, one openroad session
+# a corner, so that the files need nothing from outside the hand-off folder.
+$(HANDOFF_DIR)/raiatea_npu_%.sdc: constraints/raiatea_npu_%.sdc constraints/raiatea_npu_common.sdc \
+		flow/handoff_sdc.py flow/handoff_sdc.tcl $(HANDOFF_DB) $(HANDOFF_SPEF)
 	@mkdir -p $(HANDOFF_DIR)
-	python3 flow/handoff_sdc.py $< $@
+	@env HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+		HANDOFF_LIBS_SS='$(call handoff_libs,ss)' HANDOFF_LIBS_TT='$(call handoff_libs,tt)' \
+		HANDOFF_LIBS_FF='$(call handoff_libs,ff)' \
+		python3 flow/handoff_sdc.py $< $@ $(HANDOFF_SDC_WORK)
 
 # Power-virus activity and IR maps
 # Both come from other steps and are only copied here, with the pictures of
@@ -111,6 +119,20 @@ handoff-check: $(if $(filter $(HANDOFF_DIR),$(HANDOFF_CHECK_VIEWS)),$(HANDOFF_DI
 		HANDOFF_LIBS_SS='$(call handoff_libs,ss)' HANDOFF_LIBS_TT='$(call handoff_libs,tt)' \
 		HANDOFF_LIBS_FF='$(call handoff_libs,ff)' \
 		python3 scripts/handoff_check.py $(HANDOFF_CHECK_VIEWS) $(HANDOFF_CHECK_DIR)
+
+# Hand-off SDCs against sign-off's own constraints, on the hand-off netlist and
+# parasitics with the kit's standard cells and sign-off's SRAM views
+HANDOFF_SDC_CHECK_DIR = build/handoff_sdc_check
+HANDOFF_SRAM_VIEWS = $(wildcard build/views/*.lib)
+handoff_check_libs = $(call flow_setting,$(handoff_lib_setting_$(1))) $(HANDOFF_SRAM_VIEWS)
+
+handoff-sdc-check: $(if $(filter $(HANDOFF_DIR),$(HANDOFF_CHECK_VIEWS)),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/raiatea_npu_$(mode).sdc) \
+		$(HANDOFF_DIR)/raiatea_npu.v $(HANDOFF_DIR)/raiatea_npu_slow.spef)
+	@env HANDOFF_THREADS=$(HANDOFF_THREADS) \
+		SDC_CHECK_LEFS='$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)' \
+		SDC_CHECK_LIBS_SS='$(call handoff_check_libs,ss)' SDC_CHECK_LIBS_TT='$(call handoff_check_libs,tt)' \
+		SDC_CHECK_LIBS_FF='$(call handoff_check_libs,ff)' \
+		python3 scripts/handoff_sdc_check.py $(HANDOFF_CHECK_VIEWS) $(HANDOFF_SDC_CHECK_DIR)
 
 # The committed abstract and models, renewed from a hand-off build
 handoff-update: $(HANDOFF_DIR)/raiatea_npu.lef $(HANDOFF_LIBERTY)

@@ -1,0 +1,209 @@
+#!/usr/bin/env python3
+"""Hand-off SDCs against sign-off's own constraints: python3 scripts/handoff_sdc_check.py VIEWS_DIR WORK_DIR."""
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+MODES = ["func", "scan_shift", "mbist"]
+CORNERS = ["SS", "TT", "FF"]
+LIMIT_PS = 0.5
+SESSION_SECONDS = 1800
+SRAM_VIEWS = ["fakeram7_2048x39.lib", "fakeram_256x64.lib", "fakeregfile_128x64.lib"]
+
+views, work = Path(sys.argv[1]), Path(sys.argv[2])
+work.mkdir(parents=True, exist_ok=True)
+lines = []
+failed = False
+
+
+def say(text, failure=False):
+    global failed
+    failed |= failure
+    lines.append(text)
+    print(text, flush=True)
+
+
+def finish():
+    say("HANDOFF SDC CHECK FAIL" if failed else "HANDOFF SDC CHECK PASS")
+    (work / "report.txt").write_text("\n".join(lines) + "\n")
+    sys.exit(1 if failed else 0)
+
+
+def setting(name):
+    value = os.environ.get(name, "")
+    if not value:
+        say(f"FAIL settings: {name} is not set", True)
+        finish()
+    return value
+
+
+threads = setting("HANDOFF_THREADS")
+lefs = setting("SDC_CHECK_LEFS")
+libraries = {corner: setting(f"SDC_CHECK_LIBS_{corner}") for corner in CORNERS}
+for corner, names in libraries.items():
+    for name in names.split():
+        if not Path(name).is_file():
+            say(f"FAIL settings: {name} of the {corner} libraries does not exist", True)
+    for sram in SRAM_VIEWS:
+        if sram not in [Path(name).name for name in names.split()]:
+            say(f"FAIL settings: no {sram} among the {corner} libraries (sign-off's SRAM views, make views)", True)
+netlist = views / "raiatea_npu.v"
+spef = views / "raiatea_npu_slow.spef"
+handoff_sdc = {mode: views / f"raiatea_npu_{mode}.sdc" for mode in MODES}
+signoff_sdc = {mode: Path("constraints") / f"raiatea_npu_{mode}.sdc" for mode in MODES}
+for path in [netlist, spef, *handoff_sdc.values(), *signoff_sdc.values()]:
+    if not path.is_file():
+        say(f"FAIL inputs: {path} does not exist", True)
+if failed:
+    finish()
+
+# Names outside the hand-off folder
+# A die top gets the folder alone, so the SDC may read or name no other file.
+# Pin names (u_cdc.copy_q[12]$_SDFFE_PN0P_/CLK) hold a slash too, so a path is
+# an absolute name, a name in one of the project's folders, or the argument of
+# a command that reads a file.
+absolute = re.compile(r"(?:^|[\s\"'{\[(=])(/[\w.+-]+(?:/[\w.+-]*)*)")
+project = re.compile(r"(?<![\w.$\]/])((?:\.\.?/|(?:build|constraints|flow|scripts|views|signoff|rtl|doc|tests)/)[\w.*/+-]*)")
+reader = re.compile(r"(?:^|[\[;]\s*)(source|read_sdc|include|read_liberty|read_verilog|read_spef|read_db|open|exec|load)\s+(\S+)")
+elsewhere = re.compile(r"\[info script\]|\benv\(|\bfile (?:join|dirname|normalize)\b")
+folder_files = {path.name for path in views.iterdir()}
+references = {}
+for mode, path in handoff_sdc.items():
+    text = path.read_text()
+    first = text.splitlines()[0] if text else ""
+    if not first.startswith("# Generated"):
+        say(f"FAIL {mode} SDC: the first line does not say that the file is generated", True)
+    found = []
+    for number, line in enumerate(text.splitlines(), 1):
+        for match in absolute.finditer(line):
+            found.append((number, match[1]))
+        for match in project.finditer(line):
+            found.append((number, match[1]))
+        for match in reader.finditer("" if line.lstrip().startswith("#") else line):
+            name = match[2].strip("{}\"[]")
+            if name not in folder_files:
+                found.append((number, f"{match[1]} {name}"))
+        for match in elsewhere.finditer(line):
+            found.append((number, match[0]))
+    # A name inside a longer one on the same line is one finding.
+    found = {(number, name) for number, name in found
+             if not any(other != name and name in other for line_number, other in found if line_number == number)}
+    for number, name in sorted(found):
+        say(f"FAIL {mode} SDC: line {number} names {name}, outside the hand-off folder", True)
+    for corner, pairs in re.findall(r"^\s*(SS|TT|FF) \{(.+)\}\s*\\?\]?\s*$", text, re.M):
+        for clock, late, early in re.findall(r"(\w+) \{(\S+) (\S+)\}", pairs):
+            references[mode, corner, clock] = (float(late), float(early))
+
+
+# One session: port slacks of the netlist under one SDC at one corner
+def session(name, sdc, corner, extra):
+    table = work / f"{name}.tsv"
+    log = work / f"{name}.log"
+    table.unlink(missing_ok=True)
+    environment = {"SLACKS_LIBS": libraries[corner], "SLACKS_NETLIST": str(netlist), "SLACKS_SPEF": str(spef),
+                   "SLACKS_SDC": str(sdc), "SLACKS_CORNER": corner, "SLACKS_OUT": str(table), **extra}
+    # A die top's timer gets the netlist without LEF, which openroad cannot link.
+    tool = "openroad" if "SLACKS_LEFS" in extra else "sta"
+    command = [tool, "-no_init", "-no_splash", "-threads", threads, "-exit", "scripts/handoff_sdc_ports.tcl"]
+    start = time.time()
+    with open(log, "w") as handle:
+        try:
+            status = subprocess.run(command, env={**os.environ, **environment}, stdout=handle,
+                                    stderr=subprocess.STDOUT, timeout=SESSION_SECONDS).returncode
+        except subprocess.TimeoutExpired:
+            return None, f"no result after {SESSION_SECONDS} s"
+    text = log.read_text(errors="replace")
+    if status != 0 or "SLACKS DONE" not in text or not table.is_file():
+        reasons = [line for line in text.splitlines() if re.search(r"SLACKS (FAIL|refused)|Error|ERROR", line)]
+        return None, (reasons[-1] if reasons else f"exit status {status}") + f" ({log})"
+    result = {"reference": {}, "ports": {}, "seconds": time.time() - start}
+    for row in table.read_text().splitlines():
+        words = row.split("\t")
+        if words[0] == "reference" and len(words) == 5:
+            result["reference"][words[1]] = (words[2], float(words[3]), float(words[4]))
+        elif words[0] == "port" and len(words) == 7:
+            sides = {}
+            for side, (clock, slack) in zip(("setup", "hold"), (words[3:5], words[5:7])):
+                sides[side] = None if clock == "none" else (clock, float(slack))
+            result["ports"][words[1]] = sides
+        else:
+            return None, f"unparsed line {row!r} in {table}"
+    return result, ""
+
+
+# Both constraint sets on the same netlist and parasitics, each corner and
+# mode a session of its own
+summary = []
+for mode in MODES:
+    for corner in CORNERS:
+        label = f"{mode} {corner}"
+        handoff, reason = session(f"{mode}_{corner.lower()}_handoff", handoff_sdc[mode], corner,
+                                  {"SLACKS_FOLDER": str(views)})
+        if handoff is None:
+            say(f"FAIL {label}: the hand-off SDC's session failed: {reason}", True)
+            say(f"     {label}: sign-off's constraints not timed, since there is nothing to compare")
+            summary.append((label, None, None, 0))
+            continue
+        signoff, reason = session(f"{mode}_{corner.lower()}_signoff", signoff_sdc[mode], corner,
+                                  {"SLACKS_LEFS": lefs})
+        if signoff is None:
+            say(f"FAIL {label}: the sign-off constraints' session failed: {reason}", True)
+            summary.append((label, None, None, 0))
+            continue
+
+        # For the record: sign-off's reference register and the SDC's figures
+        for clock, (pin, late, early) in sorted(signoff["reference"].items()):
+            figures = references.get((mode, corner, clock))
+            written = f"{figures[0]:.3f} / {figures[1]:.3f} ps" if figures else "none found"
+            say(f"     {label} {clock}: sign-off's reference {pin} {late:.3f} / {early:.3f} ps, "
+                f"hand-off SDC {written}")
+
+        worst = {"setup": 0.0, "hold": 0.0}
+        compared = 0
+        problems = []
+        for port in sorted(set(signoff["ports"]) | set(handoff["ports"])):
+            ours = handoff["ports"].get(port)
+            theirs = signoff["ports"].get(port)
+            if ours is None or theirs is None:
+                problems.append(f"{port}: in the {'hand-off' if theirs is None else 'sign-off'} session only")
+                continue
+            timed = False
+            for side in ("setup", "hold"):
+                if ours[side] is None and theirs[side] is None:
+                    continue
+                timed = True
+                if ours[side] is None or theirs[side] is None:
+                    problems.append(f"{port} {side}: timed in the {'sign-off' if ours[side] is None else 'hand-off'} "
+                                    f"session only")
+                    continue
+                if ours[side][0] != theirs[side][0]:
+                    problems.append(f"{port} {side}: clock {ours[side][0]} against sign-off's {theirs[side][0]}")
+                difference = ours[side][1] - theirs[side][1]
+                if abs(difference) > abs(worst[side]):
+                    worst[side] = difference
+                if abs(difference) > LIMIT_PS:
+                    problems.append(f"{port} {side}: sign-off {theirs[side][1]:.3f} ps, hand-off {ours[side][1]:.3f} ps "
+                                    f"({difference:+.3f})")
+            compared += timed
+        if compared == 0:
+            problems.append("no port is timed")
+        if problems:
+            say(f"FAIL {label}: {len(problems)} problem(s)", True)
+            for problem in problems[:20]:
+                say(f"    {problem}")
+        else:
+            say(f"PASS {label}: {compared} ports, hand-off minus sign-off setup {worst['setup']:+.3f} ps, "
+                f"hold {worst['hold']:+.3f} ps")
+        summary.append((label, worst["setup"], worst["hold"], compared))
+
+say("")
+say("mode corner       ports  setup (ps)  hold (ps)")
+for label, setup, hold, compared in summary:
+    if setup is None:
+        say(f"{label:<18}{'-':>6}  {'-':>10}  {'-':>9}")
+    else:
+        say(f"{label:<18}{compared:>6}  {setup:>+10.3f}  {hold:>+9.3f}")
+finish()

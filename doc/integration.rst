@@ -142,15 +142,74 @@ to output and its wire to the pin must fit in those 445 ps.
 The block's own port registers lie within 30.7 ps of the mean at every
 corner (release-2), against a limit of 55.6 ps.
 
-The hand-off SDC of each mode sets these budgets with ``at_mean_arrival``,
-which it takes from the sign-off command's SDC helper by that command's
-install path (``/opt/signoff/sdc.tcl``). The helper averages the clock
-arrival at the block's registers in the layout that is loaded, so the files
-serve for timing the block itself, on its netlist and parasitics, on a
-machine that has the command. A die top that reads the block through its
-timing models has none of the block's registers to average: there the
-budgets count from the clock at the block's pin plus the insertion delay in
-the table above, as the hand-off check of the models does.
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off folder holds the sign-off constraints of each mode as one file
+(``raiatea_npu_func.sdc``, ``raiatea_npu_scan_shift.sdc`` and
+``raiatea_npu_mbist.sdc``), and no file reads or names anything outside that
+folder. Sign-off counts every budget from the clock arrival at one register,
+the one nearest the registers' mean, and it times one corner in each
+session, so it takes a different register at each corner. A budget moves one
+for one with that register's arrival, late for a maximum delay and early for
+a minimum delay. No single register comes within 0.5 ps of all three
+corners' choices (at best 0.8 ps in ``func`` and ``scan_shift`` and 2.4 ps in
+``mbist``), so the files carry the reference arrival of each corner as
+figures, measured on release-2's database with the kit's libraries:
+
+==============  ============  =================  =================  =================
+Mode            Clock         SS, late / early   TT, late / early   FF, late / early
+==============  ============  =================  =================  =================
+``func``        ``core_clk``  360.751 / 312.869  277.802 / 241.080  231.997 / 201.043
+``scan_shift``  ``core_clk``  365.326 / 314.895  282.696 / 245.020  237.168 / 206.186
+``mbist``       ``core_clk``  363.282 / 310.131  277.498 / 241.256  234.109 / 198.839
+every mode      ``ring_clk``  80.617 / 67.879    60.431 / 51.162    49.437 / 41.996
+==============  ============  =================  =================  =================
+
+The figures are in ps, from the clock pin, and each file names the register
+behind each figure in a comment. A file is read with the Tcl variable
+``raiatea_npu_corner`` set to the session's corner, and stops with an error
+when it is not set::
+
+    set raiatea_npu_corner SS
+    source raiatea_npu_func.sdc
+
+Each budget then counts from the clock's edge at the block's pin plus the
+figure, which is added on inputs and taken off on outputs. In ``func`` at SS,
+for example, the pixel inputs get a maximum input delay of 805.751 ps
+(445 + 360.751) and a minimum of 312.869 ps, and the result outputs a maximum
+output delay of 249.249 ps (610 - 360.751) and a minimum of -312.869 ps.
+
+The die top can use the files in two ways:
+
+* To time the block itself, on ``raiatea_npu.v`` and
+  ``raiatea_npu_slow.spef`` (or the identical ``_fast`` file), one corner a
+  session. The port slacks then equal those of sign-off's own constraints on
+  the same netlist and parasitics within 0.5 ps (``make handoff-sdc-check``).
+* To budget the paths around the block when it is read through its timing
+  models and abstract. The models have no registers, so a budget counts from
+  the clock at the block's pin plus the figure above, and the ``func``
+  figures are the reference arrivals by which the hand-off check of the
+  models moves their slacks. The top's registers that drive and take the
+  ports should be clocked that much after the block's clock pin, as
+  described above. The files themselves were not read on the models.
+
+Port delays cannot differ by corner within one session, so a session with
+several corners loaded cannot use these files. Read them once per corner, as
+sign-off does.
+
+The mean arrival in the first table comes from sign-off's own records, and
+sign-off reads its own run-time copies of the kit's sequential libraries,
+in which the clock gates' clock arcs carry no ``when`` condition. With the
+kit's libraries as delivered, ``func`` gives the same registers and figures
+as release-2's sign-off run, but ``scan_shift`` puts the mean 3.4 ps (SS) to
+5.2 ps (FF) later, and ``mbist`` takes other registers than sign-off's
+records name, whose arrivals lie up to 2.7 ps from theirs. The same
+libraries leave ``scan_in[2]`` to ``scan_in[6]`` and ``scan_out[1]`` to
+``scan_out[6]`` untimed in ``scan_shift``, and ``mbist_start``,
+``mbist_done`` and ``mbist_fail`` untimed in ``mbist``, which sign-off times
+and which meet their budgets there. A die top that times these modes with
+the kit's libraries must therefore check those ports apart.
 
 
 Resets

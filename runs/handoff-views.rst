@@ -245,3 +245,141 @@ reference arrivals of ``core_clk`` were 360.8 / 312.9 ps at SS, 277.8 /
 213 pins on their edges, VDD and VSS on M9 and the keep-out obstructed on
 M1 to M9. The limits above, output hold and the missing input derates, hold
 as before.
+
+Hand-off SDCs
+-------------
+
+Release 1.0's hand-off SDCs were the sign-off constraints of each mode as one
+file, and they still sourced ``/opt/signoff/sdc.tcl`` by its install path
+and called its ``at_mean_arrival`` for the budget reference. A die top
+without the sign-off command could not read them. ``flow/handoff_sdc.py``
+now resolves the reference on the closed database: for each mode and corner
+an openroad session reads ``6_final.odb``, ``6_final.spef``, the platform's
+libraries for the corner and the mode's sign-off constraints as sign-off
+reads them, and records the register that ``at_mean_arrival`` takes and the
+clock arrival at every register. The SDC rule of ``flow/handoff.mk`` runs it
+(nine sessions, 17 minutes).
+
+Sign-off times one corner a session, so ``at_mean_arrival`` takes the
+register nearest that corner's mean, and each corner takes another one.
+Release-2's database gave these, with each register's midpoint arrival
+(halfway between late and early) minus the mean at each corner:
+
+==============  ======  ====================================================  ==================  ==================  ==================
+Mode            Corner  ``core_clk`` register                                 SS (ps)             TT (ps)             FF (ps)
+==============  ======  ====================================================  ==================  ==================  ==================
+``func``        SS      ``u_wfetch.g_stream[2].slots[112]$_SDFFE_PN0P_``      0.00                +1.36               +2.03
+``func``        TT      ``u_wfetch.g_bank[1].raw_data[1]$_SDFFE_PN0P_``       -1.40               0.00                +0.68
+``func``        FF      ``u_seq.g_ctx[1].base[5]$_SDFFE_PN0P_``               -0.86               -0.48               0.00
+``scan_shift``  SS      ``u_frow.row[5]$_SDFFE_PP0P_``                        0.00                -1.11               -1.37
+``scan_shift``  TT      ``u_wfetch.g_stream[2].slots[117]$_SDFFE_PN0P_``      -0.35               0.00                +0.13
+``scan_shift``  FF      ``u_seq.g_ctx[0].wbase_index[4]$_SDFFE_PN0P_``        +0.76               +0.42               0.00
+``mbist``       SS      ``g_lane[2].u_decoder.dec_nnz[0]$_SDFFE_PN0P_``       0.00                -3.29               -5.19
+``mbist``       TT      ``u_wfetch.desc_rdata[22]$_SDFFE_PN0P_``              -1.45               0.00                +0.90
+``mbist``       FF      ``g_lane[1].u_lane.op_act[51]$_DFF_P_``               -7.40               -2.66               0.00
+==============  ======  ====================================================  ==================  ==================  ==================
+
+For ``ring_clk`` (100 registers) every mode takes
+``u_cdc.u_snapshot.dst_pending_q[2]`` at SS, ``u_cdc.u_write.src_hold_q[3]``
+at TT and ``u_cdc.copy_q[12]`` at FF, all within 0.11 ps of the mean at
+every corner. A budget moves one for one with its reference's arrival. With
+the TT register named at SS in ``func``, every ``core_clk`` input's setup
+slack moved by +1.568 ps and its hold slack by -1.230 ps, the two
+registers' difference in late and in early arrival, and every output the
+other way. The register nearest all three choices at once, by late and early
+arrival, is 0.80 ps from one of them in ``func``, 0.79 ps in ``scan_shift``
+and 2.42 ps in ``mbist``, more than the 0.5 ps allowed. The files therefore
+carry each corner's reference arrival, late and early, as figures (listed
+under "Hand-off constraints" in the integration notes), and are read with
+``raiatea_npu_corner`` set. Each budget counts from the clock's edge plus the
+figure. A register per corner would have needed the corner as well, and the
+timing models have no register to name.
+
+The check
+~~~~~~~~~
+
+``make handoff-sdc-check`` (``scripts/handoff_sdc_check.py`` with
+``scripts/handoff_sdc_ports.tcl``) first reads each hand-off SDC as text and
+fails on a first line that does not say that the file is generated, on an
+absolute path, on a name in one of the project's folders, and on a command
+that reads a file not in the hand-off folder. Then, for each mode and
+corner, it runs two sessions, one after the other:
+
+* ``sta`` with ``raiatea_npu.v``, ``raiatea_npu_slow.spef`` and the mode's
+  hand-off SDC from the hand-off folder, the platform's standard-cell
+  libraries for the corner and sign-off's SRAM views (``build/views``). The
+  session refuses to source any file outside the hand-off folder.
+* ``openroad`` with the same netlist, parasitics and libraries, the kit's
+  LEF files (so that the helper leaves the SRAMs out of the mean, as on the
+  database) and ``constraints/raiatea_npu_MODE.sdc`` with the sign-off
+  helper.
+
+Both read the parasitics again after the SDC, as sign-off does, and take
+every port's worst setup and hold slack. The check fails when a port's slack
+differs by more than 0.5 ps, when a port is timed in one session only or
+against another clock, or when a session does not finish.
+
+On release 1.0's SDCs (as the earlier ``flow/handoff_sdc.py`` writes them,
+copied to a folder of their own beside the netlist and the parasitics), the
+check failed in 5 minutes with 18 ``FAIL`` lines, three for each file's text
+and one for each mode and corner, such as::
+
+    FAIL func SDC: line 1 names constraints/raiatea_npu_func.sdc, outside the hand-off folder
+    FAIL func SDC: line 1 names flow/handoff_sdc.py, outside the hand-off folder
+    FAIL func SDC: line 39 names source /opt/signoff/sdc.tcl, outside the hand-off folder
+    FAIL func SS: the hand-off SDC's session failed: SLACKS FAIL: build/handoff_1.0/raiatea_npu_func.sdc:
+        SLACKS refused: source /opt/signoff/sdc.tcl, outside /var/cache/h_sdc/handoff_1.0
+    HANDOFF SDC CHECK FAIL
+
+Since no hand-off session finished, the sign-off sessions were not run and
+no slack was compared.
+
+On the new SDCs it passed in 36 minutes, with each session's reference
+equal to the figures in the file (for example 360.751 / 312.869 ps for
+``core_clk`` in ``func`` at SS). Hand-off minus sign-off, worst slack
+difference over the ports timed in each mode and corner (the ports with a
+budget and, where no case analysis holds them, the two raw resets):
+
+==============  ======  =====  =============  ============
+Mode            Corner  Ports  Setup (ps)     Hold (ps)
+==============  ======  =====  =============  ============
+``func``        SS      208    -0.001         -0.001
+``func``        TT      208    -0.001         +0.001
+``func``        FF      208    -0.001         +0.001
+``scan_shift``  SS      192    -0.001         +0.001
+``scan_shift``  TT      192    -0.001         +0.001
+``scan_shift``  FF      192    -0.001         +0.001
+``mbist``       SS      205    -0.001         -0.001
+``mbist``       TT      205    -0.001         -0.001
+``mbist``       FF      205    +0.001         -0.001
+==============  ======  =====  =============  ============
+
+The remaining 0.001 ps is the rounding of the figures to 1 fs.
+
+Not checked
+~~~~~~~~~~~
+
+The files were read one corner a session only, and not on the timing models
+in a wrapper or in a die top. ``raiatea_npu_fast.spef`` was not timed
+separately, since it is the same file as the slow one.
+
+Both sessions of the check read the kit's libraries as delivered, while
+sign-off reads its own run-time copies of the sequential libraries, in which
+the clock gates' clock arcs carry no ``when`` condition. The two differ in
+``scan_shift`` and ``mbist``:
+
+* With the kit's libraries, ``scan_in[2]`` to ``scan_in[6]`` and
+  ``scan_out[1]`` to ``scan_out[6]`` have no timed path in ``scan_shift``,
+  and ``mbist_start``, ``mbist_done`` and ``mbist_fail`` none in ``mbist``,
+  under the hand-off SDCs and under sign-off's own constraints alike.
+  Release-2's sign-off reports time all of them (for example ``scan_in[3]``
+  at +5.72 ns setup and ``mbist_start`` at +353 ps setup at SS). The check
+  compares these ports as untimed in both sessions and does not flag them.
+* Release-2's sign-off records give a ``core_clk`` mean 3.4 ps (SS) to
+  5.2 ps (FF) earlier in ``scan_shift``, and in ``mbist`` the registers of
+  ``func``, up to 2.7 ps from the figures above.
+
+The port slacks under the hand-off SDCs were therefore compared with
+sign-off's constraints in a session of the same libraries, not with
+sign-off's own reports, and in those two modes they can differ from the
+reports by a few ps, or be missing, as above.

@@ -98,8 +98,6 @@ Also open:
   keep-out's north or east edge with their loads south of it, so a few
   paths go round the keep-out twice. Setup is met; moving such a buffer to
   its loads' side was not tried.
-- The hand-off SDCs take their budget reference from the sign-off command's
-  SDC helper (see the integration notes).
 - CI (`make ci`) takes about 40 minutes on a quiet machine, not 20: the
   flow's global placement alone takes 12 to 13 minutes and detailed
   placement with its resizing 8 to 10, and the checks on those databases
@@ -117,13 +115,14 @@ Also open:
 | Abstract | `raiatea_npu.lef` | `handoff-views` |
 | Timing models | `raiatea_npu_ss.lib`, `_tt.lib`, `_ff.lib`, func mode, one corner a session | `handoff-views` |
 | Parasitics | `raiatea_npu_slow.spef`, `raiatea_npu_fast.spef` (one RC rule set) | `handoff-views` |
-| Constraints | `raiatea_npu_func.sdc`, `_scan_shift.sdc`, `_mbist.sdc` | `handoff-views` |
+| Constraints | `raiatea_npu_func.sdc`, `_scan_shift.sdc`, `_mbist.sdc`, with the budget reference as figures per corner | `handoff-views` |
 | Activity, IR maps | `power_virus.saif`, `ir/` | `virus-activity`, then a sign-off run, then `handoff-power` |
 
 The abstract and the three models are committed in `views/` (`make
 handoff-update`), and every whole sign-off run checks that they equal the
-ones just built. `make handoff-check` times the models against the block
-(`runs/handoff-views.rst`).
+ones just built. `make handoff-check` times the models against the block, and
+`make handoff-sdc-check` times the block under the hand-off SDCs against
+sign-off's own constraints (`runs/handoff-views.rst`).
 
 ## Tools
 
@@ -147,6 +146,7 @@ needed.
                          # ECO_ROUNDS=N for up to N rounds
     make                 # the whole sign-off: flow to GDS, views, signoff, own scripts
     make handoff         # the die top's views (after a sign-off run and virus-activity)
+    make handoff-sdc-check # hand-off SDCs against sign-off's constraints (about 35 minutes)
     make virus-activity  # power-virus activity of the final netlist (about 35 minutes)
     make ir-maps         # drop maps of both rails from the last sign-off run
     make cases           # regenerate the test cases from the model

@@ -80,14 +80,24 @@ $(HANDOFF_DIR)/raiatea_npu_slow.spef $(HANDOFF_DIR)/raiatea_npu_fast.spef: $(HAN
 # Constraints by mode
 HANDOFF_SDC_WORK = build/handoff_sdc
 
+# With the kit's sequential Liberty, OpenSTA passes no rising edge through a
+# clock gate whose ENA or SE is held at 1, so the registers behind it are
+# untimed in scan_shift and mbist. The SDCs and their check read run-time
+# copies without the condition on that arc, as sign-off does. Every other
+# library is read as delivered.
+HANDOFF_ICG_LIBERTY = build/handoff_liberty
+icg_libs = python3 flow/icg_liberty.py $(HANDOFF_ICG_LIBERTY) $(1)
+
 # The budget reference is resolved on the routed block, one openroad session
 # a corner, so that the files need nothing from outside the hand-off folder.
 $(HANDOFF_DIR)/raiatea_npu_%.sdc: constraints/raiatea_npu_%.sdc constraints/raiatea_npu_common.sdc \
-		flow/handoff_sdc.py flow/handoff_sdc.tcl $(HANDOFF_DB) $(HANDOFF_SPEF)
+		flow/handoff_sdc.py flow/handoff_sdc.tcl flow/icg_liberty.py $(HANDOFF_DB) $(HANDOFF_SPEF)
 	@mkdir -p $(HANDOFF_DIR)
-	@env HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_THREADS=$(HANDOFF_THREADS) \
-		HANDOFF_LIBS_SS='$(call handoff_libs,ss)' HANDOFF_LIBS_TT='$(call handoff_libs,tt)' \
-		HANDOFF_LIBS_FF='$(call handoff_libs,ff)' \
+	@libs_ss=$$($(call icg_libs,$(call handoff_libs,ss))) && \
+		libs_tt=$$($(call icg_libs,$(call handoff_libs,tt))) && \
+		libs_ff=$$($(call icg_libs,$(call handoff_libs,ff))) && \
+		env HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+		HANDOFF_LIBS_SS="$$libs_ss" HANDOFF_LIBS_TT="$$libs_tt" HANDOFF_LIBS_FF="$$libs_ff" \
 		python3 flow/handoff_sdc.py $< $@ $(HANDOFF_SDC_WORK)
 
 # Power-virus activity and IR maps
@@ -128,10 +138,12 @@ handoff_check_libs = $(call flow_setting,$(handoff_lib_setting_$(1))) $(HANDOFF_
 
 handoff-sdc-check: $(if $(filter $(HANDOFF_DIR),$(HANDOFF_CHECK_VIEWS)),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/raiatea_npu_$(mode).sdc) \
 		$(HANDOFF_DIR)/raiatea_npu.v $(HANDOFF_DIR)/raiatea_npu_slow.spef)
-	@env HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	@libs_ss=$$($(call icg_libs,$(call handoff_check_libs,ss))) && \
+		libs_tt=$$($(call icg_libs,$(call handoff_check_libs,tt))) && \
+		libs_ff=$$($(call icg_libs,$(call handoff_check_libs,ff))) && \
+		env HANDOFF_THREADS=$(HANDOFF_THREADS) \
 		SDC_CHECK_LEFS='$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)' \
-		SDC_CHECK_LIBS_SS='$(call handoff_check_libs,ss)' SDC_CHECK_LIBS_TT='$(call handoff_check_libs,tt)' \
-		SDC_CHECK_LIBS_FF='$(call handoff_check_libs,ff)' \
+		SDC_CHECK_LIBS_SS="$$libs_ss" SDC_CHECK_LIBS_TT="$$libs_tt" SDC_CHECK_LIBS_FF="$$libs_ff" \
 		python3 scripts/handoff_sdc_check.py $(HANDOFF_CHECK_VIEWS) $(HANDOFF_SDC_CHECK_DIR)
 
 # The committed abstract and models, renewed from a hand-off build

@@ -66,9 +66,9 @@ for corner in CORNERS:
 # Reference arrival of each clock at each corner
 # Sign-off times one corner a session, so at_mean_arrival takes the register
 # nearest that corner's own mean, and the corners take different registers.
-# On release-2 no single register came within 0.5 ps of all three choices,
-# late and early (0.8 ps in func, 2.4 ps in mbist), while a budget moves with
-# the reference's arrival one for one. The file therefore carries each
+# A budget moves with the reference's arrival one for one. On closure-4 the
+# register nearest all three choices, late and early, is 0.36 ps from one of
+# them in func and mbist but 0.85 ps in scan_shift, so the file carries each
 # corner's figures. Each choice's distance from the mean at the other
 # corners is printed for the record.
 figures = {}

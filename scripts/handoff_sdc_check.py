@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Hand-off SDCs against sign-off's own constraints: python3 scripts/handoff_sdc_check.py VIEWS_DIR WORK_DIR."""
+import argparse
 import os
 import re
 import subprocess
@@ -13,7 +14,13 @@ LIMIT_PS = 0.5
 SESSION_SECONDS = 1800
 SRAM_VIEWS = ["fakeram7_2048x39.lib", "fakeram_256x64.lib", "fakeregfile_128x64.lib"]
 
-views, work = Path(sys.argv[1]), Path(sys.argv[2])
+parser = argparse.ArgumentParser()
+parser.add_argument("views", type=Path)
+parser.add_argument("work", type=Path)
+parser.add_argument("--modes", nargs="+", choices=MODES, default=MODES)
+parser.add_argument("--corners", nargs="+", choices=CORNERS, default=CORNERS)
+arguments = parser.parse_args()
+views, work = arguments.views, arguments.work
 work.mkdir(parents=True, exist_ok=True)
 lines = []
 failed = False
@@ -27,7 +34,9 @@ def say(text, failure=False):
 
 
 def finish():
-    say("HANDOFF SDC CHECK FAIL" if failed else "HANDOFF SDC CHECK PASS")
+    scope = "" if (arguments.modes, arguments.corners) == (MODES, CORNERS) else \
+        f" ({' '.join(arguments.modes)} at {' '.join(arguments.corners)} only)"
+    say(("HANDOFF SDC CHECK FAIL" if failed else "HANDOFF SDC CHECK PASS") + scope)
     (work / "report.txt").write_text("\n".join(lines) + "\n")
     sys.exit(1 if failed else 0)
 
@@ -119,7 +128,7 @@ def session(name, sdc, corner, extra):
     if status != 0 or "SLACKS DONE" not in text or not table.is_file():
         reasons = [line for line in text.splitlines() if re.search(r"SLACKS (FAIL|refused)|Error|ERROR", line)]
         return None, (reasons[-1] if reasons else f"exit status {status}") + f" ({log})"
-    result = {"reference": {}, "ports": {}, "seconds": time.time() - start}
+    result = {"reference": {}, "ports": {}, "budget": {}, "stopped": {}, "seconds": time.time() - start}
     for row in table.read_text().splitlines():
         words = row.split("\t")
         if words[0] == "reference" and len(words) == 5:
@@ -129,6 +138,10 @@ def session(name, sdc, corner, extra):
             for side, (clock, slack) in zip(("setup", "hold"), (words[3:5], words[5:7])):
                 sides[side] = None if clock == "none" else (clock, float(slack))
             result["ports"][words[1]] = sides
+        elif words[0] == "stopped" and len(words) == 3:
+            result["stopped"][words[1]] = words[2]
+        elif words[0] == "budget" and len(words) == 4:
+            result["budget"][words[1]] = (set() if words[2] == "none" else set(words[2].split(",")), words[3])
         else:
             return None, f"unparsed line {row!r} in {table}"
     return result, ""
@@ -137,8 +150,8 @@ def session(name, sdc, corner, extra):
 # Both constraint sets on the same netlist and parasitics, each corner and
 # mode a session of its own
 summary = []
-for mode in MODES:
-    for corner in CORNERS:
+for mode in arguments.modes:
+    for corner in arguments.corners:
         label = f"{mode} {corner}"
         handoff, reason = session(f"{mode}_{corner.lower()}_handoff", handoff_sdc[mode], corner,
                                   {"SLACKS_FOLDER": str(views)})
@@ -161,18 +174,45 @@ for mode in MODES:
             say(f"     {label} {clock}: sign-off's reference {pin} {late:.3f} / {early:.3f} ps, "
                 f"hand-off SDC {written}")
 
+        # Every budget side must be timed in both sessions. A side without a
+        # budget (a reset under set_max_delay, an input under case analysis)
+        # is compared where it is timed and otherwise named as not compared.
+        # So is a port whose every path, in both sessions, ends at registers
+        # whose clock pin case analysis holds at a constant: it has no budget
+        # in this mode either.
         worst = {"setup": 0.0, "hold": 0.0}
         compared = 0
         problems = []
+        untimed = []
+        free = []
         for port in sorted(set(signoff["ports"]) | set(handoff["ports"])):
             ours = handoff["ports"].get(port)
             theirs = signoff["ports"].get(port)
             if ours is None or theirs is None:
                 problems.append(f"{port}: in the {'hand-off' if theirs is None else 'sign-off'} session only")
                 continue
+            our_budget = handoff["budget"].get(port)
+            budget = signoff["budget"].get(port)
+            if our_budget is None or budget is None:
+                problems.append(f"{port}: no budget row from the {'hand-off' if our_budget is None else 'sign-off'} "
+                                f"session")
+                continue
+            if our_budget[0] != budget[0]:
+                problems.append(f"{port}: budget {','.join(sorted(our_budget[0])) or 'none'} against sign-off's "
+                                f"{','.join(sorted(budget[0])) or 'none'}")
             timed = False
             for side in ("setup", "hold"):
                 if ours[side] is None and theirs[side] is None:
+                    stopped = handoff["stopped"].get(port)
+                    if side in budget[0] and stopped and stopped == signoff["stopped"].get(port):
+                        free.append((port, side, f"no clock at {stopped.replace(',', ', ')}, whose clock pin "
+                                                 f"case analysis holds at a constant"))
+                    elif side in budget[0]:
+                        untimed.append((port, side))
+                    else:
+                        reasons = [reason.removeprefix(f"{side}: ") for reason in budget[1].split("; ")
+                                   if reason.startswith(f"{side}: ")]
+                        free.append((port, side, ", ".join(reasons) or budget[1]))
                     continue
                 timed = True
                 if ours[side] is None or theirs[side] is None:
@@ -188,15 +228,29 @@ for mode in MODES:
                     problems.append(f"{port} {side}: sign-off {theirs[side][1]:.3f} ps, hand-off {ours[side][1]:.3f} ps "
                                     f"({difference:+.3f})")
             compared += timed
+        if untimed:
+            ports = {}
+            for port, side in untimed:
+                ports.setdefault(port, []).append(side)
+            problems.insert(0, f"untimed: {len(ports)} ports with a budget have no timed path in either session: "
+                            + ", ".join(f"{port} {' and '.join(sides)}" for port, sides in ports.items()))
         if compared == 0:
             problems.append("no port is timed")
         if problems:
             say(f"FAIL {label}: {len(problems)} problem(s)", True)
-            for problem in problems[:20]:
+            for problem in problems[:40]:
                 say(f"    {problem}")
+            if len(problems) > 40:
+                say(f"    and {len(problems) - 40} more")
         else:
             say(f"PASS {label}: {compared} ports, hand-off minus sign-off setup {worst['setup']:+.3f} ps, "
                 f"hold {worst['hold']:+.3f} ps")
+        # Not compared, by port, with the reason that it has no budget
+        sides = {}
+        for port, side, reason in free:
+            sides.setdefault((port, reason), []).append(side)
+        for (port, reason), names in sorted(sides.items()):
+            say(f"     {label} not compared: {port} {' and '.join(names)} ({reason})")
         summary.append((label, worst["setup"], worst["hold"], compared))
 
 say("")

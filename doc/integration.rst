@@ -152,17 +152,18 @@ folder. Sign-off counts every budget from the clock arrival at one register,
 the one nearest the registers' mean, and it times one corner in each
 session, so it takes a different register at each corner. A budget moves one
 for one with that register's arrival, late for a maximum delay and early for
-a minimum delay. No single register comes within 0.5 ps of all three
-corners' choices (at best 0.8 ps in ``func`` and ``scan_shift`` and 2.4 ps in
-``mbist``), so the files carry the reference arrival of each corner as
-figures, measured on release-2's database with the kit's libraries:
+a minimum delay. On run closure-4's database one register comes within
+0.36 ps of all three corners' choices in ``func`` and ``mbist``, but in
+``scan_shift`` none comes closer than 0.85 ps, more than the 0.5 ps that the
+hand-off check allows. The files therefore carry the reference arrival of
+each corner as figures (closure-4):
 
 ==============  ============  =================  =================  =================
 Mode            Clock         SS, late / early   TT, late / early   FF, late / early
 ==============  ============  =================  =================  =================
-``func``        ``core_clk``  360.751 / 312.869  277.802 / 241.080  231.997 / 201.043
-``scan_shift``  ``core_clk``  365.326 / 314.895  282.696 / 245.020  237.168 / 206.186
-``mbist``       ``core_clk``  363.282 / 310.131  277.498 / 241.256  234.109 / 198.839
+``func``        ``core_clk``  361.524 / 312.113  277.978 / 240.911  231.869 / 201.179
+``scan_shift``  ``core_clk``  360.538 / 312.925  278.096 / 240.666  231.955 / 201.015
+``mbist``       ``core_clk``  361.524 / 312.113  277.978 / 240.911  231.869 / 201.179
 every mode      ``ring_clk``  80.617 / 67.879    60.431 / 51.162    49.437 / 41.996
 ==============  ============  =================  =================  =================
 
@@ -176,16 +177,17 @@ when it is not set::
 
 Each budget then counts from the clock's edge at the block's pin plus the
 figure, which is added on inputs and taken off on outputs. In ``func`` at SS,
-for example, the pixel inputs get a maximum input delay of 805.751 ps
-(445 + 360.751) and a minimum of 312.869 ps, and the result outputs a maximum
-output delay of 249.249 ps (610 - 360.751) and a minimum of -312.869 ps.
+for example, the pixel inputs get a maximum input delay of 806.524 ps
+(445 + 361.524) and a minimum of 312.113 ps, and the result outputs a maximum
+output delay of 248.476 ps (610 - 361.524) and a minimum of -312.113 ps.
 
 The die top can use the files in two ways:
 
 * To time the block itself, on ``raiatea_npu.v`` and
   ``raiatea_npu_slow.spef`` (or the identical ``_fast`` file), one corner a
-  session. The port slacks then equal those of sign-off's own constraints on
-  the same netlist and parasitics within 0.5 ps (``make handoff-sdc-check``).
+  session, with the clock-gate libraries described below. The port slacks
+  then equal those of sign-off's own constraints on the same netlist and
+  parasitics within 0.5 ps (``make handoff-sdc-check``).
 * To budget the paths around the block when it is read through its timing
   models and abstract. The models have no registers, so a budget counts from
   the clock at the block's pin plus the figure above, and the ``func``
@@ -198,18 +200,45 @@ Port delays cannot differ by corner within one session, so a session with
 several corners loaded cannot use these files. Read them once per corner, as
 sign-off does.
 
-The mean arrival in the first table comes from sign-off's own records, and
-sign-off reads its own run-time copies of the kit's sequential libraries,
-in which the clock gates' clock arcs carry no ``when`` condition. With the
-kit's libraries as delivered, ``func`` gives the same registers and figures
-as release-2's sign-off run, but ``scan_shift`` puts the mean 3.4 ps (SS) to
-5.2 ps (FF) later, and ``mbist`` takes other registers than sign-off's
-records name, whose arrivals lie up to 2.7 ps from theirs. The same
-libraries leave ``scan_in[2]`` to ``scan_in[6]`` and ``scan_out[1]`` to
-``scan_out[6]`` untimed in ``scan_shift``, and ``mbist_start``,
-``mbist_done`` and ``mbist_fail`` untimed in ``mbist``, which sign-off times
-and which meet their budgets there. A die top that times these modes with
-the kit's libraries must therefore check those ports apart.
+Clock gates in the kit's libraries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock gate of the kit (``ICGx1`` to ``ICGx8DC``) has three ``CLK`` to
+``GCLK`` arcs: a falling one under ``when : "(ENA) + (!ENA * SE)"`` (gate
+open), a falling one under ``when : "(!ENA * !SE)"`` (gate closed) and an
+unconditional one with both edges. Where case analysis holds ``ENA`` or
+``SE`` at 1, OpenSTA takes the open-gate arc and drops the unconditional
+one, so no rising edge reaches the registers behind the gate and they are
+not timed. With the libraries as delivered, ``scan_in[2]`` to ``scan_in[6]``
+and ``scan_out[1]`` to ``scan_out[6]`` are untimed in ``scan_shift``, and
+``mbist_start``, ``mbist_done`` and ``mbist_fail`` in ``mbist``, and the
+reference arrivals move with the registers that drop out of the mean (by 3.4
+to 5.2 ps in ``scan_shift`` on release-2).
+
+Sign-off times these registers, and so must the die top. It reads its own
+copies of the nine sequential libraries
+(``asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_{SS,TT,FF}_nldm_220123.lib``) with one
+edit: in each of the ten clock gates of a file, in pin ``GCLK``, the line ::
+
+    when : "(ENA) + (!ENA * SE)";
+
+is deleted from the ``timing ()`` group whose ``related_pin`` is ``CLK``.
+The same condition in the ``internal_power`` groups and on the ``CLK`` pin's
+``min_pulse_width`` stays, and every other library is read as delivered.
+The figures above and the hand-off check were made with such copies, which
+``flow/icg_liberty.py`` writes into ``build/handoff_liberty`` and which
+equal the copies that sign-off reads, apart from white space and a first
+comment line. With them, the reference register of every mode and corner
+is the one named in sign-off's own records of closure-4.
+
+The copies do not time ``mbist_start``, ``mbist_done`` and ``mbist_fail``
+in ``scan_shift``, where the BIST is off. With ``mbist_mode`` at 0 the BIST
+clock gate (``u_mbist_gate.u_cell``) has ``ENA`` at 0 and ``SE`` at 1, and
+OpenSTA evaluates its ``GCLK`` to a constant 0, so the BIST registers behind
+it get no clock in that mode. Sign-off's own records of closure-4 give these
+three ports no slack in ``scan_shift`` either, and they give them slack in
+``func`` and ``mbist``. A die top that reads the same copies will see these
+ports untimed in ``scan_shift`` too.
 
 
 Resets

@@ -255,45 +255,70 @@ and called its ``at_mean_arrival`` for the budget reference. A die top
 without the sign-off command could not read them. ``flow/handoff_sdc.py``
 now resolves the reference on the closed database: for each mode and corner
 an openroad session reads ``6_final.odb``, ``6_final.spef``, the platform's
-libraries for the corner and the mode's sign-off constraints as sign-off
-reads them, and records the register that ``at_mean_arrival`` takes and the
-clock arrival at every register. The SDC rule of ``flow/handoff.mk`` runs it
-(nine sessions, 17 minutes).
+libraries for the corner (with the clock-gate copies below) and the mode's
+sign-off constraints as sign-off reads them, and records the register that
+``at_mean_arrival`` takes and the clock arrival at every register. The SDC
+rule of ``flow/handoff.mk`` runs it (nine sessions, 20 minutes on run
+closure-4's database).
 
 Sign-off times one corner a session, so ``at_mean_arrival`` takes the
 register nearest that corner's mean, and each corner takes another one.
-Release-2's database gave these, with each register's midpoint arrival
+Closure-4's database gave these, with each register's midpoint arrival
 (halfway between late and early) minus the mean at each corner:
 
-==============  ======  ====================================================  ==================  ==================  ==================
-Mode            Corner  ``core_clk`` register                                 SS (ps)             TT (ps)             FF (ps)
-==============  ======  ====================================================  ==================  ==================  ==================
-``func``        SS      ``u_wfetch.g_stream[2].slots[112]$_SDFFE_PN0P_``      0.00                +1.36               +2.03
-``func``        TT      ``u_wfetch.g_bank[1].raw_data[1]$_SDFFE_PN0P_``       -1.40               0.00                +0.68
-``func``        FF      ``u_seq.g_ctx[1].base[5]$_SDFFE_PN0P_``               -0.86               -0.48               0.00
-``scan_shift``  SS      ``u_frow.row[5]$_SDFFE_PP0P_``                        0.00                -1.11               -1.37
-``scan_shift``  TT      ``u_wfetch.g_stream[2].slots[117]$_SDFFE_PN0P_``      -0.35               0.00                +0.13
-``scan_shift``  FF      ``u_seq.g_ctx[0].wbase_index[4]$_SDFFE_PN0P_``        +0.76               +0.42               0.00
-``mbist``       SS      ``g_lane[2].u_decoder.dec_nnz[0]$_SDFFE_PN0P_``       0.00                -3.29               -5.19
-``mbist``       TT      ``u_wfetch.desc_rdata[22]$_SDFFE_PN0P_``              -1.45               0.00                +0.90
-``mbist``       FF      ``g_lane[1].u_lane.op_act[51]$_DFF_P_``               -7.40               -2.66               0.00
-==============  ======  ====================================================  ==================  ==================  ==================
+=====================  ======  ================================================  =======  =======  =======
+Mode                   Corner  ``core_clk`` register                             SS (ps)  TT (ps)  FF (ps)
+=====================  ======  ================================================  =======  =======  =======
+``func``, ``mbist``    SS      ``u_seq.g_layer[2].done_after[4]$_SDFF_PP0_``     0.00     +0.06    +0.39
+``func``, ``mbist``    TT      ``u_seq.g_layer[3].d0[20]$_SDFFE_PN0P_``          -2.76    0.00     +1.95
+``func``, ``mbist``    FF      ``u_seq.g_layer[4].d0[23]$_SDFFE_PN0P_``          -4.54    -1.84    0.00
+``scan_shift``         SS      ``u_wfetch.g_bank[0].raw_data[31]$_SDFFE_PN0P_``  +0.02    +1.21    +1.74
+``scan_shift``         TT      ``u_seq.layers_m1[0]$_SDFFE_PN0P_``               -0.06    0.00     +0.32
+``scan_shift``         FF      ``u_seq.next_half$_SDFFE_PN1P_``                  -0.78    -0.44    +0.01
+=====================  ======  ================================================  =======  =======  =======
 
 For ``ring_clk`` (100 registers) every mode takes
 ``u_cdc.u_snapshot.dst_pending_q[2]`` at SS, ``u_cdc.u_write.src_hold_q[3]``
 at TT and ``u_cdc.copy_q[12]`` at FF, all within 0.11 ps of the mean at
-every corner. A budget moves one for one with its reference's arrival. With
-the TT register named at SS in ``func``, every ``core_clk`` input's setup
-slack moved by +1.568 ps and its hold slack by -1.230 ps, the two
-registers' difference in late and in early arrival, and every output the
-other way. The register nearest all three choices at once, by late and early
-arrival, is 0.80 ps from one of them in ``func``, 0.79 ps in ``scan_shift``
-and 2.42 ps in ``mbist``, more than the 0.5 ps allowed. The files therefore
-carry each corner's reference arrival, late and early, as figures (listed
-under "Hand-off constraints" in the integration notes), and are read with
+every corner. A budget moves one for one with its reference's arrival. On
+release-2's database, with the TT register named at SS in ``func``, every
+``core_clk`` input's setup slack moved by +1.568 ps and its hold slack by
+-1.230 ps, the two registers' difference in late and in early arrival, and
+every output the other way. On closure-4 the register nearest all three
+choices at once, by late and early arrival, is 0.36 ps from one of them in
+``func`` and ``mbist`` (``u_seq.cand[2]``), but 0.85 ps in ``scan_shift``,
+more than the 0.5 ps allowed. The files therefore carry each corner's
+reference arrival, late and early, as figures (listed under "Hand-off
+constraints" in the integration notes), and are read with
 ``raiatea_npu_corner`` set. Each budget counts from the clock's edge plus the
 figure. A register per corner would have needed the corner as well, and the
 timing models have no register to name.
+
+Clock gates
+~~~~~~~~~~~
+
+The first version of the generator and its check read the kit's libraries as
+delivered. Each clock gate there has a falling-only ``CLK`` to ``GCLK`` arc
+under ``when : "(ENA) + (!ENA * SE)"``, and where case analysis holds
+``ENA`` or ``SE`` at 1, OpenSTA takes that arc and drops the unconditional
+one, so the registers behind the gate get no rising edge. In ``scan_shift``
+(``test_mode``, and with it every gate's ``SE``, at 1) and in ``mbist`` this
+left ports untimed in both of the check's sessions, which the check then
+took as equal, and it moved the registers' mean (release-2: 3.4 to 5.2 ps in
+``scan_shift``). Sign-off reads its own copies of the sequential libraries
+without that condition.
+
+``flow/icg_liberty.py`` now writes such copies of the nine sequential files
+into ``build/handoff_liberty``, for the SDC rule and for both sessions of the
+check. It deletes that one ``when`` line in each of the ten clock gates of a
+file, in the ``timing ()`` group of pin ``GCLK`` whose ``related_pin`` is
+``CLK``, and stops unless it finds exactly one in each gate. The copies
+differ from the ones that closure-4's sign-off run wrote only in white space
+(sign-off leaves a line of spaces) and in a first comment line (``diff`` on
+two of the nine files, the LVT SS and the RVT FF). Every other library is
+read as delivered. With the copies, the generator's ``core_clk`` and
+``ring_clk`` register of every mode and corner is the one that closure-4's
+sign-off records name (``effective.sdc`` under ``timing/MODE/CORNER``).
 
 The check
 ~~~~~~~~~
@@ -307,17 +332,32 @@ corner, it runs two sessions, one after the other:
 
 * ``sta`` with ``raiatea_npu.v``, ``raiatea_npu_slow.spef`` and the mode's
   hand-off SDC from the hand-off folder, the platform's standard-cell
-  libraries for the corner and sign-off's SRAM views (``build/views``). The
-  session refuses to source any file outside the hand-off folder.
+  libraries for the corner with the clock-gate copies, and sign-off's SRAM
+  views (``build/views``). The session refuses to source any file outside
+  the hand-off folder.
 * ``openroad`` with the same netlist, parasitics and libraries, the kit's
   LEF files (so that the helper leaves the SRAMs out of the mean, as on the
   database) and ``constraints/raiatea_npu_MODE.sdc`` with the sign-off
   helper.
 
 Both read the parasitics again after the SDC, as sign-off does, and take
-every port's worst setup and hold slack. The check fails when a port's slack
-differs by more than 0.5 ps, when a port is timed in one session only or
-against another clock, or when a session does not finish.
+every port's worst setup and hold slack. Each session also notes which ports
+the SDC gives a budget: the sides (setup, hold) that a ``set_input_delay`` or
+``set_output_delay`` gives a port and that no case analysis on the port,
+``set_max_delay``, ``set_min_delay`` or ``set_false_path`` from or to it
+takes away. The check fails when
+
+* a port's slack differs by more than 0.5 ps, or a port is timed in one
+  session only or against another clock,
+* a side of a port with a budget has no timed path in either session
+  ("untimed"),
+* the two sessions give a port different budgets, or
+* a session does not finish.
+
+A port without a budget in a mode is compared where it is timed, and
+otherwise named as not compared, with the reason. So is a port with a budget
+whose every path, in both sessions, ends at registers whose clock pin case
+analysis holds at a constant, and the registers are named.
 
 On release 1.0's SDCs (as the earlier ``flow/handoff_sdc.py`` writes them,
 copied to a folder of their own beside the netlist and the parasitics), the
@@ -334,52 +374,116 @@ and one for each mode and corner, such as::
 Since no hand-off session finished, the sign-off sessions were not run and
 no slack was compared.
 
-On the new SDCs it passed in 36 minutes, with each session's reference
-equal to the figures in the file (for example 360.751 / 312.869 ps for
-``core_clk`` in ``func`` at SS). Hand-off minus sign-off, worst slack
-difference over the ports timed in each mode and corner (the ports with a
-budget and, where no case analysis holds them, the two raw resets):
+The "untimed" rule failed once on the kit's libraries as delivered, read in
+both sessions, for ``scan_shift`` at SS (``python3
+scripts/handoff_sdc_check.py build/handoff DIR --modes scan_shift --corners
+SS``, with the platform's SS list and ``build/views/*.lib`` in
+``SDC_CHECK_LIBS_SS``), in 5 minutes::
 
-==============  ======  =====  =============  ============
-Mode            Corner  Ports  Setup (ps)     Hold (ps)
-==============  ======  =====  =============  ============
-``func``        SS      208    -0.001         -0.001
-``func``        TT      208    -0.001         +0.001
-``func``        FF      208    -0.001         +0.001
-``scan_shift``  SS      192    -0.001         +0.001
-``scan_shift``  TT      192    -0.001         +0.001
-``scan_shift``  FF      192    -0.001         +0.001
-``mbist``       SS      205    -0.001         -0.001
-``mbist``       TT      205    -0.001         -0.001
-``mbist``       FF      205    +0.001         -0.001
-==============  ======  =====  =============  ============
+         scan_shift SS core_clk: sign-off's reference u_seq.g_layer[5].d0[26]$_SDFFE_PN0P_/CLK 365.336 / 314.937 ps,
+             hand-off SDC 360.538 / 312.925 ps
+    FAIL scan_shift SS: 345 problem(s)
+        untimed: 11 ports with a budget have no timed path in either session: scan_in[2] setup and hold,
+            scan_in[3] setup and hold, scan_in[4] setup and hold, scan_in[5] setup and hold, scan_in[6] setup and hold,
+            scan_out[1] setup and hold, scan_out[2] setup and hold, scan_out[3] setup and hold,
+            scan_out[4] setup and hold, scan_out[5] setup and hold, scan_out[6] setup and hold
+        pix_data[0] setup: sign-off 9276.108 ps, hand-off 9280.907 ps (+4.799)
+        pix_data[0] hold: sign-off 89.453 ps, hand-off 87.441 ps (-2.012)
+        ...
+    HANDOFF SDC CHECK FAIL (scan_shift at SS only)
 
-The remaining 0.001 ps is the rounding of the figures to 1 fs.
+The registers behind the gates drop out of the mean there as well, so the
+sign-off helper takes another reference register in that session, 4.8 ps
+later (late) and 2.0 ps later (early) than the hand-off SDC's figure, and
+every other ``core_clk`` port's slack differs by that much, which gives the
+other 344 problems. The first version of the check would have compared the
+11 ports as untimed in both sessions and said nothing about them.
+
+On closure-4's hand-off files (``make handoff-sdc-check``) it passed in
+36 minutes, with each session's reference register equal to the one
+behind the file's figures. Hand-off minus sign-off, worst slack difference
+over the ports timed in each mode and corner:
+
+==============  ======  =====  ==========  =========
+Mode            Corner  Ports  Setup (ps)  Hold (ps)
+==============  ======  =====  ==========  =========
+``func``        SS      208    -0.001      -0.001
+``func``        TT      208    -0.001      +0.001
+``func``        FF      208    -0.001      +0.001
+``scan_shift``  SS      203    +0.002      -0.001
+``scan_shift``  TT      203    +0.001      -0.001
+``scan_shift``  FF      203    -0.001      -0.001
+``mbist``       SS      208    -0.001      -0.001
+``mbist``       TT      208    -0.001      +0.001
+``mbist``       FF      208    -0.001      +0.001
+==============  ======  =====  ==========  =========
+
+Against release-2's run of the first version, ``scan_shift`` compares 11
+more ports (``scan_in[2]`` to ``scan_in[6]``, ``scan_out[1]`` to
+``scan_out[6]``) and ``mbist`` 3 more (``mbist_start``, ``mbist_done``,
+``mbist_fail``).
+
+The remaining 0.001 to 0.002 ps is the rounding of the figures to 1 fs.
+These ports were named as not compared, in every corner:
+
+==============  ==========================================  ====================================================
+Mode            Ports                                       Reason
+==============  ==========================================  ====================================================
+every mode      ``test_mode``, ``scan_enable``,             case analysis
+                ``mbist_mode``
+``func``,       ``core_rst_n``, ``ring_rst_n`` (hold only)  ``set_false_path -hold`` (their setup side is
+``mbist``                                                   compared, under ``set_max_delay``)
+``scan_shift``  ``core_rst_n``, ``ring_rst_n``              case analysis
+``scan_shift``  ``mbist_start``, ``mbist_done``,            no clock at ``u_mbist.start_q``,
+                ``mbist_fail``                              ``u_mbist.mbist_done`` and ``u_mbist.mbist_fail``,
+                                                            whose clock pins case analysis holds at 0
+==============  ==========================================  ====================================================
+
+In ``scan_shift`` the BIST clock gate has ``ENA`` at 0 (``mbist_mode`` at
+0) and ``SE`` at 1, and OpenSTA evaluates its output to a constant 0, copies
+or not. Before that case was told apart, the check failed on these three
+ports in ``scan_shift`` at SS.
+
+Sign-off's own records
+~~~~~~~~~~~~~~~~~~~~~~
+
+Closure-4's sign-off run (``build/signoff/raiatea_npu``, finished with
+SIGNOFF PASS on the same ``6_final.odb``) was read, not checked by a
+script. Its reference registers (``effective.sdc`` of each mode and corner)
+are the ones behind the hand-off SDCs' figures in all nine cases. The mean
+``core_clk`` and ``ring_clk`` arrival of its ``port_skew`` items in
+``report.json``, which it gives in ns to four digits, agrees with the
+generator's mean within that rounding:
+
+==============  ============  ===============  ===============  ===============
+Mode            Clock         SS (ps)          TT (ps)          FF (ps)
+==============  ============  ===============  ===============  ===============
+``func``        ``core_clk``  336.817 / 336.8  259.445 / 259.4  216.522 / 216.5
+``scan_shift``  ``core_clk``  336.716 / 336.7  259.382 / 259.4  216.480 / 216.5
+``mbist``       ``core_clk``  336.817 / 336.8  259.445 / 259.4  216.522 / 216.5
+every mode      ``ring_clk``  74.240 / 74.24   55.795 / 55.80   45.705 / 45.70
+==============  ============  ===============  ===============  ===============
+
+(generator / sign-off). The release-2 difference of 3.4 to 5.2 ps in
+``scan_shift`` is gone with the copies. The port paths in its ``setup.rpt`` and ``hold.rpt`` (each endpoint's worst
+path, 88 port paths over the nine sessions) were set beside the check's
+hand-off session. Every output, and every input whose path there is the
+port's worst, is within 0.05 ps, the reports' rounding (``scan_out[2]``
+setup in ``scan_shift`` at SS, for example, is 5678.4 ps reported and
+5678.376 ps in the check). Two inputs show a better path than the port's
+worst, since the reports list paths by endpoint: ``res_ready`` (260.1 ps
+reported at FF, 259.172 ps in the check) and ``core_rst_n`` (734.0 ps at SS,
+711.078 ps in the check). Sign-off's own timing records of the same
+sessions give these two ports 259.173 ps and 711.077 ps.
 
 Not checked
 ~~~~~~~~~~~
 
 The files were read one corner a session only, and not on the timing models
 in a wrapper or in a die top. ``raiatea_npu_fast.spef`` was not timed
-separately, since it is the same file as the slow one.
-
-Both sessions of the check read the kit's libraries as delivered, while
-sign-off reads its own run-time copies of the sequential libraries, in which
-the clock gates' clock arcs carry no ``when`` condition. The two differ in
-``scan_shift`` and ``mbist``:
-
-* With the kit's libraries, ``scan_in[2]`` to ``scan_in[6]`` and
-  ``scan_out[1]`` to ``scan_out[6]`` have no timed path in ``scan_shift``,
-  and ``mbist_start``, ``mbist_done`` and ``mbist_fail`` none in ``mbist``,
-  under the hand-off SDCs and under sign-off's own constraints alike.
-  Release-2's sign-off reports time all of them (for example ``scan_in[3]``
-  at +5.72 ns setup and ``mbist_start`` at +353 ps setup at SS). The check
-  compares these ports as untimed in both sessions and does not flag them.
-* Release-2's sign-off records give a ``core_clk`` mean 3.4 ps (SS) to
-  5.2 ps (FF) earlier in ``scan_shift``, and in ``mbist`` the registers of
-  ``func``, up to 2.7 ps from the figures above.
-
-The port slacks under the hand-off SDCs were therefore compared with
-sign-off's constraints in a session of the same libraries, not with
-sign-off's own reports, and in those two modes they can differ from the
-reports by a few ps, or be missing, as above.
+separately, since it is the same file as the slow one. The timing models
+(``func`` only) are still written with the kit's libraries as delivered,
+which was not changed or checked here. A port with a budget is taken as
+having none in a mode only when its paths number fewer than 100, all end at
+registers and every such register's clock pin is held at a constant in both
+sessions. Otherwise the port fails as untimed.

@@ -115,14 +115,18 @@ Also open:
 | Abstract | `raiatea_npu.lef` | `handoff-views` |
 | Timing models | `raiatea_npu_ss.lib`, `_tt.lib`, `_ff.lib`, func mode, one corner a session | `handoff-views` |
 | Parasitics | `raiatea_npu_slow.spef`, `raiatea_npu_fast.spef` (one RC rule set) | `handoff-views` |
-| Constraints | `raiatea_npu_func.sdc`, `_scan_shift.sdc`, `_mbist.sdc`, with the budget reference as figures per corner | `handoff-views` |
+| Constraints | `raiatea_npu_func.sdc`, `_scan_shift.sdc`, `_mbist.sdc`, with the budget reference as figures per corner, read with the clock-gate copies of the kit's sequential Liberty (integration notes) | `handoff-views` |
 | Activity, IR maps | `power_virus.saif`, `ir/` | `virus-activity`, then a sign-off run, then `handoff-power` |
 
 The abstract and the three models are committed in `views/` (`make
 handoff-update`), and every whole sign-off run checks that they equal the
 ones just built. `make handoff-check` times the models against the block, and
 `make handoff-sdc-check` times the block under the hand-off SDCs against
-sign-off's own constraints (`runs/handoff-views.rst`).
+sign-off's own constraints (`runs/handoff-views.rst`). The SDCs and their
+check read run-time copies of the kit's sequential Liberty
+(`build/handoff_liberty`, from `flow/icg_liberty.py`) in which the clock
+gates' open-gate clock arc has no `when` condition, so that the registers
+behind a gate held open by case analysis are timed, as in sign-off.
 
 ## Tools
 

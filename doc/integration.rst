@@ -183,25 +183,6 @@ to output and its wire to the pin must fit in those 445 ps.
 The block's own port registers lie within 30.7 ps of the mean at every
 corner (closure-4), against a limit of 55.6 ps.
 
-The hand-off SDC of each mode sets these budgets with ``at_mean_arrival``,
-which it takes from the sign-off command's SDC helper by that command's
-install path (``/opt/signoff/sdc.tcl``). The helper averages the clock
-arrival at the block's registers in the layout that is loaded, so the files
-serve for timing the block itself, on its netlist and parasitics, on a
-machine that has the command. A die top that reads the block through its
-timing models has none of the block's registers to average: there the
-budgets count from the clock at the block's pin plus the reference arrivals
-given under "Timing models" below.
-
-
-Timing models
--------------
-
-The Liberty models of the block are written from the routed and extracted
-database in the functional mode, one corner a file, and come in pairs. The
-late model serves setup and the early model serves hold:
-
-======  =========================  ===============================
 Corner  ``read_liberty -max``      ``read_liberty -min``
 ======  =========================  ===============================
 SS      ``raiatea_npu_ss.lib``     ``raiatea_npu_ss_early.lib``
@@ -255,7 +236,114 @@ die top needs no margin of its own for the block's ports. ``make
 handoff-check`` times the models exactly so against the block at all three
 corners. The arcs of ``core_rst_n`` and ``ring_rst_n`` come from the block's
 one-period bound on the raw resets, have no budget and carry no OCV.
+=======
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
 
+The hand-off folder holds the sign-off constraints of each mode as one file
+(``raiatea_npu_func.sdc``, ``raiatea_npu_scan_shift.sdc`` and
+``raiatea_npu_mbist.sdc``), and no file reads or names anything outside that
+folder. Sign-off counts every budget from the clock arrival at one register,
+the one nearest the registers' mean, and it times one corner in each
+session, so it takes a different register at each corner. A budget moves one
+for one with that register's arrival, late for a maximum delay and early for
+a minimum delay. On run closure-4's database one register comes within
+0.36 ps of all three corners' choices in ``func`` and ``mbist``, but in
+``scan_shift`` none comes closer than 0.85 ps, more than the 0.5 ps that the
+hand-off check allows. The files therefore carry the reference arrival of
+each corner as figures (closure-4):
+
+==============  ============  =================  =================  =================
+Mode            Clock         SS, late / early   TT, late / early   FF, late / early
+==============  ============  =================  =================  =================
+``func``        ``core_clk``  361.524 / 312.113  277.978 / 240.911  231.869 / 201.179
+``scan_shift``  ``core_clk``  360.538 / 312.925  278.096 / 240.666  231.955 / 201.015
+``mbist``       ``core_clk``  361.524 / 312.113  277.978 / 240.911  231.869 / 201.179
+every mode      ``ring_clk``  80.617 / 67.879    60.431 / 51.162    49.437 / 41.996
+==============  ============  =================  =================  =================
+
+The figures are in ps, from the clock pin, and each file names the register
+behind each figure in a comment. A file is read with the Tcl variable
+``raiatea_npu_corner`` set to the session's corner, and stops with an error
+when it is not set::
+
+    set raiatea_npu_corner SS
+    source raiatea_npu_func.sdc
+
+Each budget then counts from the clock's edge at the block's pin plus the
+figure, which is added on inputs and taken off on outputs. In ``func`` at SS,
+for example, the pixel inputs get a maximum input delay of 806.524 ps
+(445 + 361.524) and a minimum of 312.113 ps, and the result outputs a maximum
+output delay of 248.476 ps (610 - 361.524) and a minimum of -312.113 ps.
+
+The die top can use the files in two ways:
+
+* To time the block itself, on ``raiatea_npu.v`` and
+  ``raiatea_npu_slow.spef`` (or the identical ``_fast`` file), one corner a
+  session, with the clock-gate libraries described below. The port slacks
+  then equal those of sign-off's own constraints on the same netlist and
+  parasitics within 0.5 ps (``make handoff-sdc-check``).
+* To budget the paths around the block when it is read through its timing
+  models and abstract. The models have no registers, so a budget counts from
+  the clock at the block's pin plus the figure above, and the ``func``
+  figures are the reference arrivals by which the hand-off check of the
+  models moves their slacks. The top's registers that drive and take the
+  ports should be clocked that much after the block's clock pin, as
+  described above. The files themselves were not read on the models.
+
+Port delays cannot differ by corner within one session, so a session with
+several corners loaded cannot use these files. Read them once per corner, as
+sign-off does.
+
+Clock gates in the kit's libraries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock gate of the kit (``ICGx1`` to ``ICGx8DC``) has three ``CLK`` to
+``GCLK`` arcs: a falling one under ``when : "(ENA) + (!ENA * SE)"`` (gate
+open), a falling one under ``when : "(!ENA * !SE)"`` (gate closed) and an
+unconditional one with both edges. Where case analysis holds ``ENA`` or
+``SE`` at 1, OpenSTA takes the open-gate arc and drops the unconditional
+one, so no rising edge reaches the registers behind the gate and they are
+not timed. With the libraries as delivered, ``scan_in[2]`` to ``scan_in[6]``
+and ``scan_out[1]`` to ``scan_out[6]`` are untimed in ``scan_shift``, and
+``mbist_start``, ``mbist_done`` and ``mbist_fail`` in ``mbist``, and the
+reference arrivals move with the registers that drop out of the mean (by 3.4
+to 5.2 ps in ``scan_shift`` on release-2).
+
+Sign-off times these registers, and so must the die top. It reads its own
+copies of the nine sequential libraries
+(``asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_{SS,TT,FF}_nldm_220123.lib``) with one
+edit: in each of the ten clock gates of a file, in pin ``GCLK``, the line ::
+
+    when : "(ENA) + (!ENA * SE)";
+
+is deleted from the ``timing ()`` group whose ``related_pin`` is ``CLK``.
+The same condition in the ``internal_power`` groups and on the ``CLK`` pin's
+``min_pulse_width`` stays, and every other library is read as delivered.
+The figures above and the hand-off check were made with such copies, which
+``flow/icg_liberty.py`` writes into ``build/handoff_liberty`` and which
+equal the copies that sign-off reads, apart from white space and a first
+comment line. With them, the reference register of every mode and corner
+is the one named in sign-off's own records of closure-4.
+
+The copies do not time ``mbist_start``, ``mbist_done`` and ``mbist_fail``
+in ``scan_shift``, where the BIST is off. With ``mbist_mode`` at 0 the BIST
+clock gate (``u_mbist_gate.u_cell``) has ``ENA`` at 0 and ``SE`` at 1, and
+OpenSTA evaluates its ``GCLK`` to a constant 0, so the BIST registers behind
+it get no clock in that mode. Sign-off's own records of closure-4 give these
+three ports no slack in ``scan_shift`` either, and they give them slack in
+``func`` and ``mbist``. A die top that reads the same copies will see these
+ports untimed in ``scan_shift`` too.
+
+
+Timing models
+-------------
+
+The Liberty models of the block are written from the routed and extracted
+database in the functional mode, one corner a file, and come in pairs. The
+late model serves setup and the early model serves hold:
+
+======  =========================  ========================
 
 Resets
 ------

@@ -31,7 +31,7 @@ handoff_lib_setting_ff = BC_NLDM_LIB_FILES
 # corner, as in the flow and in sign-off.
 handoff_libs = $(call flow_setting,$(handoff_lib_setting_$(1))) $(call flow_setting,ADDITIONAL_LIBS)
 
-.PHONY: handoff handoff-views handoff-power handoff-check handoff-abstract-check handoff-update
+.PHONY: handoff handoff-views handoff-power handoff-check handoff-abstract-check handoff-sdc-check handoff-update
 handoff: handoff-views handoff-power
 
 handoff-views: $(HANDOFF_VIEWS)
@@ -89,9 +89,27 @@ $(HANDOFF_DIR)/raiatea_npu_slow.spef $(HANDOFF_DIR)/raiatea_npu_fast.spef: $(HAN
 	cp $< $@
 
 # Constraints by mode
-$(HANDOFF_DIR)/raiatea_npu_%.sdc: constraints/raiatea_npu_%.sdc constraints/raiatea_npu_common.sdc flow/handoff_sdc.py
+HANDOFF_SDC_WORK = build/handoff_sdc
+
+# With the kit's sequential Liberty, OpenSTA passes no rising edge through a
+# clock gate whose ENA or SE is held at 1, so the registers behind it are
+# untimed in scan_shift and mbist. The SDCs and their check read run-time
+# copies without the condition on that arc, as sign-off does. Every other
+# library is read as delivered.
+HANDOFF_ICG_LIBERTY = build/handoff_liberty
+icg_libs = python3 flow/icg_liberty.py $(HANDOFF_ICG_LIBERTY) $(1)
+
+# The budget reference is resolved on the routed block, one openroad session
+# a corner, so that the files need nothing from outside the hand-off folder.
+$(HANDOFF_DIR)/raiatea_npu_%.sdc: constraints/raiatea_npu_%.sdc constraints/raiatea_npu_common.sdc \
+		flow/handoff_sdc.py flow/handoff_sdc.tcl flow/icg_liberty.py $(HANDOFF_DB) $(HANDOFF_SPEF)
 	@mkdir -p $(HANDOFF_DIR)
-	python3 flow/handoff_sdc.py $< $@
+	@libs_ss=$$($(call icg_libs,$(call handoff_libs,ss))) && \
+		libs_tt=$$($(call icg_libs,$(call handoff_libs,tt))) && \
+		libs_ff=$$($(call icg_libs,$(call handoff_libs,ff))) && \
+		env HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+		HANDOFF_LIBS_SS="$$libs_ss" HANDOFF_LIBS_TT="$$libs_tt" HANDOFF_LIBS_FF="$$libs_ff" \
+		python3 flow/handoff_sdc.py $< $@ $(HANDOFF_SDC_WORK)
 
 # Power-virus activity and IR maps
 # Both come from other steps and are only copied here, with the pictures of
@@ -137,6 +155,22 @@ handoff-abstract-check: $(filter $(HANDOFF_DIR)/raiatea_npu.lef,$(HANDOFF_ABSTRA
 		HANDOFF_TECH_LEF='$(call flow_setting,TECH_LEF)' HANDOFF_THREADS=$(HANDOFF_THREADS) \
 		HANDOFF_SIGNOFF_CONFIG=signoff/raiatea_npu.toml \
 		python3 scripts/handoff_abstract_check.py $(HANDOFF_ABSTRACT) $(HANDOFF_ABSTRACT_CHECK_DIR)
+
+# Hand-off SDCs against sign-off's own constraints, on the hand-off netlist and
+# parasitics with the kit's standard cells and sign-off's SRAM views
+HANDOFF_SDC_CHECK_DIR = build/handoff_sdc_check
+HANDOFF_SRAM_VIEWS = $(wildcard build/views/*.lib)
+handoff_check_libs = $(call flow_setting,$(handoff_lib_setting_$(1))) $(HANDOFF_SRAM_VIEWS)
+
+handoff-sdc-check: $(if $(filter $(HANDOFF_DIR),$(HANDOFF_CHECK_VIEWS)),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/raiatea_npu_$(mode).sdc) \
+		$(HANDOFF_DIR)/raiatea_npu.v $(HANDOFF_DIR)/raiatea_npu_slow.spef)
+	@libs_ss=$$($(call icg_libs,$(call handoff_check_libs,ss))) && \
+		libs_tt=$$($(call icg_libs,$(call handoff_check_libs,tt))) && \
+		libs_ff=$$($(call icg_libs,$(call handoff_check_libs,ff))) && \
+		env HANDOFF_THREADS=$(HANDOFF_THREADS) \
+		SDC_CHECK_LEFS='$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)' \
+		SDC_CHECK_LIBS_SS="$$libs_ss" SDC_CHECK_LIBS_TT="$$libs_tt" SDC_CHECK_LIBS_FF="$$libs_ff" \
+		python3 scripts/handoff_sdc_check.py $(HANDOFF_CHECK_VIEWS) $(HANDOFF_SDC_CHECK_DIR)
 
 # The committed abstract and models, renewed from a hand-off build
 handoff-update: $(HANDOFF_DIR)/raiatea_npu.lef $(HANDOFF_LIBERTY)

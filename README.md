@@ -124,6 +124,14 @@ Also open:
 - The models are exact for the specification's driver and 10 fF load; a
   slower driver at the top must be timed flat or given margin. Only the
   functional mode has models.
+- In scan_shift, OpenSTA propagates a constant 0 through the BIST's clock
+  gate (`u_mbist_gate`), whose enable is 0 in that mode while its test
+  enable is 1, so the 28 BIST registers and the ports `mbist_start`,
+  `mbist_done` and `mbist_fail` are untimed in scan_shift, in sign-off as in
+  `make handoff-sdc-check`. Why the cell's statetable, which opens the gate
+  on the test enable, is not followed was not found. The scan shift
+  simulation shifts through these registers (they are on chain 3), but
+  their shift paths have no timing check in that mode.
 - CI (`make ci`) takes about 40 minutes on a quiet machine, not 20: the
   flow's global placement alone takes 12 to 13 minutes and detailed
   placement with its resizing 8 to 10, and the checks on those databases
@@ -141,16 +149,21 @@ Also open:
 | Abstract | `raiatea_npu.lef` | `handoff-views` |
 | Timing models | `raiatea_npu_ss.lib`, `_tt.lib`, `_ff.lib` (late) and `_ss_early.lib`, `_tt_early.lib`, `_ff_early.lib` (early), func mode, one corner a session | `handoff-views` |
 | Parasitics | `raiatea_npu_slow.spef`, `raiatea_npu_fast.spef` (one RC rule set) | `handoff-views` |
-| Constraints | `raiatea_npu_func.sdc`, `_scan_shift.sdc`, `_mbist.sdc` | `handoff-views` |
+| Constraints | `raiatea_npu_func.sdc`, `_scan_shift.sdc`, `_mbist.sdc`, with the budget reference as figures per corner, read with the clock-gate copies of the kit's sequential Liberty (integration notes) | `handoff-views` |
 | Activity, IR maps | `power_virus.saif`, `ir/` | `virus-activity`, then a sign-off run, then `handoff-power` |
 
 The abstract and the six models are committed in `views/` (`make
 handoff-update`), and every whole sign-off run checks that they equal the
 ones just built. The models carry the block's OCV, and the integration notes
 say how the die top reads them. `make handoff-check` times the models against
-the block, and `make handoff-abstract-check` holds the abstract's keep-out
-opening, obstructions, pins and bump landings to the floorplan
-(`runs/handoff-views.rst`).
+the block and runs `make handoff-abstract-check`, which holds the abstract's
+keep-out opening, obstructions, pins and bump landings to the floorplan.
+`make handoff-sdc-check` times the block under the hand-off SDCs against
+sign-off's own constraints (`runs/handoff-views.rst`). The SDCs and their
+check read run-time copies of the kit's sequential Liberty
+(`build/handoff_liberty`, from `flow/icg_liberty.py`) in which the clock
+gates' open-gate clock arc has no `when` condition, so that the registers
+behind a gate held open by case analysis are timed, as in sign-off.
 
 ## Tools
 
@@ -174,6 +187,7 @@ needed.
                          # ECO_ROUNDS=N for up to N rounds
     make                 # the whole sign-off: flow to GDS, views, signoff, own scripts
     make handoff         # the die top's views (after a sign-off run and virus-activity)
+    make handoff-sdc-check # hand-off SDCs against sign-off's constraints (about 35 minutes)
     make virus-activity  # power-virus activity of the final netlist (about 35 minutes)
     make ir-maps         # drop maps of both rails from the last sign-off run
     make cases           # regenerate the test cases from the model

@@ -117,5 +117,20 @@ ir-maps``), as before. The project's own scripts passed on this run's
 200 core cycles), scan shift through all eight chains (1,416 cycles), the
 SLVT share (15.67% of 71,551 cells) and the floorplan check.
 
+Hand-off views
+--------------
+
+The views of this run were built with the new generators (late and early
+Liberty models with the block's OCV, the abstract with the keep-out opening
+and the open bump landings, and the stand-alone SDCs), and the abstract and
+models were copied to ``views/``. On commit 17758c6, ``make handoff-views
+handoff-check handoff-sdc-check`` passed: model minus block -0.0 to +0.0 ps
+for input setup, input hold, output setup and output hold at every budgeted
+port at SS, TT and FF, the abstract check, and the SDC check in every mode
+and corner (hand-off minus sign-off within 0.002 ps, 208 ports in func and
+mbist, 203 in scan_shift). ``signoff run --only rebuilt`` found the seven
+committed views equal to the built ones. The details are in
+``handoff-views.rst``.
+
 Not done in this run: a clean-checkout ``make signoff`` of this flow, which
 is release 1.0.1's run.

@@ -187,7 +187,9 @@ needed.
                          # ECO_ROUNDS=N for up to N rounds
     make                 # the whole sign-off: flow to GDS, views, signoff, own scripts
     make handoff         # the die top's views (after a sign-off run and virus-activity)
+    make handoff-check   # models against the block, and the abstract check (about 12 minutes)
     make handoff-sdc-check # hand-off SDCs against sign-off's constraints (about 35 minutes)
+    make keepout-detours # paths round the keep-out twice, with setup at SS and hold at FF
     make virus-activity  # power-virus activity of the final netlist (about 35 minutes)
     make ir-maps         # drop maps of both rails from the last sign-off run
     make cases           # regenerate the test cases from the model

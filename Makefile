@@ -166,7 +166,7 @@ bump-sources:
 
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 
-.PHONY: keepout-detours keepout-detours-test ci cases views layout-units reset-xcheck scan-shift scan-shift-test check-vt check-vt-test clock-report signoff
+.PHONY: keepout-detours keepout-detours-test ci cases views layout-units reset-xcheck scan-shift scan-shift-test scan-shift-timing scan-shift-timing-test check-vt check-vt-test clock-report signoff
 ci:
 	scripts/ci.sh
 
@@ -187,6 +187,35 @@ scan-shift:
 
 scan-shift-test:
 	scripts/scan_shift.sh --self-test $(or $(SCAN_DB),$(LEGAL_DB))
+
+# Shift timing of the registers that the timer leaves without a clock in
+# scan_shift (the BIST clock gate, held shut by its enable although its test
+# enable is at 1), on the routed netlist and parasitics with the clock-gate
+# copies of the sequential Liberty, one session a corner
+SHIFT_TIMING_DIR ?= build/scan_shift_timing
+shift_timing = libs_ss=$$($(call icg_libs,$(call handoff_check_libs,ss))) && \
+	libs_tt=$$($(call icg_libs,$(call handoff_check_libs,tt))) && \
+	libs_ff=$$($(call icg_libs,$(call handoff_check_libs,ff))) && \
+	env SHIFT_THREADS=2 SHIFT_NETLIST=$(FLOW_RESULTS)/6_final.v SHIFT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	SHIFT_LEFS='$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)' \
+	SHIFT_LIBS_SS="$$libs_ss" SHIFT_LIBS_TT="$$libs_tt" SHIFT_LIBS_FF="$$libs_ff" \
+	python3 scripts/scan_shift_timing.py
+
+scan-shift-timing: views
+	@$(shift_timing) $(SHIFT_TIMING_DIR)
+
+# Each fault must fail: the gates left shut, and 60 ps more hold uncertainty.
+scan-shift-timing-test: views
+	@status=0; \
+	for fault in shut hold; do \
+		if $(shift_timing) $(SHIFT_TIMING_DIR)_$$fault --fault $$fault > /dev/null; then \
+			echo "scan-shift-timing-test: fault $$fault passed the check"; status=1; \
+		else \
+			grep -E "^(FAIL|    [^ ])" $(SHIFT_TIMING_DIR)_$$fault/report.txt | head -4; \
+			echo "scan-shift-timing-test: fault $$fault failed the check, as it must"; \
+		fi; \
+	done; \
+	exit $$status
 
 check-vt:
 	env PLACED_DB=$(or $(VT_DB),$(LEGAL_DB)) openroad -no_init -no_splash -exit scripts/check_vt.tcl
@@ -221,7 +250,7 @@ keepout-detours-test:
 signoff: final views
 	signoff run signoff/raiatea_npu.toml -j 8; \
 	status=$$?; \
-	$(MAKE) --no-print-directory reset-xcheck scan-shift check-vt check-floorplan clock-report \
+	$(MAKE) --no-print-directory reset-xcheck scan-shift scan-shift-timing check-vt check-floorplan clock-report \
 		SCAN_DB=$(FINAL_DB) SCAN_ORDER=$(abspath $(FLOW_RESULTS))/scan_chains_cts.txt \
 		VT_DB=$(FINAL_DB) LEGAL_DB=$(FINAL_DB) || status=1; \
 	exit $$status

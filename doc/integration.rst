@@ -328,12 +328,22 @@ is the one named in sign-off's own records of closure-4.
 
 The copies do not time ``mbist_start``, ``mbist_done`` and ``mbist_fail``
 in ``scan_shift``, where the BIST is off. With ``mbist_mode`` at 0 the BIST
-clock gate (``u_mbist_gate.u_cell``) has ``ENA`` at 0 and ``SE`` at 1, and
-OpenSTA evaluates its ``GCLK`` to a constant 0, so the BIST registers behind
-it get no clock in that mode. Sign-off's own records of closure-4 give these
-three ports no slack in ``scan_shift`` either, and they give them slack in
-``func`` and ``mbist``. A die top that reads the same copies will see these
-ports untimed in ``scan_shift`` too.
+clock gate (``u_mbist_gate.u_cell``) has ``ENA`` at 0 and ``SE`` at 1, so it
+passes the clock in silicon. OpenSTA's constant propagation, however (its
+``Sim::clockGateOutValue``, as its public source reads), gives the output
+of an integrated clock gate whose output pin has no ``function`` (the kit's
+gates have a ``state_function``) the value 0 whenever the pin marked
+``clock_gate_enable_pin`` is 0, and does not read the test enable, so the
+28 BIST registers behind the gate (on scan chain 3) get no clock in that
+mode. Sign-off's own records of closure-4 give these three ports no slack
+in ``scan_shift`` either, and they give them slack in ``func`` and
+``mbist``. A die top that reads the same copies will see these ports and
+registers untimed in ``scan_shift`` too. The project's ``make
+scan-shift-timing`` times them with the gate's ``ENA`` held at 1, which
+takes the same open-gate arc: on closure-4 the worst hold among them is
++17.19 ps at FF. A die top with the same timer can do the same, with
+``set_case_analysis 1`` on ``u_mbist_gate.u_cell/ENA`` in its shift mode
+only.
 
 
 Timing models

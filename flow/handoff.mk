@@ -158,9 +158,14 @@ handoff-abstract-check: $(filter $(HANDOFF_DIR)/raiatea_npu.lef,$(HANDOFF_ABSTRA
 
 # Hand-off SDCs against sign-off's own constraints, on the hand-off netlist and
 # parasitics with the kit's standard cells and sign-off's SRAM views
-HANDOFF_SDC_CHECK_DIR = build/handoff_sdc_check
+HANDOFF_SDC_CHECK_DIR ?= build/handoff_sdc_check
+# --modes and --corners narrow the check, which then says so in its verdict.
+HANDOFF_SDC_CHECK_ARGS ?=
 HANDOFF_SRAM_VIEWS = $(wildcard build/views/*.lib)
-handoff_check_libs = $(call flow_setting,$(handoff_lib_setting_$(1))) $(HANDOFF_SRAM_VIEWS)
+# The platform's corner lists hold its own SRAM views as well, which would be
+# read first and linked; sign-off's views take their place.
+handoff_check_libs = $(filter-out $(call flow_setting,ADDITIONAL_LIBS),$(call flow_setting,$(handoff_lib_setting_$(1)))) \
+	$(HANDOFF_SRAM_VIEWS)
 
 handoff-sdc-check: $(if $(filter $(HANDOFF_DIR),$(HANDOFF_CHECK_VIEWS)),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/raiatea_npu_$(mode).sdc) \
 		$(HANDOFF_DIR)/raiatea_npu.v $(HANDOFF_DIR)/raiatea_npu_slow.spef)
@@ -170,7 +175,7 @@ handoff-sdc-check: $(if $(filter $(HANDOFF_DIR),$(HANDOFF_CHECK_VIEWS)),$(foreac
 		env HANDOFF_THREADS=$(HANDOFF_THREADS) \
 		SDC_CHECK_LEFS='$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)' \
 		SDC_CHECK_LIBS_SS="$$libs_ss" SDC_CHECK_LIBS_TT="$$libs_tt" SDC_CHECK_LIBS_FF="$$libs_ff" \
-		python3 scripts/handoff_sdc_check.py $(HANDOFF_CHECK_VIEWS) $(HANDOFF_SDC_CHECK_DIR)
+		python3 scripts/handoff_sdc_check.py $(HANDOFF_CHECK_VIEWS) $(HANDOFF_SDC_CHECK_DIR) $(HANDOFF_SDC_CHECK_ARGS)
 
 # The committed abstract and models, renewed from a hand-off build
 handoff-update: $(HANDOFF_DIR)/raiatea_npu.lef $(HANDOFF_LIBERTY)

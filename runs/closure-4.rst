@@ -132,5 +132,32 @@ mbist, 203 in scan_shift). ``signoff run --only rebuilt`` found the seven
 committed views equal to the built ones. The details are in
 ``handoff-views.rst``.
 
+Shift timing of the BIST registers
+----------------------------------
+
+Sign-off's timer leaves the 28 BIST registers of chain 3 without a clock in
+``scan_shift``: it takes the BIST clock gate as shut, since its enable is 0,
+and does not read its test enable, which is 1 (row
+``scan_shift_bist_clock`` in ``signoff/pending``). ``make
+scan-shift-timing``, added after this run, was run on this run's
+``6_final.v`` and ``6_final.spef``. At each corner it found the same 28
+register clock pins without a clock as sign-off reads the mode, and the
+gate ``u_mbist_gate.u_cell`` (``ICGx1_ASAP7_75t_R``, ``ENA`` 0, ``SE`` 1,
+``GCLK`` taken as 0) as the only gate so held. With its ``ENA`` held at 1,
+no register was left without a clock, and the worst slacks of the paths
+into and out of the 28 registers were (ps)::
+
+    corner  registers  setup in  setup out  hold in  hold out
+    SS             28   5686.75    5630.81    44.57     44.57
+    TT             28   5764.85    5738.27    26.46     26.46
+    FF             28   5808.81    5790.54    17.19     17.19
+
+The whole design's worst slacks in the mode did not change with the gate
+open (setup +931.76 / +991.51 / +1022.80 ps, hold +25.60 / +13.35 /
++5.11 ps at SS / TT / FF). ``make scan-shift-timing-test`` saw the check
+fail with the gate left shut (28 clock pins still without a clock) and with
+60 ps more hold uncertainty (hold -15.43 ps into
+``u_mbist.drain_q$_SDFFE_PN0P_`` at SS, and worse at TT and FF).
+
 Not done in this run: a clean-checkout ``make signoff`` of this flow, which
 is release 1.0.1's run.

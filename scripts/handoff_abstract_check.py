@@ -7,6 +7,8 @@ import sys
 import tomllib
 from pathlib import Path
 
+from check_report import Report
+
 SIGNAL_TOP_LAYER = 7
 SUPPLY_LAYER = "M9"
 LANDING_LAYER = "Pad"
@@ -17,46 +19,8 @@ LANDING_LAYER = "Pad"
 PAD_CLEARANCE_UM = 3.0
 
 lef_file, work = Path(sys.argv[1]), Path(sys.argv[2])
-work.mkdir(parents=True, exist_ok=True)
-lines = []
-failed = False
-
-
-def say(text, failure=False):
-    global failed
-    failed |= failure
-    lines.append(text)
-    print(text, flush=True)
-
-
-def finish():
-    say("ABSTRACT CHECK FAIL" if failed else "ABSTRACT CHECK PASS")
-    (work / "report.txt").write_text("\n".join(lines) + "\n")
-    sys.exit(1 if failed else 0)
-
-
-def stop(text):
-    say(f"FAIL {text}", True)
-    finish()
-
-
-def setting(name):
-    value = os.environ.get(name, "")
-    if not value:
-        stop(f"settings: {name} is not set")
-    return value
-
-
-def verdict(label, problems, summary):
-    if problems:
-        say(f"FAIL {label}: {len(problems)} problem(s)", True)
-        for problem in problems[:12]:
-            say(f"    {problem}")
-        if len(problems) > 12:
-            print(f"    and {len(problems) - 12} more in {work / 'report.txt'}", flush=True)
-            lines.extend(f"    {problem}" for problem in problems[12:])
-    else:
-        say(f"PASS {label}: {summary}")
+report = Report("ABSTRACT CHECK", work)
+say, stop, finish, setting, verdict = report.say, report.stop, report.finish, report.setting, report.verdict
 
 
 # Rectangles are (x0, y0, x1, y1) in database units

@@ -6,6 +6,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from check_report import Report
+
 CORNERS = ["SS", "TT", "FF"]
 RESETS = {"core_rst_n", "ring_rst_n"}
 
@@ -17,34 +19,8 @@ BETTER_PS = 1.0
 WORSE_SHARE = 0.10
 
 views, work = Path(sys.argv[1]), Path(sys.argv[2])
-work.mkdir(parents=True, exist_ok=True)
-lines = []
-failed = False
-
-
-def say(text, failure=False):
-    global failed
-    failed |= failure
-    lines.append(text)
-    print(text, flush=True)
-
-
-def stop(text):
-    say(f"FAIL {text}", True)
-    finish()
-
-
-def finish():
-    say("HANDOFF CHECK FAIL" if failed else "HANDOFF CHECK PASS")
-    (work / "report.txt").write_text("\n".join(lines) + "\n")
-    sys.exit(1 if failed else 0)
-
-
-def setting(name):
-    value = os.environ.get(name, "")
-    if not value:
-        stop(f"settings: {name} is not set")
-    return value
+report = Report("HANDOFF CHECK", work)
+say, stop, finish, setting = report.say, report.stop, report.finish, report.setting
 
 
 # Inputs

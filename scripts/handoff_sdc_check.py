@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
 """Hand-off SDCs against sign-off's own constraints: python3 scripts/handoff_sdc_check.py VIEWS_DIR WORK_DIR."""
 import argparse
-import os
 import re
-import subprocess
-import sys
 import time
 from pathlib import Path
+
+from check_report import Report, run_session
 
 MODES = ["func", "scan_shift", "mbist"]
 CORNERS = ["SS", "TT", "FF"]
@@ -21,32 +20,10 @@ parser.add_argument("--modes", nargs="+", choices=MODES, default=MODES)
 parser.add_argument("--corners", nargs="+", choices=CORNERS, default=CORNERS)
 arguments = parser.parse_args()
 views, work = arguments.views, arguments.work
-work.mkdir(parents=True, exist_ok=True)
-lines = []
-failed = False
-
-
-def say(text, failure=False):
-    global failed
-    failed |= failure
-    lines.append(text)
-    print(text, flush=True)
-
-
-def finish():
-    scope = "" if (arguments.modes, arguments.corners) == (MODES, CORNERS) else \
-        f" ({' '.join(arguments.modes)} at {' '.join(arguments.corners)} only)"
-    say(("HANDOFF SDC CHECK FAIL" if failed else "HANDOFF SDC CHECK PASS") + scope)
-    (work / "report.txt").write_text("\n".join(lines) + "\n")
-    sys.exit(1 if failed else 0)
-
-
-def setting(name):
-    value = os.environ.get(name, "")
-    if not value:
-        say(f"FAIL settings: {name} is not set", True)
-        finish()
-    return value
+report = Report("HANDOFF SDC CHECK", work)
+say, finish, setting = report.say, report.finish, report.setting
+if (arguments.modes, arguments.corners) != (MODES, CORNERS):
+    report.scope = f" ({' '.join(arguments.modes)} at {' '.join(arguments.corners)} only)"
 
 
 threads = setting("HANDOFF_THREADS")
@@ -66,7 +43,7 @@ signoff_sdc = {mode: Path("constraints") / f"raiatea_npu_{mode}.sdc" for mode in
 for path in [netlist, spef, *handoff_sdc.values(), *signoff_sdc.values()]:
     if not path.is_file():
         say(f"FAIL inputs: {path} does not exist", True)
-if failed:
+if report.failed:
     finish()
 
 # Names outside the hand-off folder
@@ -111,23 +88,16 @@ for mode, path in handoff_sdc.items():
 def session(name, sdc, corner, extra):
     table = work / f"{name}.tsv"
     log = work / f"{name}.log"
-    table.unlink(missing_ok=True)
     environment = {"SLACKS_LIBS": libraries[corner], "SLACKS_NETLIST": str(netlist), "SLACKS_SPEF": str(spef),
                    "SLACKS_SDC": str(sdc), "SLACKS_CORNER": corner, "SLACKS_OUT": str(table), **extra}
     # A die top's timer gets the netlist without LEF, which openroad cannot link.
     tool = "openroad" if "SLACKS_LEFS" in extra else "sta"
     command = [tool, "-no_init", "-no_splash", "-threads", threads, "-exit", "scripts/handoff_sdc_ports.tcl"]
     start = time.time()
-    with open(log, "w") as handle:
-        try:
-            status = subprocess.run(command, env={**os.environ, **environment}, stdout=handle,
-                                    stderr=subprocess.STDOUT, timeout=SESSION_SECONDS).returncode
-        except subprocess.TimeoutExpired:
-            return None, f"no result after {SESSION_SECONDS} s"
-    text = log.read_text(errors="replace")
-    if status != 0 or "SLACKS DONE" not in text or not table.is_file():
-        reasons = [line for line in text.splitlines() if re.search(r"SLACKS (FAIL|refused)|Error|ERROR", line)]
-        return None, (reasons[-1] if reasons else f"exit status {status}") + f" ({log})"
+    reason = run_session(command, environment, log, table, "SLACKS DONE", r"SLACKS (FAIL|refused)|Error|ERROR",
+                         SESSION_SECONDS)
+    if reason:
+        return None, reason
     result = {"reference": {}, "ports": {}, "budget": {}, "stopped": {}, "seconds": time.time() - start}
     for row in table.read_text().splitlines():
         words = row.split("\t")
@@ -236,15 +206,8 @@ for mode in arguments.modes:
                             + ", ".join(f"{port} {' and '.join(sides)}" for port, sides in ports.items()))
         if compared == 0:
             problems.append("no port is timed")
-        if problems:
-            say(f"FAIL {label}: {len(problems)} problem(s)", True)
-            for problem in problems[:40]:
-                say(f"    {problem}")
-            if len(problems) > 40:
-                say(f"    and {len(problems) - 40} more")
-        else:
-            say(f"PASS {label}: {compared} ports, hand-off minus sign-off setup {worst['setup']:+.3f} ps, "
-                f"hold {worst['hold']:+.3f} ps")
+        report.verdict(label, problems, f"{compared} ports, hand-off minus sign-off setup {worst['setup']:+.3f} ps, "
+                                        f"hold {worst['hold']:+.3f} ps", shown=40)
         # Not compared, by port, with the reason that it has no budget
         sides = {}
         for port, side, reason in free:

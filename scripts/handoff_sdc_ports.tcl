@@ -7,6 +7,8 @@ foreach name {SLACKS_LIBS SLACKS_NETLIST SLACKS_SPEF SLACKS_SDC SLACKS_CORNER SL
     }
 }
 
+source [file join [file dirname [info script]] read_mode.tcl]
+
 # Hand-off session (sta): nothing may be sourced from outside the hand-off
 # folder. Sign-off session (openroad): the LEFs give the SRAMs as blocks,
 # which the sign-off helper leaves out of the mean.
@@ -113,24 +115,7 @@ foreach {command note} {set_input_delay note_delay set_output_delay note_delay s
 
 # The hand-off SDC takes its budget reference by corner.
 set ::raiatea_npu_corner $::env(SLACKS_CORNER)
-set ::clock_tree_built 1
-if {[catch {source $::env(SLACKS_SDC)} message]} {
-    puts "SLACKS FAIL: $::env(SLACKS_SDC): $message"
-    exit 1
-}
-foreach clock [all_clocks] {
-    set_propagated_clock $clock
-}
-
-# An SDC that asks for clock arrivals fixes each net's reduced parasitics
-# before its later commands, so the parasitics are read again, as sign-off
-# does.
-read_spef $::env(SLACKS_SPEF)
-
-# A pin's arrival asked before the first full timing update crashes the
-# timer in sta (3.1.0), so the whole design is timed first.
-worst_slack -max
-worst_slack -min
+read_mode $::env(SLACKS_SDC) $::env(SLACKS_SPEF) SLACKS
 
 set out [open $::env(SLACKS_OUT) w]
 

@@ -105,8 +105,8 @@ command does not measure: the outline is 1.46:1 (244.674 x 167.40 um), not
 near 2:1 as the specification asks, because the
 two weight-store banks, turned by 90 degrees into strips, cannot be routed
 (the kit's pins on their edge cannot be reached; run route-3, design review
-R1), and standing upright they set the height. This is the one row in
-`signoff/pending`.
+R1), and standing upright they set the height. This is the row `aspect`
+in `signoff/pending`; the other row, `scan_shift_bist_clock`, is below.
 
 Closed in run closure-4: setup and hold in every mode and corner, slew, port
 budgets and port-register skew, clock slew, crossings, power, IR drop, DRC,
@@ -124,14 +124,24 @@ Also open:
 - The models are exact for the specification's driver and 10 fF load; a
   slower driver at the top must be timed flat or given margin. Only the
   functional mode has models.
-- In scan_shift, OpenSTA propagates a constant 0 through the BIST's clock
-  gate (`u_mbist_gate`), whose enable is 0 in that mode while its test
-  enable is 1, so the 28 BIST registers and the ports `mbist_start`,
-  `mbist_done` and `mbist_fail` are untimed in scan_shift, in sign-off as in
-  `make handoff-sdc-check`. Why the cell's statetable, which opens the gate
-  on the test enable, is not followed was not found. The scan shift
-  simulation shifts through these registers (they are on chain 3), but
-  their shift paths have no timing check in that mode.
+- In scan_shift, the timer takes the BIST's clock gate (`u_mbist_gate`) as
+  shut: OpenSTA's constant propagation gives the output of an integrated
+  clock gate without a `function` (the kit's have a `state_function`) the
+  value 0 whenever its clock-gate enable pin is 0, and does not read the
+  test enable. In that mode the gate's enable is 0 (`mbist_mode` 0) and its
+  test enable 1 (`scan_enable` 1), so the gate passes the clock in silicon,
+  but sign-off, like `make handoff-sdc-check`, times none of the 28 BIST
+  registers of chain 3, nor `mbist_start`, `mbist_done` and `mbist_fail`,
+  in scan_shift. This is the row `scan_shift_bist_clock` in
+  `signoff/pending` (a fault of the sign-off command's timer, not of the
+  design). `make scan-shift-timing`, one of the project's own scripts in
+  `make signoff`, stands in: it reads the mode as sign-off does, opens each
+  gate whose enable is 0 and test enable 1 by holding its enable at 1 (the
+  same open-gate arc), and times those registers' shift paths at SS, TT and
+  FF. On closure-4's database the worst hold among them is +17.19 ps at FF
+  and setup +5.63 ns at SS, with no register left without a clock
+  (`runs/closure-4.rst`); `make scan-shift-timing-test` sees the check fail
+  with the gate left shut and with 60 ps more hold uncertainty.
 - CI (`make ci`) takes about 40 minutes on a quiet machine, not 20: the
   flow's global placement alone takes 12 to 13 minutes and detailed
   placement with its resizing 8 to 10, and the checks on those databases
@@ -190,6 +200,8 @@ needed.
     make handoff-check   # models against the block, and the abstract check (about 12 minutes)
     make handoff-sdc-check # hand-off SDCs against sign-off's constraints (about 35 minutes)
     make keepout-detours # paths round the keep-out twice, with setup at SS and hold at FF
+    make scan-shift-timing # shift timing of the BIST registers that sign-off leaves
+                         # without a clock (about 3 minutes; part of make)
     make virus-activity  # power-virus activity of the final netlist (about 35 minutes)
     make ir-maps         # drop maps of both rails from the last sign-off run
     make cases           # regenerate the test cases from the model

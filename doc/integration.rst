@@ -13,7 +13,10 @@ Figures measured on a layout name the run that gave them, mostly closure-4:
 the whole sign-off run (SIGNOFF PASS, with the outline's aspect ratio listed
 as open) of the database that release 1.0.1 is built from. Its cells and
 their places equal those of release 1.0 (run release-2), and the wires of 50
-nets differ (see the table of runs). Figures without a run are fixed settings
+nets differ (see the table of runs). Release 1.0.1 itself is run
+release-3, a clean build of commit cfbac53: the figures recorded for
+closure-4 came out the same, its seven views equalled the committed ones,
+and the hand-off checks gave the same figures on its views. Figures without a run are fixed settings
 of the design.
 
 

@@ -22,6 +22,7 @@ release-1       3e55b97     GDS, sign-off       +27.2     0           none      
 closure-3       ce25ded     GDS, sign-off       +27.9     0           none         0         0     cells 9,611, die 40,958
 release-2       563c781     GDS, sign-off       +27.9     0           none         0         0     cells 9,611, die 40,958
 closure-4       647aad7     GDS, sign-off       +27.5     0           none         0         0     cells 9,611, die 40,958
+release-3       cfbac53     GDS, sign-off       +27.5     0           none         0         0     cells 9,611, die 40,958
 ==============  ==========  ==================  ========  ==========  ===========  ========  ====  ===========================
 
 The bench, coverage and mutant results on the RTL are in ``bench.rst``.
@@ -54,7 +55,10 @@ the database is that 50 nets with a wire on a gcell line at one of their
 pins are routed again, on the flow's routed database (``make eco final`` in
 a copy of closure-3's build). It routed in one attempt, and its figures are
 its whole sign-off run's, SIGNOFF PASS on commit 647aad7, which
-``signoff.csv`` now holds.
+``signoff.csv`` now holds. Run release-3 is release 1.0.1: ``make signoff`` from a clean
+checkout of commit cfbac53 with an empty build folder (SIGNOFF PASS, the
+ECO round in one attempt), with ``signoff run --release`` on the same build
+beside it (SIGNOFF PASS); its sign-off figures equal closure-4's.
 
 The layout picture of runs closure-3, release-2 and closure-4, which have
 the same placement, is ``layout_units.png`` (``make layout-units``): the

@@ -736,3 +736,33 @@ which was not changed or checked here. A port with a budget is taken as
 having none in a mode only when its paths number fewer than 100, all end at
 registers and every such register's clock pin is held at a constant in both
 sessions. Otherwise the port fails as untimed.
+
+Release-3
+---------
+
+Run release-3 (release 1.0.1, commit cfbac53, a clean checkout with an
+empty build folder) built the views again, and both of its sign-off runs
+found the seven committed views equal to the ones built (``rebuilt``, 7 of
+7). On its views ``make handoff-check`` passed in 4 minutes with model minus
+block -0.0 to +0.0 ps in all four comparisons at SS, TT and FF, and the
+references of closure-4 above; ``make handoff-sdc-check`` passed in 20
+minutes, within -0.001 to +0.002 ps in every mode and corner, as in the
+closure-4 table.
+
+The check's scripts had been moved onto one shared report helper since
+closure-4, so they were seen to fail once more. A copy of release-3's
+netlist, abstract and six models in a folder of its own, with the SS late
+model replaced by release 1.0's (commit 77e287e), was checked with ``make
+handoff-check HANDOFF_CHECK_VIEWS=...`` and a work folder of its own. It
+failed::
+
+    FAIL SS inputs setup: 119 ports outside -10% of the reference to +1 ps
+        pix_first: block 27.5 ps, model 65.6 ps (+38.1, reference 361.5 ps)
+    FAIL SS outputs setup: 87 ports outside -10% of the reference to +1 ps
+        wld_ready: block 72.1 ps, model 116.8 ps (+44.7, reference 361.5 ps)
+    HANDOFF CHECK FAIL
+
+Every other comparison passed: SS input hold and output hold, which the
+check reads from the models (the early SS model for hold), and every
+comparison at TT and FF, whose models were release-3's own.
+

@@ -256,3 +256,4 @@ signoff: final views
 	exit $$status
 include flow/virus.mk
 include flow/handoff.mk
+include flow/eco1.mk

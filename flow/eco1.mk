@@ -1,0 +1,48 @@
+# ECO 1 on release 1.0.1's routed database
+
+ECO1_DIR ?= build/eco
+ECO1_SRC = $(ECO1_DIR)/src
+ECO1_RESULTS = $(FLOW_WORK)/results/asap7/raiatea_npu/eco1
+ECO1_LOGS = $(FLOW_WORK)/logs/asap7/raiatea_npu/eco1
+ECO1_SYNTH_WORK = $(ECO1_DIR)/flow
+
+# Patched copy of the frozen RTL and testbench
+.PHONY: eco-source eco-synth eco1
+eco-source:
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	for p in eco/*.patch; do patch -s -p1 -d $(ECO1_SRC) < $$p || exit 1; done
+
+# The patched RTL synthesized as the flow does, for sign-off's equivalence
+eco-synth: eco-source
+	$(MAKE) --no-print-directory netlist FLOW_WORK=$(ECO1_SYNTH_WORK) NPU_RTL='$(abspath $(ECO1_SRC))/rtl/*.v'
+
+# The edit, routing of the changed nets, then the flow's last stage on the
+# result. A run that stops on DRT-1231 is run again, at most twice, with the
+# named pins' nets routed again as well.
+ECO1_LOG = $(ECO1_LOGS)/6_eco1.log
+ECO1_PINS = $(ECO1_RESULTS)/6_eco1_pins.txt
+ECO1_STEPS = rm -rf $(ECO1_RESULTS) $(ECO1_LOGS) && mkdir -p $(ECO1_RESULTS) && \
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_eco1_start.odb && \
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_eco1_start.sdc && \
+	for attempt in 1 2 3; do \
+		$(ORFS) FLOW_VARIANT=eco1 NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco1.tcl) \
+			RUN_LOG_NAME_STEM=6_eco1 && grep -q "ECO1 DONE" $(ECO1_LOG) && break; \
+		grep -q "DRT-1231" $(ECO1_LOG) && [ $$attempt -lt 3 ] || exit 1; \
+		cp $(ECO1_LOG) $(ECO1_LOGS)/6_eco1_attempt$$attempt.log; \
+		sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO1_LOG) >> $(ECO1_PINS); \
+		echo "WARNING: ECO 1 attempt $$attempt stopped on DRT-1231 at $$(tail -1 $(ECO1_PINS)); running it again"; \
+	done && \
+	$(ORFS) FLOW_VARIANT=eco1 NUM_CORES=$(ROUTE_CORES) do-finish do-gds
+
+eco1: final
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$( { cat $(FLOW_STAMPS)/final.sha; sha256sum flow/eco1.tcl; echo '$(ROUTE_CORES)'; } | sha256sum | cut -d ' ' -f 1 ) && \
+	if [ -f $(ECO1_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/eco1.sha 2>/dev/null)" ]; then \
+		echo "eco1: up to date"; \
+	else \
+		rm -f $(FLOW_STAMPS)/eco1.sha && \
+		$(ECO1_STEPS) && \
+		echo "$$hash" > $(FLOW_STAMPS)/eco1.sha; \
+	fi

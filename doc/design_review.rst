@@ -8,6 +8,11 @@ then fixed. Rows R1 to R15 come from that review. Rows S1 to S5 come from a
 second reading of the plan against the requirements, in which nothing was run.
 No requirement was eased.
 
+Rows E1 to E8 are the hazards of ECO 1 (release 1.1), in which a BIST run
+clears ``STATUS.LOADED``. Their tests are bench tests of the ECO's patched
+testbench, run on the patched RTL under the ECO's sign-off configuration.
+They are planned until the testbench patch is in ``eco/``.
+
 The last column names the testbench run (``+test=...``), the check or the flow
 run that covers the case. Cases whose run does not exist yet are marked
 "planned".
@@ -241,6 +246,89 @@ run that covers the case. Cases whose run does not exist yet are marked
        runs as one zero-weight step at the centre of channel 0, so the
        requantized bias is written.
      - ``+test=narrow`` (one channel group of layer 2 fully pruned)
+   * - E1
+     - high
+     - In release 1.0.1 a BIST run leaves ``STATUS.LOADED`` at 1 after a
+       complete load, although March C- has overwritten the weight store. A
+       host that trusts ``LOADED`` sets ``RUN`` and computes frames from the
+       test pattern, and no error is shown.
+     - A run clears the loaded flag from its first core cycle until the next
+       complete load, as the specification's "Memory BIST" states. Pixels
+       offered before the new load are dropped like any frame without an
+       image.
+     - ``+test=eco_bist_reload`` (load, run, ``STATUS`` read over the ring
+       with ``LOADED`` 0, a frame dropped with no result, then a new load and
+       a frame that matches the model)
+   * - E2
+     - high
+     - A load in progress when a run starts. In release 1.0.1 the load goes
+       on through and after the run, and its last word sets ``LOADED`` over a
+       store that holds the test pattern in part.
+     - The run ends the load. Later words are taken and dropped until the
+       next ``wld_first``, as after a core reset, and ``LOADED`` stays 0.
+     - ``+test=eco_bist_partial_load`` (a load stopped half way, a run, then
+       the rest of its words without ``wld_first``)
+   * - E3
+     - medium
+     - A core reset during a run stops it while the clear is active. Should
+       the clear or the ended load outlive the reset, the next complete load
+       would not set ``LOADED``.
+     - None needed. The BIST controller's start register is reset with the
+       core, since its clock gate is enabled during reset, and the load logic
+       comes out of reset with ``LOADED`` 0 as after any core reset.
+     - ``+test=eco_bist_core_reset`` (a core reset during a run, then a load
+       and a frame that matches the model)
+   * - E4
+     - low
+     - A ring reset during a run resets the ring's copy of ``STATUS``. A
+       read in the first packet allowed after the quiet period must not
+       return a ``LOADED`` older than the run.
+     - None needed. The copy reads 0 after its reset and is refilled from
+       the core's snapshot, which carries ``LOADED`` 0 from the run's first
+       cycle. No crossing is added.
+     - ``+test=eco_bist_ring_reset`` (a ring reset during a run and a
+       ``STATUS`` read in the first packet allowed after it)
+   * - E5
+     - high
+     - A run started while ``BUSY`` is 1, outside the host contract. With the
+       clear alone, the fetch arbiter masks every request once the loaded
+       flag falls, so the decoders wait for words that never come, the frame
+       never ends and ``BUSY`` stays 1 until a core reset.
+     - The fetch arbiter goes on serving while a frame is in progress, so
+       the frame drains on what the run left in the store and ``BUSY``
+       falls. Its results are meaningless and the image is loaded again. The
+       host clears ``RUN`` and waits for ``BUSY`` 0 before a run, as the
+       interface states.
+     - ``+test=eco_bist_busy`` (a run started during a frame, ``BUSY``
+       falling, then a new load and a frame that matches the model)
+   * - E6
+     - low
+     - With the change of E5 the fetch arbiter grants reads while the loaded
+       flag is low, so a load write could meet a fetch read in the weight
+       store.
+     - None needed. No load can start while a frame is in progress
+       (``wld_ready`` is low), so in every sequence that was legal in release
+       1.0.1 the arbiter works as before. The one overlap, a load begun with
+       ``RUN`` set within two cycles of a frame start, already gives
+       undefined results.
+     - The bench tests of release 1.0.1, on the patched RTL under the ECO's
+       configuration
+   * - E7
+     - medium
+     - A load's last word taken, or its last write made, in the cycle in
+       which a run starts. Its set of ``LOADED`` would follow the clear by a
+       cycle and leave ``LOADED`` at 1 over a store that the run overwrites.
+     - The clear has priority over the set in the load logic, so ``LOADED``
+       stays 0.
+     - ``+test=eco_bist_last_word``
+   * - E8
+     - low
+     - A clear taken from ``mbist_mode`` instead of from a run would drop an
+       image that no run has touched, and the host would load it again for
+       nothing.
+     - The clear comes from the BIST controller's registered start, gated by
+       ``mbist_mode``, so setting the mode alone leaves ``LOADED`` as it is.
+     - ``+test=eco_mbist_mode_only``
 
 One observation was not a fault. Without a bias, 192 products of INT8 values
 cannot saturate a 24-bit accumulator (3.1 M against 8.4 M). Each accumulator is

@@ -236,7 +236,8 @@ Bit    ``CTRL``      Effect while set
 Bit    ``STATUS``      Kind    Meaning
 =====  ==============  ======  ==============================================
 0      ``LOADED``      level   the image is loaded, from its last word written
-                               until the next ``wld_first`` or core reset
+                               until the next ``wld_first``, core reset or
+                               BIST run
 1      ``BUSY``        level   a frame is in progress, from its first word
                                taken until it is complete
 2      ``ECC_DED``     sticky  a weight-store read found a double error
@@ -284,8 +285,10 @@ Requests                        Outcome
 load write against fetch read   They never meet. ``LOADED`` falls in the cycle
                                 in which a ``wld_first`` word is taken, one
                                 cycle before that word is written, and no fetch
-                                is granted while ``LOADED`` is low. Should they
-                                meet, the write wins and the read is lost.
+                                is granted while ``LOADED`` is low, except to a
+                                frame that a BIST run has cut (see `Memory
+                                BIST`_), during which no load can start. Should
+                                they meet, the write wins and the read is lost.
 decoders against the            Each bank has its own round robin over the
 descriptor reader               ``LANES`` decoders and the descriptor reader.
                                 A waiting requester is granted within
@@ -475,8 +478,26 @@ lowering ``mbist_start`` earlier ends a run. The BIST controller's clock is
 gated by ``mbist_mode``, so ``mbist_start`` must fall before ``mbist_mode``
 does, or both outputs stay frozen until the next core reset. The functional
 ports must be idle in this mode, since the SRAMs ignore functional accesses
-while the BIST owns them. The run overwrites every SRAM, so the image is loaded
-again afterwards.
+while the BIST owns them.
+
+The run overwrites every SRAM, so the image is loaded again afterwards.
+``STATUS.LOADED`` reads 0 from the first ``core_clk`` cycle of the run (the
+first in which the controller sees ``mbist_start`` high with ``mbist_mode``
+high) until the next complete load, and the block treats the image as gone,
+as after a ``wld_first``. A load in progress is ended, and its later words
+are taken and dropped until the next ``wld_first``, as after a core reset.
+No load can complete before ``mbist_start`` falls. When the last word of a
+load meets the start of a run in one cycle, the run wins and ``LOADED``
+stays 0. Setting ``mbist_mode`` without raising ``mbist_start`` leaves
+``LOADED`` as it is. Ring reads see the new value through the usual copy of
+``STATUS``, within 12 ``ring_clk`` cycles. In release 1.0.1 a run leaves
+``LOADED`` as it was, so it can read 1 over an overwritten weight store.
+
+Before a run the host clears ``RUN`` and waits for ``STATUS.BUSY`` to fall,
+as before a load. A run started while ``BUSY`` is 1 does not hang the block.
+The frame in progress goes on reading the weight store until it ends, on
+whatever the run left there (March C- ends with every word 0), so its results
+are meaningless. ``BUSY`` then falls, and the image must be loaded again.
 
 
 Integration notes

@@ -484,11 +484,34 @@ Memory BIST
 ~~~~~~~~~~~
 
 With ``mbist_mode`` high, a rising ``mbist_start`` runs a March C- test over
-all ten SRAMs at once, each through the BIST multiplexer in its wrapper. When
-it ends, ``mbist_done`` rises and ``mbist_fail`` shows whether any read
-mismatched. Both hold until ``mbist_start`` falls. The functional ports are
-idle in this mode. A BIST run overwrites every SRAM, so the weight image must
-be loaded again after it, even though ``STATUS.LOADED`` still reads 1.
+all nine SRAMs (``6 + LANES``) at once, each through the BIST multiplexer in
+its wrapper. When it ends, ``mbist_done`` rises and ``mbist_fail`` shows
+whether any read mismatched. Both hold until ``mbist_start`` falls. The
+functional ports are idle in this mode.
+
+A BIST run overwrites every SRAM, the weight store included, so it clears the
+image. ``STATUS.LOADED`` reads 0 from the first core cycle of the run (the
+first cycle in which the BIST controller sees ``mbist_start`` high with
+``mbist_mode`` high) until the next complete load. Every unit that reads the
+loaded flag (the decoders, the sequencer, the feature rows and the fetch
+arbiter) sees it fall exactly as when a ``wld_first`` word is taken. A load in
+progress when the run starts is ended, and its later words are taken and
+dropped until the next ``wld_first``, as after a core reset. The clear lasts
+until ``mbist_start`` falls, so the image is loaded after that. If the last
+word of a load is taken, or its last write happens, in a cycle in which the
+clear is active, the clear wins and ``LOADED`` stays 0. Setting
+``mbist_mode`` without starting a run leaves ``LOADED`` as it is. The ring
+reads the new value through its usual copy of ``STATUS``, so no crossing is
+added. In release 1.0.1 a run leaves ``STATUS.LOADED`` as it was, so it can
+still read 1 although every SRAM has been overwritten.
+
+A load cannot start during a frame, so a BIST run is the only event that can
+clear the flag under a frame in progress. The host must clear ``RUN`` and wait
+for ``STATUS.BUSY`` to fall before it starts a run, as before a load. If a run
+starts while ``BUSY`` is 1, the fetch arbiter goes on serving the frame until
+it ends. The frame then drains on whatever the run left in the store (March C-
+ends with every word 0), its results are meaningless, ``BUSY`` falls, and the
+image must be loaded again. The block does not hang in this case.
 
 Scan
 ~~~~

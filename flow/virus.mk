@@ -19,7 +19,7 @@ IR_MAP_DIR ?= runs
 ir-maps:
 	@mkdir -p $(IR_MAP_DIR)
 	python3 scripts/ir_maps.py --supply $(IR_SUPPLY_V) --def $(FLOW_RESULTS)/6_final.def \
-		--bump-offset $(IR_BUMP_OFFSET) --sources signoff/raiatea_npu.toml \
+		--bump-offset $(IR_BUMP_OFFSET) --sources signoff/raiatea_npu_common.toml \
 		$(IR_DIR)/VDD.voltage.csv $(IR_MAP_DIR)/ir_vdd.png $(IR_DIR)/VSS.voltage.csv $(IR_MAP_DIR)/ir_vss.png
 
 # Outline and pin tables of the integration notes

@@ -68,5 +68,11 @@ keep-out outlined, and a tick for each pin on its edge. ``ir_vdd.png`` and
 same drops as closure-3's and release-2's, red being the worst drop of either rail (13.2 mV), with each rail's landings and feed
 points in black. ``layout_route.png`` is route-4's routed layout and
 ``layout_place.png`` the earlier floorplan of run place-lanes3, with the
-weight store turned. ``handoff-views.rst`` records the check of the hand-off
-views against the block.
+weight store turned.
+
+The hand-off views and their checks are recorded by the run whose database
+they come from. ``handoff-route-4.rst`` has the first views and the check of
+the models against the block, ``handoff-release-2.rst`` release 1.0's views
+and the abstract and models of release 1.0.1, and ``handoff-closure-4.rst``
+closure-4's views and the stand-alone hand-off SDCs with their check. The
+views of closure-1 and release-3 are in those runs' own records.

@@ -176,6 +176,29 @@ weight-store bank, and the worst VSS node is a lane's clock buffer south of
 the keep-out at (52.9, 24.0) um. The limit holds, so no change was made
 at the hot spots. The maps are ``ir_vdd.png`` and ``ir_vss.png``.
 
+Hand-off views
+--------------
+
+The views were built again from this run's database (``make handoff-views
+handoff-update``), and ``make handoff-check`` passed on them. Model minus
+block, in ps:
+
+======  ===============  ===============  ===============
+Corner  Input setup      Input hold       Output setup
+======  ===============  ===============  ===============
+SS      +7.0 to +38.0    +9.1 to +26.9    +4.1 to +8.0
+TT      +5.2 to +27.0    +6.0 to +20.2    +0.6 to +5.0
+FF      +4.3 to +21.8    +4.1 to +16.7    -0.4 to +3.1
+======  ===============  ===============  ===============
+
+The abstract again had 213 pins on their edges, VDD and VSS on M9 and the
+keep-out obstructed on M1 to M9. The block's reference arrivals of
+``core_clk`` were 360.9 / 312.9 ps at SS, 278.4 / 240.7 ps at TT and
+232.0 / 201.2 ps at FF (late / early). The whole sign-off run found the
+committed views equal to the ones built (``rebuilt``, 4 of 4). Output hold
+was still not compared and the input arcs still had no derate, as in
+``handoff-route-4.rst``.
+
 Open
 ----
 

@@ -130,7 +130,7 @@ port at SS, TT and FF, the abstract check, and the SDC check in every mode
 and corner (hand-off minus sign-off within 0.002 ps, 208 ports in func and
 mbist, 203 in scan_shift). ``signoff run --only rebuilt`` found the seven
 committed views equal to the built ones. The details are in
-``handoff-views.rst``.
+``handoff-closure-4.rst``.
 
 Shift timing of the BIST registers
 ----------------------------------

@@ -111,9 +111,19 @@ On this build's views (``build/handoff``):
 - ``make handoff-sdc-check`` (20 minutes): HANDOFF SDC CHECK PASS, hand-off
   minus sign-off within -0.001 to +0.002 ps in every mode and corner (208
   ports in ``func`` and ``mbist``, 203 in ``scan_shift``).
-- The same timing check with release 1.0's SS model (commit 77e287e) in
-  place of the SS late model failed, as it must; see "Release-3" in the
-  hand-off record.
+- The check's scripts had been moved onto one shared report helper since
+  closure-4, so they were seen to fail once more. A copy of this build's
+  netlist, abstract and six models, with the SS late model replaced by
+  release 1.0's (commit 77e287e), was checked with ``make handoff-check
+  HANDOFF_CHECK_VIEWS=...`` and a work folder of its own. Every comparison
+  at TT and FF, whose models were release-3's own, passed, as did SS input
+  hold and output hold, which read the early SS model. It failed::
+
+      FAIL SS inputs setup: 119 ports outside -10% of the reference to +1 ps
+          pix_first: block 27.5 ps, model 65.6 ps (+38.1, reference 361.5 ps)
+      FAIL SS outputs setup: 87 ports outside -10% of the reference to +1 ps
+          wld_ready: block 72.1 ps, model 116.8 ps (+44.7, reference 361.5 ps)
+      HANDOFF CHECK FAIL
 
 Worst block slacks at the ports, as the check gives them: input setup 27.5 ps
 (``pix_first``, SS), input hold 6.7 ps (``wld_data[1]``, FF), output setup

@@ -1,0 +1,217 @@
+Raiatea-NPU releases
+====================
+
+Raiatea-NPU is delivered as a hard block, ``raiatea_npu`` in ASAP7, with the
+views that the die top reads. A release is a commit from which a clean
+checkout with an empty build folder gives SIGNOFF PASS in ``make signoff``
+and in ``signoff run --release`` on the same build. Each release names
+the run that made it, and its figures are that run's.
+
+=======  =======  =========  ===================================================
+Release  Commit   Run        State
+=======  =======  =========  ===================================================
+1.1      none     none       ECO 1 in work (a BIST run clears ``LOADED``)
+1.0.1    cfbac53  release-3  signed off, with ``aspect`` and
+                             ``scan_shift_bist_clock`` in ``signoff/pending``
+1.0      563c781  release-2  signed off, with ``aspect`` in ``signoff/pending``
+=======  =======  =========  ===================================================
+
+
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1. Its one change to the behaviour is that a BIST run
+clears ``STATUS.LOADED``. In release 1.0.1 a run leaves the flag as it was, so
+a host that trusts it after a run sets ``RUN`` and computes frames from the
+March C- pattern, with no error shown.
+
+From release 1.1, ``LOADED`` reads 0 from the first core cycle of a run (a
+rising ``mbist_start`` seen with ``mbist_mode`` high) until the next complete
+load, and every unit that reads the loaded flag sees it fall as it does on a
+``wld_first``. A load in progress is ended, and its later words are dropped
+until the next ``wld_first``. When a load's last word meets the start of a
+run, the clear wins. Setting ``mbist_mode`` without a run leaves ``LOADED`` as
+it is. A run started while ``BUSY`` is 1 is outside the host contract, and the
+fetch arbiter then goes on serving the frame so that it drains and ``BUSY``
+falls instead of hanging. The ring reads the flag through its usual copy of
+``STATUS``, so no crossing is added. The Raiatea-NPU specification
+("Memory BIST") and the Raiatea-NPU interface ("Memory BIST" and the
+``STATUS`` register) give the whole behaviour, and rows E1 to E8 of the
+design review list its hazards with their tests. The same section of the
+specification now counts nine SRAMs (``6 + LANES``), not ten.
+
+The change is made as an ECO on release 1.0.1's routed database. The frozen
+``rtl/`` and ``tb/`` stay as they are, so ``make`` still rebuilds release
+1.0.1's database, and the RTL and testbench changes are patches in ``eco/``
+that ``make`` applies to a copy under ``build/eco/``. The ECO has its own
+sign-off configuration (``signoff/raiatea_npu_eco1.toml``) with the same
+limits. For the die top, only the behaviour of ``LOADED`` changes.
+
+The ECO's cells, nets and timing, the views of the changed block and the
+release run are not yet recorded, and the target table in the README still
+gives release 1.0.1's figures.
+
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit cfbac53, made by run release-3 from a clean checkout
+with an empty build folder. ``make signoff`` gave SIGNOFF PASS (30 groups, the
+lock compared in the run) and the project's own scripts passed,
+``signoff run signoff/raiatea_npu.toml --release`` on the same build gave
+SIGNOFF PASS, and ``make handoff-check`` and ``make handoff-sdc-check``
+passed on its views. Its ECO round routed in one attempt. Its recorded
+figures equal those of run closure-4, which ``runs/signoff.csv`` holds.
+
+It changes the following from release 1.0.
+
+- The ECO round routes in one attempt. Its first attempt used to stop on
+  DRT-1231 at ``g_lane[2].u_lane.acc[96]$_SDFFE_PN0P_/SI`` in every clean
+  build, because the route stage left that net's wire touching the pin on a
+  gcell line, away from all of the pin's access points. The ECO now routes
+  again every net whose wire meets one of its pins on a gcell line that cuts
+  the pin (50 nets). The round took 50 minutes in one attempt instead of 83
+  in two (run closure-4), and 18 minutes in one attempt in run release-3 on
+  a faster machine. A retry on another pin stays possible, and is printed as
+  a warning and counted in the round's report.
+- ``make keepout-detours`` reports paths that go round the TSV keep-out
+  twice. Release 1.0's database has none, so the remark of run closure-3
+  that some did was wrong. The ECO's second keep-out split now moves such a
+  buffer to its loads before it splits anything. In closure-4 no buffer
+  qualified, nor in release-3.
+- The Liberty models carry the block's sign-off OCV, and each corner has a
+  late model (``raiatea_npu_<corner>.lib``, read with ``-max``) and an early
+  one (``raiatea_npu_<corner>_early.lib``, read with ``-min``) with the
+  earliest clock-to-output for hold. ``make handoff-check`` holds input
+  setup, input hold, output setup and output hold at every budgeted port and
+  corner to within +1 ps and -10% of the block's reference arrival. On
+  release-3's views model minus block is -0.0 to +0.0 ps everywhere, and the
+  same check fails on the 1.0 models (runs release-2 and release-3).
+- The abstract has the keep-out as an opening on every layer, an
+  ``OVERLAP`` outline of the die less the keep-out, and the 14 bump landings
+  open on Pad over their own net's M9 straps, which are its only supply pin
+  shapes and carry sign-off's IR feed points. ``make
+  handoff-abstract-check`` checks it, and fails on the 1.0 abstract.
+- The hand-off SDCs no longer read the sign-off command's helper (see the
+  integration notes), and ``make handoff-sdc-check`` compares their port
+  slacks with sign-off's constraints (within 0.002 ps on release-3).
+- In ``scan_shift``, ``make scan-shift-timing`` times the 28 BIST registers
+  that the sign-off command's timer leaves without a clock (see `Open
+  items`_).
+- The target table gives the sign-off command's figures, with their mode and
+  corner.
+
+Closed in run closure-4, and again in release-3: setup and hold in every mode
+and corner, slew, port budgets and port-register skew, clock slew,
+crossings, power, IR drop, DRC, LVS, routing, the bench on RTL and gates,
+coverage, mutants and equivalence, and the committed views. The RTL is
+frozen, and the outline is fixed at 244.674 x 167.40 um with the bump offset
+(27.5, 33.7) um.
+
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 563c781, made by run release-2 from a clean checkout
+with an empty build folder. ``make signoff`` gave SIGNOFF PASS (29 groups)
+and the project's own scripts passed, and ``signoff run --release`` on the
+same build gave SIGNOFF PASS. The lock was compared on another checkout of
+the same commit, not in the release run. The build's databases equal those
+of run closure-3 byte for byte, apart from the date in the SPEF and the GDS.
+
+The first clean-checkout attempt, run release-1 on commit 3e55b97, gave
+SIGNOFF FAIL. Five pins of one net that the ECO's repair had made across the
+keep-out were over the slew limit, and the committed models were run
+closure-1's, not the ones that the build made. Commit 9b11d79 splits the nets that the repair makes across
+the keep-out as well (run closure-3), and release 1.0 was made from that
+script.
+
+Release 1.0 left open what release 1.0.1 changes above: the ECO round's
+first attempt stopped on DRT-1231, the models had no OCV and one model a
+corner, the abstract closed the keep-out and the bump landings, and the
+hand-off SDCs read the sign-off command's helper.
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the die top's views of the final database into
+``build/handoff/``. The integration notes say how the die top reads them.
+
+==================  ============================================  ==========================
+View                Files                                         Target
+==================  ============================================  ==========================
+layout              ``raiatea_npu.gds``                           ``handoff-views``
+netlist             ``raiatea_npu.v``, and                        ``handoff-views``
+                    ``raiatea_npu_physical.v`` with fill, tap
+                    and supply pins
+abstract            ``raiatea_npu.lef``                           ``handoff-views``
+timing models       ``raiatea_npu_ss.lib``, ``_tt.lib``,          ``handoff-views``
+                    ``_ff.lib`` (late) and ``_ss_early.lib``,
+                    ``_tt_early.lib``, ``_ff_early.lib``
+                    (early), ``func`` mode, one corner a session
+parasitics          ``raiatea_npu_slow.spef``,                    ``handoff-views``
+                    ``raiatea_npu_fast.spef`` (one RC rule set)
+constraints         ``raiatea_npu_func.sdc``,                     ``handoff-views``
+                    ``_scan_shift.sdc``, ``_mbist.sdc``, with
+                    the budget reference as figures per corner
+activity, IR maps   ``power_virus.saif``, ``ir/``                 ``virus-activity``, then a
+                                                                  sign-off run, then
+                                                                  ``handoff-power``
+==================  ============================================  ==========================
+
+The abstract and the six models are committed in ``views/`` (``make
+handoff-update``), and every whole sign-off run checks that they equal the
+ones just built. ``make handoff-check`` times the models against the block
+and runs ``make handoff-abstract-check``, which holds the abstract's keep-out
+opening, obstructions, pins and bump landings to the floorplan. ``make
+handoff-sdc-check`` times the block under the hand-off SDCs against
+sign-off's own constraints. The SDCs and their check read run-time copies of
+the kit's sequential Liberty (``build/handoff_liberty``, from
+``flow/icg_liberty.py``) in which the clock gates' open-gate clock arc has no
+``when`` condition, so that the registers behind a gate held open by case
+analysis are timed, as in sign-off. The hand-off records of runs route-4,
+release-2 and closure-4, and the records of runs closure-1 and release-3,
+give the checks' figures.
+
+
+Open items
+----------
+
+The block is not signed off in its aspect ratio, which the sign-off command
+does not measure. The outline is 1.46:1 (244.674 x 167.40 um), not near 2:1
+as the specification asks, because the two weight-store banks, turned by 90
+degrees into strips, cannot be routed (the kit's pins on their edge cannot be
+reached, run route-3 and design review R1), and standing upright they set the
+height. This is the row ``aspect`` in ``signoff/pending``.
+
+In ``scan_shift``, the timer takes the BIST's clock gate (``u_mbist_gate``)
+as shut. OpenSTA's constant propagation gives the output of an integrated
+clock gate without a ``function`` (the kit's have a ``state_function``) the
+value 0 whenever its clock-gate enable pin is 0, and does not read the test
+enable. In that mode the gate's enable is 0 (``mbist_mode`` 0) and its test
+enable 1 (``scan_enable`` 1), so the gate passes the clock in silicon, but
+sign-off, like ``make handoff-sdc-check``, times none of the 28 BIST
+registers of chain 3, nor ``mbist_start``, ``mbist_done`` and
+``mbist_fail``, in ``scan_shift``. This is the row ``scan_shift_bist_clock``
+in ``signoff/pending``, a fault of the sign-off command's timer and not of
+the design. ``make scan-shift-timing``, one of the project's own scripts in
+``make signoff``, stands in. It reads the mode as sign-off does, opens each
+gate whose enable is 0 and test enable 1 by holding its enable at 1 (the
+same open-gate arc), and times those registers' shift paths at SS, TT and
+FF. On release-3's database, as on closure-4's, the worst hold among them is
++17.19 ps at FF and setup +5.63 ns at SS, with no register left without a
+clock. ``make scan-shift-timing-test`` sees the check fail with the gate
+left shut and with 60 ps more hold uncertainty.
+
+Neither row matched a check of the sign-off command, so neither stopped or
+excused anything in release-3's runs.
+
+The kit's tech LEF has no ``OVERLAP`` layer, so OpenROAD warns on the
+abstract's outline (ODB-0176) and takes the block as a full rectangle. With
+OpenROAD the die top must place the TSV field in the opening by hand. No die
+top has been built with the new abstract.
+
+The models are exact for the specification's driver and 10 fF load, so a
+slower driver at the top must be timed flat or given margin. Only the
+functional mode has models.

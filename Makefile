@@ -245,15 +245,22 @@ keepout-detours:
 keepout-detours-test:
 	env DETOUR_LIBS='$(call handoff_libs,ss)' tests/flow/keepout_detours_fault.sh $(DETOUR_DB) $(FLOW_RESULTS)/6_final.spef
 
-# The whole sign-off: the flow to GDS, the command, and the project's own
-# scripts on the final database.
-signoff: final views
-	signoff run signoff/raiatea_npu.toml -j 8; \
+# The whole sign-off of release 1.1: release 1.0.1's flow to GDS, ECO 1 on
+# its final database, the views, both configurations side by side, and the
+# project's own scripts on both databases.
+ECO1_DB = $(ECO1_RESULTS)/6_final.odb
+signoff: final views eco1 eco-synth
+	signoff run signoff/raiatea_npu.toml -j 7 > build/signoff_raiatea_npu.log 2>&1 & release=$$!; \
+	signoff run signoff/raiatea_npu_eco1.toml -j 7; \
 	status=$$?; \
+	wait $$release || status=1; \
+	cat build/signoff_raiatea_npu.log; \
 	$(MAKE) --no-print-directory reset-xcheck scan-shift scan-shift-timing check-vt check-floorplan clock-report \
 		SCAN_DB=$(FINAL_DB) SCAN_ORDER=$(abspath $(FLOW_RESULTS))/scan_chains_cts.txt \
 		VT_DB=$(FINAL_DB) LEGAL_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory eco1-scripts || status=1; \
 	exit $$status
+
 include flow/virus.mk
 include flow/handoff.mk
 include flow/eco1.mk

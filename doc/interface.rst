@@ -58,7 +58,10 @@ Port                 Dir  Width  Clock         Reset value  Description
 ===================  ===  =====  ============  ===========  ===================================
 
 Stream and ring inputs are ignored while their domain is in reset.
-``mbist_mode`` is changed only while ``core_rst_n`` is low.
+``mbist_mode`` is changed while ``core_rst_n`` is low, or, from release 1.1,
+while the core is idle (``RUN`` 0, ``BUSY`` 0, no load in progress) and
+``mbist_start`` is low. Nothing that the core captures then depends on
+``mbist_mode``, and the BIST clock gate switches without a glitch.
 
 
 Streams
@@ -465,13 +468,17 @@ The BIST tests all ``6 + LANES`` SRAMs at once with March C- over 2048
 addresses, one access per ``core_clk`` cycle. A memory shallower than 2048
 words takes only the addresses below its depth. The sequence is
 
-#. hold ``core_rst_n`` low, set ``mbist_mode``, and release the reset,
+#. with the core idle, or with ``core_rst_n`` held low, set ``mbist_mode``
+   (and release the reset),
 #. raise ``mbist_start``,
 #. wait for ``mbist_done``, which rises 20,483 cycles after the first edge that
    samples ``mbist_start`` high (about 22.8 us),
 #. read ``mbist_fail`` (1 if any read mismatched),
 #. lower ``mbist_start``, which clears both outputs within two cycles,
-#. hold ``core_rst_n`` low again, clear ``mbist_mode``, and release the reset.
+#. clear ``mbist_mode`` in the same way.
+
+A core reset clears ``LOADED`` by itself. The clear by the run matters to a
+host that changes ``mbist_mode`` with the core idle.
 
 ``mbist_done`` and ``mbist_fail`` hold until ``mbist_start`` falls, and
 lowering ``mbist_start`` earlier ends a run. The BIST controller's clock is
@@ -497,7 +504,9 @@ Before a run the host clears ``RUN`` and waits for ``STATUS.BUSY`` to fall,
 as before a load. A run started while ``BUSY`` is 1 does not hang the block.
 The frame in progress goes on reading the weight store until it ends, on
 whatever the run left there (March C- ends with every word 0), so its results
-are meaningless. ``BUSY`` then falls, and the image must be loaded again.
+are meaningless. The frame still counts in ``FRAMES``, and its reads of the
+overwritten store can set ``ECC_DED``. ``BUSY`` then falls, and the image
+must be loaded again.
 
 
 Integration notes

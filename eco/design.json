@@ -41,17 +41,17 @@
     "seconds": 30,
     "plusargs": [
       "+test=power_virus",
-      "+test=smoke",
+      "+test=smoke,eco_bist_partial_load",
       "+test=sparse_fill",
       "+test=narrow",
       "+test=order",
       "+test=saturate",
       "+test=long_codes",
-      "+test=ecc",
-      "+test=mbist",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_short"
+      "+test=ecc,eco_bist_busy",
+      "+test=mbist,eco_bist_reload,eco_mbist_mode_only",
+      "+test=reset_core,eco_bist_core_reset",
+      "+test=reset_ring,eco_bist_ring_reset",
+      "+test=reset_short,eco_bist_last_word"
     ]
   },
   "spec": "doc/spec.rst",

@@ -46,3 +46,31 @@ eco1: final
 		$(ECO1_STEPS) && \
 		echo "$$hash" > $(FLOW_STAMPS)/eco1.sha; \
 	fi
+
+# The project's own scripts on the ECO's database. The chains are release
+# 1.0.1's, since the ECO adds no flop.
+.PHONY: eco1-scripts
+eco1-scripts:
+	@status=0; \
+	$(MAKE) --no-print-directory reset-xcheck RESET_RTL=$(ECO1_SRC)/rtl RESET_OUT=build/reset_xcheck_eco1 || status=1; \
+	$(MAKE) --no-print-directory scan-shift check-vt check-floorplan SCAN_DB=$(ECO1_DB) \
+		SCAN_ORDER=$(abspath $(FLOW_RESULTS))/scan_chains_cts.txt VT_DB=$(ECO1_DB) LEGAL_DB=$(ECO1_DB) || status=1; \
+	$(MAKE) --no-print-directory scan-shift-timing FLOW_RESULTS=$(ECO1_RESULTS) \
+		SHIFT_TIMING_DIR=build/scan_shift_timing_eco1 || status=1; \
+	exit $$status
+
+# Worst paths through the new cells: setup at SS and hold at FF, in func and
+# in mbist, where the run signal is not held at 0
+ECO1_PATHS_DIR ?= build/eco1_paths
+eco1_paths = env ECO_DB=$(ECO1_DB) ECO_SPEF=$(ECO1_RESULTS)/6_final.spef ECO_SDC=constraints/raiatea_npu_$(3).sdc \
+	ECO_LIBS='$(call handoff_libs,$(1))' ECO_SIDE=$(2) ECO_OUT=$(ECO1_PATHS_DIR)/$(3)_$(1)_$(2).txt \
+	openroad -no_init -no_splash -threads 2 -exit scripts/eco1_paths.tcl > $(ECO1_PATHS_DIR)/$(3)_$(1)_$(2).log 2>&1; \
+	grep "ECO PATHS" $(ECO1_PATHS_DIR)/$(3)_$(1)_$(2).log || { tail -20 $(ECO1_PATHS_DIR)/$(3)_$(1)_$(2).log; exit 1; }
+
+.PHONY: eco1-paths
+eco1-paths:
+	@mkdir -p $(ECO1_PATHS_DIR)
+	@$(call eco1_paths,ss,max,func)
+	@$(call eco1_paths,ff,min,func)
+	@$(call eco1_paths,ss,max,mbist)
+	@$(call eco1_paths,ff,min,mbist)

@@ -93,6 +93,13 @@ legal_checks=(check-floorplan check-floorplan-test scan-shift scan-shift-test ch
 step views make views
 background signoff-function signoff run signoff/raiatea_npu.toml --only lock,design,bench,coverage,mutants \
     -j 6 --out build/ci/signoff-function
+# ECO 1: the patched RTL and testbench
+if step eco-source make eco-source; then
+    background signoff-eco1 signoff run signoff/raiatea_npu_eco1.toml --only lock,design,bench \
+        -j 3 --out build/ci/signoff-eco1
+else
+    not_run "eco-source failed" signoff-eco1
+fi
 background model-tests python3 -m unittest
 background reset-xcheck scripts/reset_xcheck.sh
 

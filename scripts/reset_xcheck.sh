@@ -4,13 +4,15 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/reset_xcheck
+# RESET_RTL names another RTL folder, such as the ECO's patched copy.
+rtl=${RESET_RTL:-rtl}
+out=${RESET_OUT:-build/reset_xcheck}
 mkdir -p "$out"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 [ -f "$cells" ] || { echo "RESET_XCHECK FAIL: missing $cells"; exit 1; }
 
 iverilog -g2012 -o "$out/sim" -s reset_xcheck_tb \
-    tests/reset/reset_xcheck_tb.v rtl/*.v tb/models/*.v "$cells" > "$out/build.log" 2>&1 \
+    tests/reset/reset_xcheck_tb.v "$rtl"/*.v tb/models/*.v "$cells" > "$out/build.log" 2>&1 \
     || { tail -20 "$out/build.log"; echo "RESET_XCHECK FAIL: build"; exit 1; }
 
 vvp -n "$out/sim" > "$out/run.log" 2>&1

@@ -252,8 +252,8 @@ run that covers the case. Cases whose run does not exist yet are marked
        complete load, although March C- has overwritten the weight store. A
        host that trusts ``LOADED`` sets ``RUN`` and computes frames from the
        test pattern, and no error is shown.
-     - A run clears the loaded flag from its first core cycle until the next
-       complete load, as the specification's "Memory BIST" states. Pixels
+     - A run clears the loaded flag at the end of its first core cycle, before
+       its first SRAM access, until the next complete load, as the specification's "Memory BIST" states. Pixels
        offered before the new load are dropped like any frame without an
        image.
      - ``+test=eco_bist_reload`` (load, run, ``STATUS`` read over the ring

@@ -488,9 +488,10 @@ ports must be idle in this mode, since the SRAMs ignore functional accesses
 while the BIST owns them.
 
 The run overwrites every SRAM, so the image is loaded again afterwards.
-``STATUS.LOADED`` reads 0 from the first ``core_clk`` cycle of the run (the
+The loaded flag falls at the end of the run's first ``core_clk`` cycle (the
 first in which the controller sees ``mbist_start`` high with ``mbist_mode``
-high) until the next complete load, and the block treats the image as gone,
+high), before the run's first SRAM access. ``STATUS.LOADED`` reads 0 from
+then until the next complete load, and the block treats the image as gone,
 as after a ``wld_first``. A load in progress is ended, and its later words
 are taken and dropped until the next ``wld_first``, as after a core reset.
 No load can complete before ``mbist_start`` falls. When the last word of a

@@ -25,9 +25,9 @@ clears ``STATUS.LOADED``. In release 1.0.1 a run leaves the flag as it was, so
 a host that trusts it after a run sets ``RUN`` and computes frames from the
 March C- pattern, with no error shown.
 
-From release 1.1, ``LOADED`` reads 0 from the first core cycle of a run (a
-rising ``mbist_start`` seen with ``mbist_mode`` high) until the next complete
-load, and every unit that reads the loaded flag sees it fall as it does on a
+From release 1.1, ``LOADED`` falls at the end of the first core cycle of a
+run (the first with ``mbist_start`` seen high and ``mbist_mode`` high), before
+the run's first SRAM access, and reads 0 until the next complete load, and every unit that reads the loaded flag sees it fall as it does on a
 ``wld_first``. A load in progress is ended, and its later words are dropped
 until the next ``wld_first``. When a load's last word meets the start of a
 run, the clear wins. Setting ``mbist_mode`` without a run leaves ``LOADED`` as

@@ -490,11 +490,15 @@ whether any read mismatched. Both hold until ``mbist_start`` falls. The
 functional ports are idle in this mode.
 
 A BIST run overwrites every SRAM, the weight store included, so it clears the
-image. ``STATUS.LOADED`` reads 0 from the first core cycle of the run (the
-first cycle in which the BIST controller sees ``mbist_start`` high with
-``mbist_mode`` high) until the next complete load. Every unit that reads the
-loaded flag (the decoders, the sequencer, the feature rows and the fetch
-arbiter) sees it fall exactly as when a ``wld_first`` word is taken. A load in
+image. The run's first core cycle is the first in which the BIST controller
+sees ``mbist_start`` high with ``mbist_mode`` high. The loaded flag falls at
+the end of that cycle, before the run's first SRAM access, and
+``STATUS.LOADED`` reads 0 from then until the next complete load. Every unit
+that reads the flag (the decoders, the sequencer, the feature rows and the
+fetch arbiter) sees it fall as when a ``wld_first`` word is taken. The flag is
+cleared through its register alone, because the run signal comes from
+registers on the BIST clock and an extra gate on it ahead of the fetch
+arbiter missed setup at SS by 492 ps in run eco1-trial. A load in
 progress when the run starts is ended, and its later words are taken and
 dropped until the next ``wld_first``, as after a core reset. The clear lasts
 until ``mbist_start`` falls, so the image is loaded after that. If the last

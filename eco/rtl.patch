@@ -37,7 +37,7 @@ diff -ru a/rtl/npu_seq.v b/rtl/npu_seq.v
    assign pix_pair = d0_vec[7];
 diff -ru a/rtl/npu_wload.v b/rtl/npu_wload.v
 --- a/rtl/npu_wload.v	2026-12-22 18:41:27.022166519 +0000
-+++ b/rtl/npu_wload.v	2026-12-22 18:54:36.102940214 +0000
++++ b/rtl/npu_wload.v	2026-12-22 20:48:22.799627417 +0000
 @@ -9,10 +9,13 @@
      output wld_ready,
  
@@ -83,17 +83,16 @@ diff -ru a/rtl/npu_wload.v b/rtl/npu_wload.v
  
      // The flag drops in the cycle the first word is taken, one cycle before
      // its write, so the fetch side issues no read that could meet the write.
--    assign image_loaded = loaded & ~begin_load;
-+    // A BIST run overwrites the store, so it clears the flag from its first
-+    // cycle and ends a load in progress.
-+    wire loaded_now = loaded & ~image_clear;
-+
-+    assign image_loaded = loaded_now & ~begin_load;
++    // A BIST run clears the flag at the end of its first cycle, before its
++    // first SRAM access, through the register alone: the run signal comes
++    // from the BIST clock's registers, too late for the fetch arbiter.
+     assign image_loaded = loaded & ~begin_load;
 +
 +    // The fetch side goes on reading under a frame that a BIST run has cut
 +    // off, so that the frame drains on what the run left in the store. No
 +    // load can start while a frame runs.
-+    assign fetch_enable = (loaded_now | frame_running) & ~begin_load;
++    assign fetch_enable = (loaded | frame_running) & ~begin_load;
++
      assign image_words = words;
      assign wld_ready = ready & rst_n;
  

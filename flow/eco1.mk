@@ -60,10 +60,11 @@ eco1-scripts:
 	exit $$status
 
 # Worst paths through the new cells: setup at SS and hold at FF, in func and
-# in mbist, where the run signal is not held at 0
+# in mbist, where the run signal is not held at 0. The clock-gate copies of
+# the sequential Liberty let the BIST clock through, as in sign-off.
 ECO1_PATHS_DIR ?= build/eco1_paths
-eco1_paths = env ECO_DB=$(ECO1_DB) ECO_SPEF=$(ECO1_RESULTS)/6_final.spef ECO_SDC=constraints/raiatea_npu_$(3).sdc \
-	ECO_LIBS='$(call handoff_libs,$(1))' ECO_SIDE=$(2) ECO_OUT=$(ECO1_PATHS_DIR)/$(3)_$(1)_$(2).txt \
+eco1_paths = libs=$$($(call icg_libs,$(call handoff_libs,$(1)))) && env ECO_DB=$(ECO1_DB) ECO_SPEF=$(ECO1_RESULTS)/6_final.spef ECO_SDC=constraints/raiatea_npu_$(3).sdc \
+	ECO_LIBS="$$libs" ECO_SIDE=$(2) ECO_OUT=$(ECO1_PATHS_DIR)/$(3)_$(1)_$(2).txt \
 	openroad -no_init -no_splash -threads 2 -exit scripts/eco1_paths.tcl > $(ECO1_PATHS_DIR)/$(3)_$(1)_$(2).log 2>&1; \
 	grep "ECO PATHS" $(ECO1_PATHS_DIR)/$(3)_$(1)_$(2).log || { tail -20 $(ECO1_PATHS_DIR)/$(3)_$(1)_$(2).log; exit 1; }
 

@@ -1,17 +1,16 @@
 # ECO 1: a BIST run clears STATUS.LOADED
 #
-# We edit release 1.0.1's final database by hand, following the patched RTL
-# (eco/rtl.patch), and route only what changed. In terms of the netlist:
+# The script edits release 1.0.1's final database to follow the patched RTL
+# (eco/rtl.patch) and routes only what changed. In terms of the netlist:
 #
 #   run      = start_q & mbist_mode            (u_mbist, registered on the BIST clock)
-#   loaded'  = loaded & ~run                   seen by every reader of loaded
-#   fetch'   = loaded' | frame_active          seen by the fetch arbiter only
 #   D        = D & ~run                        for loaded, loading and write_last
+#   fetch    = loaded | frame_active           seen by the fetch arbiter only
 #
 # The flops have QN only, so the edit is made on the inverted nets. Loads of
 # loaded's QN are sorted by the registers that they reach. Gates that feed
-# only u_wfetch registers move to the fetch version, the others to loaded',
-# and a gate that feeds both is copied, the copy taking the fetch side. Scan
+# only u_wfetch registers move to the fetch version, and a gate that feeds
+# both is copied, the copy taking the fetch side. The other gates and the scan
 # pins keep the plain QN.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -80,13 +79,37 @@ set loaded_qn [pin_net $loaded_flop QN]
 set start_qn [pin_net $start_flop QN]
 set frame_qn [pin_net $frame_flop QN]
 
-# mbist_mode after its input buffer
-set mode_port [[$block findBTerm mbist_mode] getNet]
-set mode_loads [$mode_port getITerms]
-if {[llength $mode_loads] != 1 || ![string match BUF* [[[[lindex $mode_loads 0] getInst] getMaster] getName]]} {
-    eco_fail "mbist_mode does not enter through one input buffer"
+# mbist_mode: the net of its buffer tree with a load nearest the loaded flag,
+# where the run is used
+proc buffer_tree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend nets {*}[buffer_tree_nets [pin_net $inst Y]]
+        }
+    }
+    return $nets
 }
-set mode_net [pin_net [[lindex $mode_loads 0] getInst] Y]
+lassign [$loaded_flop getLocation] loaded_x loaded_y
+set mode_net ""
+foreach net [buffer_tree_nets [[$block findBTerm mbist_mode] getNet]] {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $loaded_x) + abs($y - $loaded_y)}]
+        if {$mode_net eq "" || $distance < $mode_distance} {
+            set mode_net $net
+            set mode_distance $distance
+        }
+    }
+}
+if {$mode_net eq ""} {
+    eco_fail "mbist_mode reaches no cell"
+}
+puts "ECO1 mbist_mode taken from [$mode_net getName], [ord::dbu_to_microns $mode_distance] um from the loaded flag"
 
 # Registers and cells that a net reaches
 proc is_register {master} {
@@ -161,20 +184,15 @@ proc new_cell {master name inputs output} {
     return $output
 }
 
-# run and its inverse
+# ~run, and ~fetch from the inverted flags
 set start_net [new_cell INVx1_ASAP7_75t_R eco1_start [list A $start_qn] ""]
 set run_n [new_cell NAND2x1_ASAP7_75t_R eco1_run_n [list A $start_net B $mode_net] ""]
-set run [new_cell INVx1_ASAP7_75t_R eco1_run [list A $run_n] ""]
+set fetch_qn [new_cell AND2x2_ASAP7_75t_R eco1_fetch_n [list A $loaded_qn B $frame_qn] ""]
 
-# ~loaded' and ~fetch'
-set loaded_qn_eco [new_cell OR2x2_ASAP7_75t_R eco1_loaded_n [list A $loaded_qn B $run] ""]
-set fetch_qn [new_cell AND2x2_ASAP7_75t_R eco1_fetch_n [list A $loaded_qn_eco B $frame_qn] ""]
-
-
-# Version of each cone net on each side. The root's are the new nets, and a
-# gate's output is its own version on the side that it stays on.
+# Version of each cone net on each side. The root's fetch version is the new
+# net, and a gate's output is its own version on the side that it stays on.
 set version [dict create]
-dict set version [$loaded_qn getName] O $loaded_qn_eco
+dict set version [$loaded_qn getName] O $loaded_qn
 dict set version [$loaded_qn getName] W $fetch_qn
 proc net_version {net side} {
     set name [$net getName]
@@ -253,8 +271,8 @@ foreach net $cone_nets {
 foreach iterm [$loaded_qn getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [lsearch -exact $new_cells $inst] < 0
-        && ![is_register [$inst getMaster]] && [dict get $cone_kinds [$inst getName]] ne "S"} {
-        eco_fail "[$inst getName] is left on the plain loaded flag"
+            && ![is_register [$inst getMaster]] && [dict get $cone_kinds [$inst getName]] eq "W"} {
+        eco_fail "[$inst getName] feeds the fetch arbiter from the plain loaded flag"
     }
 }
 puts "ECO1 cone: [llength $cone_nets] nets, $copies gates copied for the fetch side, $moved_pins pins moved"
@@ -272,23 +290,26 @@ global_connect
 
 # Placement
 #
-# Each new cell goes to the mean place of the cells that it joins. Fill
-# cells nearest that place are taken out until their area is three times
-# the cell's, and the detailed placer puts the cell into the gap with every
-# other cell locked. The rest of the gap is filled again.
-proc pin_mean {cell} {
+# Each new cell goes to the mean place of the cells that it drives, so the
+# cells nearest the registers go first. Fill cells nearest that place are
+# taken out until their area is three times the cell's, and the detailed
+# placer puts the cell into the gap with every other cell locked. The rest of
+# the gap is filled again.
+proc load_mean {cell placed} {
     set sum_x 0
     set sum_y 0
     set count 0
     foreach iterm [$cell getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        if {![$iterm isOutputSignal]} {
             continue
         }
-        foreach other [$net getITerms] {
-            set inst [$other getInst]
-            if {$inst eq $cell || [lsearch -exact $::new_cells $inst] >= 0} {
+        foreach load [[$iterm getNet] getITerms] {
+            set inst [$load getInst]
+            if {$inst eq $cell || ![$load isInputSignal]} {
                 continue
+            }
+            if {[lsearch -exact $::new_cells $inst] >= 0 && [lsearch -exact $placed $inst] < 0} {
+                return ""
             }
             lassign [$inst getLocation] x y
             incr sum_x $x
@@ -297,7 +318,7 @@ proc pin_mean {cell} {
         }
     }
     if {$count == 0} {
-        return ""
+        eco_fail "[$cell getName] drives nothing"
     }
     list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
@@ -305,37 +326,14 @@ proc pin_mean {cell} {
 set fill_masters $::env(FILL_CELLS)
 set removed_fill {}
 set placed {}
-# cells joined only to new cells are placed after the others
-for {set pass 0} {$pass < 3 && [llength $placed] < [llength $new_cells]} {incr pass} {
+for {set pass 0} {$pass < [llength $new_cells] && [llength $placed] < [llength $new_cells]} {incr pass} {
     foreach cell $new_cells {
         if {[lsearch -exact $placed $cell] >= 0} {
             continue
         }
-        set place [pin_mean $cell]
+        set place [load_mean $cell $placed]
         if {$place eq ""} {
-            # joined only to new cells: their mean place once they have one
-            set sum_x 0
-            set sum_y 0
-            set count 0
-            foreach iterm [$cell getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                    continue
-                }
-                foreach other [$net getITerms] {
-                    set inst [$other getInst]
-                    if {$inst ne $cell && [lsearch -exact $placed $inst] >= 0} {
-                        lassign [$inst getLocation] x y
-                        incr sum_x $x
-                        incr sum_y $y
-                        incr count
-                    }
-                }
-            }
-            if {$count == 0} {
-                continue
-            }
-            set place [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+            continue
         }
         lassign $place x y
         $cell setLocation $x $y

@@ -32,9 +32,17 @@ foreach pin $outputs {
         continue
     }
     set path [lindex $paths 0]
-    set slack [$path slack]
-    puts $out [format "%-28s %9.2f ps  %s -> %s" [get_full_name $pin] $slack \
-        [get_full_name [[$path path] pin]] [get_full_name [$path endpoint]]]
+    set slack [expr {[$path slack] * 1e12}]
+    # The path's pins run from the endpoint back to the clock source. The
+    # start is the register whose output is on it, or else its first pin.
+    set pins [[$path path] pins]
+    set start [get_full_name [lindex $pins end]]
+    foreach path_pin $pins {
+        if {[regexp {^(.*)/QN?$} [get_full_name $path_pin] -> register]} {
+            set start $register
+        }
+    }
+    puts $out [format "%-26s %9.2f ps  %s -> %s" [get_full_name $pin] $slack $start [get_full_name [$path pin]]]
     if {$worst eq "" || $slack < $worst} {
         set worst $slack
         set worst_pin $pin

@@ -186,6 +186,16 @@ to output and its wire to the pin must fit in those 445 ps.
 The block's own port registers lie within 30.7 ps of the mean at every
 corner (closure-4), against a limit of 55.6 ps.
 
+
+Timing models
+-------------
+
+The Liberty models of the block are written from the routed and extracted
+database, one mode and corner a file, and come in pairs. The late model
+serves setup and the early model serves hold. Those of the functional mode
+are:
+
+======  =========================  ===============================
 Corner  ``read_liberty -max``      ``read_liberty -min``
 ======  =========================  ===============================
 SS      ``raiatea_npu_ss.lib``     ``raiatea_npu_ss_early.lib``
@@ -239,7 +249,7 @@ die top needs no margin of its own for the block's ports. ``make
 handoff-check`` times the models exactly so against the block at all three
 corners. The arcs of ``core_rst_n`` and ``ring_rst_n`` come from the block's
 one-period bound on the raw resets, have no budget and carry no OCV.
-=======
+
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -348,15 +358,57 @@ takes the same open-gate arc: on closure-4 the worst hold among them is
 ``set_case_analysis 1`` on ``u_mbist_gate.u_cell/ENA`` in its shift mode
 only.
 
+Models of the test modes
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Timing models
--------------
+The die top times its scan and BIST connections with models of their own,
+written in the same way from the same database with that mode's sign-off
+constraints, one mode and corner a session. The functional files keep their
+names, and a test mode's files carry the mode:
 
-The Liberty models of the block are written from the routed and extracted
-database in the functional mode, one corner a file, and come in pairs. The
-late model serves setup and the early model serves hold:
+==============  =====================================  ===========================================
+Mode            ``read_liberty -max``                  ``read_liberty -min``
+==============  =====================================  ===========================================
+``func``        ``raiatea_npu_ss.lib``                 ``raiatea_npu_ss_early.lib``
+``scan_shift``  ``raiatea_npu_scan_shift_ss.lib``      ``raiatea_npu_scan_shift_ss_early.lib``
+``mbist``       ``raiatea_npu_mbist_ss.lib``           ``raiatea_npu_mbist_ss_early.lib``
+==============  =====================================  ===========================================
 
-======  =========================  ========================
+The table gives the SS files, and TT and FF follow the same pattern. Each
+file defines the cell ``raiatea_npu``, so the top reads one mode's pair in
+each of its sessions for that mode and treats it as described above: late
+file first, no second derate on the instance, and budgets from the clock at
+the block's pin plus the reference arrival. For the test modes these are the
+``scan_shift`` and ``mbist`` rows of the table under "Hand-off
+constraints". The test modes' models are written with the clock-gate copies
+of the sequential Liberty, so the scan and BIST ports behind clock gates
+that case analysis holds open have their arcs. The arcs do not depend on the
+clock period, but ``scan_shift`` must be timed with ``core_clk`` at 10 ns,
+as the block's own shift constraints have it, and each test-mode file names
+the periods that it was written with in a comment at its top.
+
+Some ports have no arcs in a mode:
+
+==============  ===========================================  ===========================================
+Mode            Ports                                        Reason
+==============  ===========================================  ===========================================
+every mode      ``test_mode``, ``scan_enable``,              held by case analysis
+                ``mbist_mode``
+``scan_shift``  ``core_rst_n``, ``ring_rst_n``               held at 1 by case analysis
+``scan_shift``  ``mbist_start``, ``mbist_done``,             untimed, since the timer takes the BIST
+                ``mbist_fail``                               clock gate as shut
+==============  ===========================================  ===========================================
+
+The BIST is off in shift, so the top may leave the last three connections
+untimed there, or time them flat with the gate's ``ENA`` held at 1, as
+``make scan-shift-timing`` does for the block. Each test-mode file lists
+its ports without arcs and the reason in comment lines after its first
+line, and ``make handoff-check`` fails where the block and the model
+disagree on them. In ``mbist`` the resets keep their one-period arcs, as in
+``func``, and every other arc equals the functional one. On release 1.0.1's
+database the check found every mode's models within 0.01 ps of the block at
+all three corners (run handoff-modes).
+
 
 Resets
 ------

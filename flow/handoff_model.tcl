@@ -1,6 +1,6 @@
-# Liberty timing models of the routed block at one corner (HANDOFF_CORNER), late and early
+# Liberty timing models of the routed block in one mode (HANDOFF_MODE) at one corner (HANDOFF_CORNER), late and early
 
-foreach name {HANDOFF_LIBS HANDOFF_DB HANDOFF_SPEF HANDOFF_SDC HANDOFF_CORNER HANDOFF_LIB HANDOFF_LIB_EARLY} {
+foreach name {HANDOFF_LIBS HANDOFF_DB HANDOFF_SPEF HANDOFF_SDC HANDOFF_MODE HANDOFF_CORNER HANDOFF_LIB HANDOFF_LIB_EARLY} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "HANDOFF FAIL: $name is not set"
         exit 1
@@ -16,7 +16,7 @@ foreach lib $::env(HANDOFF_LIBS) {
 read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)
 
-# Functional mode, sign-off SDC
+# The mode's sign-off SDC
 # The model's arcs count from its own pins, and the die top adds its drivers
 # and loads to them. write_timing_model keeps an input's driving cell in each
 # of its arcs and a load set here in each output arc, so both would be counted
@@ -37,9 +37,11 @@ foreach command {set_driving_cell set_load} {
 # Raw model
 # write_timing_model sets every derate aside, so its setup and hold arcs
 # and its clock-to-output delays are those of a block without OCV.
+set mode $::env(HANDOFF_MODE)
 set corner [string tolower $::env(HANDOFF_CORNER)]
+set library raiatea_npu_[expr {$mode eq "func" ? "" : "${mode}_"}]$corner
 set raw $::env(HANDOFF_LIB).raw
-write_timing_model -library_name raiatea_npu_$corner -cell_name raiatea_npu $raw
+write_timing_model -library_name $library -cell_name raiatea_npu $raw
 
 proc ps {seconds} {
     return [expr {$seconds * 1e12}]
@@ -300,11 +302,130 @@ if {[llength $problems]} {
 }
 puts "handoff: $replaced setup and hold values derated, $moved clock-to-output tables moved"
 
+# Ports without arcs
+# A port that case analysis holds has no arcs, nor has one whose every path
+# ends at registers whose clock pin the timer holds at a constant. In
+# scan_shift that is the BIST's ports: the timer takes the BIST clock gate as
+# shut, since it reads its ENA at 0 and not its SE at 1. The test modes'
+# models name both kinds and the reason, and any other port without a path
+# stops the writer. The functional models keep release 1.0.1's text, in
+# which only the three mode pins are held.
+set clock_pin_of {}
+foreach pin [all_registers -clock_pins] {
+    dict set clock_pin_of [get_full_name [$pin instance]] $pin
+}
+
+proc stopped_registers {port direction} {
+    set limit 100
+    if {$direction eq "input"} {
+        set ends [find_timing_paths -from $port -unconstrained -path_delay max -group_path_count $limit \
+            -endpoint_path_count 1]
+        set side endpoint
+    } else {
+        set ends [find_timing_paths -to $port -unconstrained -path_delay max -group_path_count $limit \
+            -endpoint_path_count $limit]
+        set side startpoint
+    }
+    if {![llength $ends] || [llength $ends] >= $limit} {
+        return {}
+    }
+    set registers {}
+    foreach path_end $ends {
+        set name [get_full_name [[get_property $path_end $side] instance]]
+        if {![dict exists $::clock_pin_of $name]} {
+            return {}
+        }
+        if {[sta::pin_sim_logic_value [dict get $::clock_pin_of $name]] ni {0 1}} {
+            return {}
+        }
+        lappend registers $name
+    }
+    return [lsort -unique $registers]
+}
+
+# The clock gate above a register's clock pin, through buffers and inverters
+proc clock_gate_of {pin} {
+    for {set step 0} {$step < 32} {incr step} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            return $cell
+        }
+        set pin [get_pins -quiet -of_objects $cell -filter "direction == input"]
+        if {[llength $pin] != 1} {
+            return ""
+        }
+    }
+    return ""
+}
+
+set held {}
+set unclocked {}
+set stopped {}
+set unexplained {}
+sta::arrivals_invalid
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[dict exists $inputs $name] || [dict exists $outputs $name]} {
+        continue
+    }
+    if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
+        lappend held $name
+        continue
+    }
+    set registers [stopped_registers $port [get_property $port direction]]
+    if {![llength $registers]} {
+        lappend unexplained $name
+        continue
+    }
+    lappend unclocked $name
+    set stopped [lsort -unique [concat $stopped $registers]]
+}
+if {[llength $unexplained]} {
+    puts "HANDOFF FAIL: in $mode, no timed path and no reason for [join $unexplained {, }]"
+    exit 1
+}
+set gates {}
+foreach register $stopped {
+    set gate [clock_gate_of [dict get $clock_pin_of $register]]
+    if {$gate eq ""} {
+        puts "HANDOFF FAIL: in $mode, no clock gate found above $register"
+        exit 1
+    }
+    set pins {}
+    foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+        set value [sta::pin_sim_logic_value $pin]
+        if {$value in {0 1}} {
+            lappend pins "[lindex [split [get_full_name $pin] /] end] $value"
+        }
+    }
+    dict set gates [get_full_name $gate] [join $pins {, }]
+}
+
+set stated ""
+foreach clock [all_clocks] {
+    lappend periods "[get_name $clock] [format %.0f [get_property $clock period]] ps"
+}
+append stated "/* Clock periods in $mode: [join $periods {, }] */\n"
+if {[llength $held]} {
+    append stated "/* No arcs in $mode, held by case analysis: [join $held {, }] */\n"
+}
+if {[llength $unclocked]} {
+    set behind [join [lmap {gate pins} $gates {expr {"the clock gate $gate ($pins)"}}] {, }]
+    append stated "/* No arcs in $mode, untimed: [join $unclocked {, }] (the timer holds the clock of\n"
+    append stated "   [join $stopped {, }] at a constant behind $behind) */\n"
+}
+puts "handoff: without arcs, held by case analysis: [join $held {, }]"
+puts "handoff: without arcs, untimed: [join $unclocked {, }]"
+
 # Header and comment
 # The library's comment states the mode and corner. The file has no date.
 foreach {model target} [list late $::env(HANDOFF_LIB) early $::env(HANDOFF_LIB_EARLY)] {
     set text [join [dict get $models $model] \n]
-    set comment "raiatea_npu, func mode, $::env(HANDOFF_CORNER) corner, routed and extracted, $model delays with OCV"
+    set comment "raiatea_npu, $mode mode, $::env(HANDOFF_CORNER) corner, routed and extracted, $model delays with OCV"
     if {[regsub {comment\s*:\s*"";} $text "comment : \"$comment\";" text] != 1} {
         puts "HANDOFF FAIL: no empty library comment in $raw"
         exit 1
@@ -324,6 +445,9 @@ foreach {model target} [list late $::env(HANDOFF_LIB) early $::env(HANDOFF_LIB_E
     }
     set file [open $target w]
     puts $file "/* Generated by make handoff (flow/handoff_model.tcl) */"
+    if {$mode ne "func"} {
+        puts -nonewline $file $stated
+    }
     puts -nonewline $file $text
     close $file
 }

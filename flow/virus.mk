@@ -2,7 +2,8 @@
 
 .PHONY: virus-activity ir-maps pin-table
 
-VIRUS_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+# Release 1.1's netlist, ECO 1's
+VIRUS_NETLIST ?= $(ECO1_RESULTS)/6_final.v
 
 virus-activity:
 	scripts/virus_activity.sh $(VIRUS_NETLIST)
@@ -10,15 +11,16 @@ virus-activity:
 # The drop is read from sign-off's last IR run. Both rails are drawn to one
 # colour scale. The supply is the typical corner's, at which sign-off runs
 # power and IR.
-IR_DIR ?= build/signoff/raiatea_npu/ir
+IR_DIR ?= build/signoff/raiatea_npu_eco1/ir
 IR_SUPPLY_V = 0.7
 IR_BUMP_OFFSET = $(shell sed -n 's/^export NPU_BUMP_OFFSET = //p' flow/floorplan.mk)
 
 IR_MAP_DIR ?= runs
+IR_DEF ?= $(ECO1_RESULTS)/6_final.def
 
 ir-maps:
 	@mkdir -p $(IR_MAP_DIR)
-	python3 scripts/ir_maps.py --supply $(IR_SUPPLY_V) --def $(FLOW_RESULTS)/6_final.def \
+	python3 scripts/ir_maps.py --supply $(IR_SUPPLY_V) --def $(IR_DEF) \
 		--bump-offset $(IR_BUMP_OFFSET) --sources signoff/raiatea_npu_common.toml \
 		$(IR_DIR)/VDD.voltage.csv $(IR_MAP_DIR)/ir_vdd.png $(IR_DIR)/VSS.voltage.csv $(IR_MAP_DIR)/ir_vss.png
 

@@ -1,4 +1,4 @@
-# Port slacks of the block, or of its Liberty model in a wrapper, at one corner (func mode)
+# Port slacks of the block, or of its Liberty model in a wrapper, at one corner in one mode
 
 foreach name {PORTS_LIBS PORTS_SDC PORTS_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -67,6 +67,7 @@ proc far_end {path_end direction} {
 }
 
 set ports 0
+set untimed {}
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     set name [get_full_name $port]
     set direction [get_property $port direction]
@@ -88,6 +89,63 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     }
     puts $out [join $row \t]
     incr ports
+    if {[lrange $row 3 end] eq {none none none none none none}} {
+        lappend untimed $port
+    }
+}
+
+# Ports without a timed path
+# Each is held by case analysis, or reaches only registers whose clock pin
+# case analysis holds at a constant, or neither. The search seeds unclocked
+# registers for unconstrained paths only on a fresh pass, so the arrivals are
+# dropped first.
+set clock_pin_of {}
+foreach pin [all_registers -clock_pins] {
+    dict set clock_pin_of [get_full_name [$pin instance]] $pin
+}
+
+proc stopped_registers {port direction} {
+    set limit 100
+    if {$direction eq "input"} {
+        set ends [find_timing_paths -from $port -unconstrained -path_delay max -group_path_count $limit \
+            -endpoint_path_count 1]
+        set side endpoint
+    } else {
+        set ends [find_timing_paths -to $port -unconstrained -path_delay max -group_path_count $limit \
+            -endpoint_path_count $limit]
+        set side startpoint
+    }
+    if {![llength $ends] || [llength $ends] >= $limit} {
+        return {}
+    }
+    set registers {}
+    foreach path_end $ends {
+        set name [get_full_name [[get_property $path_end $side] instance]]
+        if {![dict exists $::clock_pin_of $name]} {
+            return {}
+        }
+        if {[sta::pin_sim_logic_value [dict get $::clock_pin_of $name]] ni {0 1}} {
+            return {}
+        }
+        lappend registers $name
+    }
+    return [lsort -unique $registers]
+}
+
+if {[llength $untimed]} {
+    sta::arrivals_invalid
+}
+foreach port $untimed {
+    if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
+        puts $out [join [list untimed [get_full_name $port] constant -] \t]
+        continue
+    }
+    set registers [stopped_registers $port [get_property $port direction]]
+    if {[llength $registers]} {
+        puts $out [join [list untimed [get_full_name $port] registers [join $registers ,]] \t]
+    } else {
+        puts $out [join [list untimed [get_full_name $port] none -] \t]
+    }
 }
 close $out
 puts "PORTS DONE: $ports ports"

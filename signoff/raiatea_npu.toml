@@ -8,12 +8,7 @@ synth = "build/flow/results/asap7/raiatea_npu/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/raiatea_npu/base/6_final.odb"
 gds = "build/flow/results/asap7/raiatea_npu/base/6_final.gds"
 
-# Abstract and timing models for the die top, committed in views/ and built
-# again by make handoff from the closed database
-[[rebuilt]]
-committed = "views/*.lef"
-built = "build/handoff/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/handoff/*.lib"
+# views/ holds release 1.1's abstract and models, built from ECO 1's database,
+# so the comparison of views moved to signoff/raiatea_npu_eco1.toml.
+# Release 1.0.1's own views are built by make handoff-views
+# HANDOFF_RESULTS=build/flow/results/asap7/raiatea_npu/base.

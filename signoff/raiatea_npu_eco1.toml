@@ -16,3 +16,13 @@ gds = "build/flow/results/asap7/raiatea_npu/eco1/6_final.gds"
 start = "build/flow/results/asap7/raiatea_npu/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
+
+# Abstract and timing models of every mode for the die top, committed in
+# views/ and built again by make handoff-views from this database
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"

@@ -249,7 +249,10 @@ keepout-detours-test:
 # its final database, the views, both configurations side by side, and the
 # project's own scripts on both databases.
 ECO1_DB = $(ECO1_RESULTS)/6_final.odb
+# Sign-off compares the committed views with the hand-off's, so those are
+# built first, four sessions at a time.
 signoff: final views eco1 eco-synth
+	$(MAKE) --no-print-directory -j 4 handoff-views
 	signoff run signoff/raiatea_npu.toml -j 7 > build/signoff_raiatea_npu.log 2>&1 & release=$$!; \
 	signoff run signoff/raiatea_npu_eco1.toml -j 7; \
 	status=$$?; \
@@ -261,6 +264,6 @@ signoff: final views eco1 eco-synth
 	$(MAKE) --no-print-directory eco1-scripts || status=1; \
 	exit $$status
 
+include flow/eco1.mk
 include flow/virus.mk
 include flow/handoff.mk
-include flow/eco1.mk

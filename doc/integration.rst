@@ -20,6 +20,22 @@ and the hand-off checks gave the same figures on its views. Figures without a ru
 of the design.
 
 
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1 on release 1.0.1's routed block, and for the die top
+only the behaviour of ``STATUS.LOADED`` changes: a BIST run clears it, and the
+image must be loaded again after the run (Raiatea-NPU interface, "Memory
+BIST"). The ports, pins, outline, bump landings, clock tree and placement are
+release 1.0.1's, as sign-off's ``frozen`` check showed in run eco1, and the
+abstract came out equal to 1.0.1's byte for byte. Ten cells were added and 52
+nets routed again, so the timing models moved by a few picoseconds and are
+rebuilt from the ECO's database, with models of ``scan_shift`` and ``mbist``
+added (see "Models of the test modes"). The figures below that name closure-4
+or release-3 are release 1.0.1's, and run eco1 left them within the margins
+given in its record (``runs/eco1.rst``), for example setup +25.5 ps at SS and
+hold +4.48 ps at FF in every mode.
+
 Outline and pins
 ----------------
 

@@ -10,7 +10,8 @@ the run that made it, and its figures are that run's.
 =======  =======  =========  ===================================================
 Release  Commit   Run        State
 =======  =======  =========  ===================================================
-1.1      none     none       ECO 1 in work (a BIST run clears ``LOADED``)
+1.1      none     eco1       ECO 1 signed off in run eco1; the release run
+                             from a clean checkout is not yet recorded
 1.0.1    cfbac53  release-3  signed off, with ``aspect`` and
                              ``scan_shift_bist_clock`` in ``signoff/pending``
 1.0      563c781  release-2  signed off, with ``aspect`` in ``signoff/pending``
@@ -47,9 +48,22 @@ that ``make`` applies to a copy under ``build/eco/``. The ECO has its own
 sign-off configuration (``signoff/raiatea_npu_eco1.toml``) with the same
 limits. For the die top, only the behaviour of ``LOADED`` changes.
 
-The ECO's cells, nets and timing, the views of the changed block and the
-release run are not yet recorded, and the target table in the README still
-gives release 1.0.1's figures.
+Run eco1 (``runs/eco1.rst``) made the ECO on release 1.0.1's final database:
+10 cells added, no start cell moved, 21 nets whose pins changed routed again
+(52 with the neighbours that the router took up). ``signoff run
+signoff/raiatea_npu_eco1.toml --record`` gave SIGNOFF PASS on it, with
+setup +25.5 ps at SS and hold +4.48 ps at FF, and ``signoff run
+signoff/raiatea_npu.toml`` still gave SIGNOFF PASS on release 1.0.1's
+database. The project's own scripts passed on the ECO's database. The
+hand-off views in ``views/`` are the ECO's, with models of all three modes,
+and ``make handoff-check`` passed on them. A first version that cleared the
+flag within the run's first cycle missed setup at SS by 492 ps in mbist mode
+(run eco1-trial), so the flag now falls at the end of that cycle.
+
+Under the interface's BIST sequence of release 1.0.1, which holds the core in
+reset while ``mbist_mode`` changes, the core reset clears ``LOADED`` already.
+Release 1.1 also lets ``mbist_mode`` change with the core idle, and there the
+clear by the run is what keeps ``LOADED`` true to the store.
 
 
 Release 1.0.1

@@ -47,8 +47,6 @@ handoff: handoff-views handoff-power
 
 handoff-views: $(HANDOFF_VIEWS)
 
-# Sign-off compares the committed views with these, so they are built first.
-signoff: handoff-views
 
 # Layout and netlists
 $(HANDOFF_DIR)/raiatea_npu.gds: $(HANDOFF_GDS)

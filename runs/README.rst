@@ -23,6 +23,8 @@ closure-3       ce25ded     GDS, sign-off       +27.9     0           none      
 release-2       563c781     GDS, sign-off       +27.9     0           none         0         0     cells 9,611, die 40,958
 closure-4       647aad7     GDS, sign-off       +27.5     0           none         0         0     cells 9,611, die 40,958
 release-3       cfbac53     GDS, sign-off       +27.5     0           none         0         0     cells 9,611, die 40,958
+eco1-trial      25d60d0+    ECO, GDS            -492.1    n/r         n/r          0         n/r   cells +12 (mbist setup, SS)
+eco1            8d98d1a     ECO, GDS, sign-off  +25.5     0           none         0         0     cells 9,612, die 40,958
 ==============  ==========  ==================  ========  ==========  ===========  ========  ====  ===========================
 
 The bench, coverage and mutant results on the RTL are in ``bench.rst``.
@@ -76,3 +78,13 @@ the models against the block, ``handoff-release-2.rst`` release 1.0's views
 and the abstract and models of release 1.0.1, and ``handoff-closure-4.rst``
 closure-4's views and the stand-alone hand-off SDCs with their check. The
 views of closure-1 and release-3 are in those runs' own records.
+
+Run eco1-trial is the first version of ECO 1 on release 1.0.1's final
+database, with the run gated into the loaded flag that every reader sees; its
+WNS is ``make eco1-paths``'s in mbist mode at SS, and its sign-off run was
+stopped. Run eco1 is ECO 1 as committed (``make eco1`` on the database that
+``make final`` rebuilt on this machine), with its whole sign-off run
+``signoff run signoff/raiatea_npu_eco1.toml --record`` (SIGNOFF PASS), whose
+figures ``signoff.csv`` holds under ``raiatea_npu_eco1``. Run
+handoff-modes (``handoff-modes.rst``) is the first build and check of the
+timing models of ``scan_shift`` and ``mbist``, on release 1.0.1's database.

@@ -172,6 +172,21 @@ register only)
 The last fault moves ``LOADED`` by one core cycle at the start of a run. The
 ring's copy shows it only if a snapshot is taken in that cycle, and with the
 engine idle, as the host contract asks, nothing else reads the flag then.
+From commit 8d98d1a on, this is the design: the first version's run gate ahead
+of the fetch arbiter missed setup at SS by 492 ps in mbist mode (run
+eco1-trial in ``eco1.rst``), so the run clears the flag through its register.
+The seven tests pass on that RTL too (``--only lock,design,bench``, 16 of 16
+bench items).
+
+Run eco1 is the whole ECO sign-off run on the ECO database of commit 8d98d1a's
+patch (``eco1.rst``). Its mutant draw differs from eco1-bench's because the
+patched source differs::
+
+    PASS  mutants      all: 27 of 30 caught (90 %; 2 proved equivalent, 2 set aside); control: 18 of 20 caught (90 %)
+
+Its survivors are 10, 24 and 27 of the all draw and 105 and 108 of the
+control draw, the same mutants as above with the same reasons; mutant 30 was
+set aside by rule in that draw.
 
 The patched bench was also run once on release 1.0.1's RTL (the frozen
 ``rtl/``), each new test alone. Six of the seven fail, each at its first new

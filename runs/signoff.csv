@@ -15,3 +15,19 @@ raiatea_npu,setup_slack_ns,0.027506
 raiatea_npu,synth_cells,74694
 raiatea_npu,timed_endpoints,51398
 raiatea_npu,wire_length_um,437130
+raiatea_npu_eco1,bench_cycles,19639
+raiatea_npu_eco1,bench_lane_rate_pct,97.76
+raiatea_npu_eco1,bench_sparse_lane_rate_pct,92.25
+raiatea_npu_eco1,cell_area_um2,9611.89
+raiatea_npu_eco1,core_area_um2,40736.2
+raiatea_npu_eco1,die_area_um2,40958.4
+raiatea_npu_eco1,excepted_endpoints,274
+raiatea_npu_eco1,exceptions,17
+raiatea_npu_eco1,hold_slack_ns,0.004477
+raiatea_npu_eco1,max_delays_ns,1.111
+raiatea_npu_eco1,period_ns,1.111
+raiatea_npu_eco1,power_mw,47.4843
+raiatea_npu_eco1,setup_slack_ns,0.025463
+raiatea_npu_eco1,synth_cells,74413
+raiatea_npu_eco1,timed_endpoints,51398
+raiatea_npu_eco1,wire_length_um,437340

@@ -17,6 +17,21 @@ start = "build/flow/results/asap7/raiatea_npu/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
 
+# Size of the edit, from run eco1-trial: the ten cells of flow/eco1.tcl,
+# no start cell moved, and the 21 nets whose pins changed with the
+# neighbours that the router took up again (52 in all)
+[[goal]]
+figure = "cells_added"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 60
+
 # Abstract and timing models of every mode for the die top, committed in
 # views/ and built again by make handoff-views from this database
 [[rebuilt]]

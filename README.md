@@ -23,37 +23,37 @@ integration notes are in `doc/integration.rst`, and the release notes are in
 
 ## Targets and measured results
 
-The figures below are the sign-off command's, from run release-3, release
-1.0.1: `make signoff` on a clean checkout of commit cfbac53 with an empty
-build folder (`signoff run signoff/raiatea_npu.toml -j 8` in func,
-scan_shift and mbist at SS, TT and FF), with `signoff run --release` on the
-same build, both SIGNOFF PASS (`runs/release-3.rst`). Its recorded figures
-equal those of run closure-4 (`runs/closure-4.rst`), which `runs/signoff.csv`
-holds from `signoff run --record`. Earlier runs are in `runs/`.
+The figures below are the sign-off command's for release 1.1, from run eco1:
+`signoff run signoff/raiatea_npu_eco1.toml -j 8 --record` on ECO 1's
+database (release 1.0.1's final database with the ECO applied by `make
+eco1`), in func, scan_shift and mbist at SS, TT and FF, SIGNOFF PASS
+(`runs/eco1.rst`). `runs/signoff.csv` holds its figures and release 1.0.1's.
+Release 1.0.1's own figures are run release-3's (`runs/release-3.rst`).
+Earlier runs are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz at SS, 5% OCV | setup met: +27.5 ps at SS in func and mbist, +0.93 ns at SS in scan_shift | release-3 |
-| Hold | met at every corner | +5.11 ps at FF, +13.4 ps at TT, +25.6 ps at SS, in every mode | release-3 |
-| Port-register skew | within 5% of the period (55.6 ps) | func and mbist, core_clk: 30.2 ps at SS, 30.6 ps at TT and FF | release-3 |
-| Clock slew | at most 60 ps at TT | 44.7 ps | release-3 |
-| Slew | at most 0.32 ns | 0 pins over; worst 0.274 ns at SS, 0.246 ns at TT, 0.255 ns at FF | release-3 |
+| Clock | 900 MHz at SS, 5% OCV | setup met: +25.5 ps at SS in func and mbist, +0.93 ns at SS in scan_shift | eco1 |
+| Hold | met at every corner | +4.48 ps at FF, +13.3 ps at TT, +25.6 ps at SS, in every mode | eco1 |
+| Port-register skew | within 5% of the period (55.6 ps) | func and mbist, core_clk: 30.4 ps at SS, 30.9 ps at TT, 30.8 ps at FF | eco1 |
+| Clock slew | at most 60 ps at TT | 44.7 ps | eco1 |
+| Slew | at most 0.32 ns | 0 pins over; worst 0.274 ns at SS, 0.246 ns at TT, 0.255 ns at FF | eco1 |
 | Power-virus lane rate | at least 95% | 97.76% (19,200 steps in 19,639 cycles) | bench, power_virus |
 | Sustained sparse network | fills at least 90% of the feature rows | 92.2% fill, lane rate 92.25% | bench, sparse_fill |
-| Size | about 50,000 cells, LANES 3 to 5 nearest | 64,898 logic cells at LANES = 3 (71,551 placed with buffers) | release-3 |
-| Power | power virus on the final netlist | 47.48 mW (SRAMs 23.54 mW) | release-3 |
-| Static IR drop | at most 3% at 1.25 x virus power | VDD 2.35%, VSS 2.16% (1.88% and 1.72% at virus power) | release-3 |
-| Outline | near 2:1 at 54% over the core less the keep-out | **1.46:1** (244.674 x 167.40 um die, frozen); 53.8% over the core less the keep-out, 49.7% over the core | release-3 |
-| Keep-out | no cell, wire, via or strap | empty, blocked on M1 to M9 | release-3 |
-| Pins | pixels and weights west, results east, ring south | 213 signal pins on their edges | release-3 |
-| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7 | release-3 |
-| Bumps | 50 um pitch, none over the keep-out | offset (27.5, 33.7) um, 14 bumps, one position left out | release-3 |
-| SLVT share | at most 28% of cells | 15.7% | release-3 |
-| DRC, LVS, routing | clean | 0 markers beyond stock rules, LVS clean, 0 router violations | release-3 |
-| Coverage, mutants | 90% of lines and branches | 99.93% lines, 99.48% branches, 86.7% of mutants killed | release-3 |
-| Sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF PASS (the outline's aspect listed in `signoff/pending`) | release-3 |
+| Size | about 50,000 cells, LANES 3 to 5 nearest | 64,531 logic cells in the ECO's synthesis at LANES = 3 (71,561 placed with buffers) | eco1 |
+| Power | power virus on the final netlist | 47.48 mW (SRAMs 23.54 mW) | eco1 |
+| Static IR drop | at most 3% at 1.25 x virus power | VDD 2.35%, VSS 2.16% (1.88% and 1.72% at virus power) | eco1 |
+| Outline | near 2:1 at 54% over the core less the keep-out | **1.46:1** (244.674 x 167.40 um die, frozen); 53.8% over the core less the keep-out, 49.7% over the core | eco1 |
+| Keep-out | no cell, wire, via or strap | empty, blocked on M1 to M9 | eco1 |
+| Pins | pixels and weights west, results east, ring south | 213 signal pins on their edges | eco1 |
+| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7 | eco1 |
+| Bumps | 50 um pitch, none over the keep-out | offset (27.5, 33.7) um, 14 bumps, one position left out | eco1 |
+| SLVT share | at most 28% of cells | 15.7% | eco1 |
+| DRC, LVS, routing | clean | 0 markers beyond stock rules, LVS clean, 0 router violations | eco1 |
+| Coverage, mutants | 90% of lines and branches | 99.93% lines, 99.48% branches, 90% of mutants killed | eco1 |
+| Sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF PASS (the outline's aspect and the BIST clock in scan_shift listed in `signoff/pending`) | eco1 |
 
-The bench figures come from `signoff run signoff/raiatea_npu.toml`. The IR
+The bench figures come from `signoff run signoff/raiatea_npu_eco1.toml` on the patched RTL. The IR
 figure at 1.25 x virus power is the measured drop scaled by 1.25 (`make
 ir-maps`). Figures that rest on the SRAMs' typical-only views are estimates
 (see the integration notes).
@@ -66,9 +66,14 @@ run --release` gave SIGNOFF PASS, the project's own scripts passed, and `make
 handoff-check` and `make handoff-sdc-check` passed on its views
 (`runs/release-3.rst`).
 
-Release 1.1 is ECO 1, in work. A BIST run will clear `STATUS.LOADED`, so
-that a host no longer computes frames from the test pattern after a run. Its
-figures will come from its own release run.
+Release 1.1 is ECO 1: a BIST run clears `STATUS.LOADED`, so that a host no
+longer computes frames from the test pattern after a run. The ECO is a script
+on release 1.0.1's final database (`make eco1`, 10 cells added, no start cell
+moved), with the RTL and testbench changes as patches in `eco/`. Run eco1
+gave SIGNOFF PASS in both configurations, on the ECO's database and on 1.0.1's,
+the own scripts passed on the ECO's database, and `make handoff-check` passed
+on its views of all three modes (`runs/eco1.rst`). The release run of 1.1
+from a clean checkout is not yet recorded.
 
 The block is **not signed off in its aspect ratio**, which the sign-off
 command does not measure. The outline is 1.46:1, not near 2:1, because the
@@ -96,17 +101,24 @@ needed.
 
     make ci              # the test command (15 minutes for commit cfbac53 with
                          # a flow build beside it; the flow's placement is
-                         # 13 of them): model
-                         # tests, reset check, flow to placement and its
-                         # checks, scan shift, SLVT share, signoff --early,
-                         # and signoff --only lock,design,bench,coverage,mutants
+                         # 13 of them): model tests, reset check, flow to
+                         # placement and its checks, scan shift, SLVT share,
+                         # signoff --early, signoff --only
+                         # lock,design,bench,coverage,mutants, and the ECO
+                         # configuration's lock,design,bench on the patched RTL
     make place-detail    # synthesis, floorplan, placement (build/flow)
     make check-floorplan # the floorplan check on the placed database
     make final           # clock tree, routing, one ECO round, GDS (about 3 hours);
                          # ECO_ROUNDS=N for up to N rounds
-    make                 # the whole sign-off: flow to GDS, views, signoff, own scripts
+    make eco-source      # the frozen RTL and testbench with eco/*.patch applied (build/eco/src)
+    make eco1            # ECO 1 on release 1.0.1's final database, to GDS (about 30 minutes)
+    make eco1-paths      # worst paths through ECO 1's cells, func and mbist, SS and FF
+    make eco1-scripts    # the own scripts on ECO 1's database
+    make                 # the whole sign-off: 1.0.1's flow to GDS, ECO 1, views,
+                         # both configurations, own scripts on both databases
     make handoff         # the die top's views (after a sign-off run and virus-activity)
-    make handoff-check   # models against the block, and the abstract check (about 12 minutes)
+    make handoff-check   # every mode's models against the block, and the abstract check (about 14 minutes)
+    make handoff-check-test # the model check on two damaged views, which must fail
     make handoff-sdc-check # hand-off SDCs against sign-off's constraints (about 35 minutes)
     make keepout-detours # paths round the keep-out twice, with setup at SS and hold at FF
     make scan-shift-timing # shift timing of the BIST registers that sign-off leaves

@@ -66,8 +66,8 @@ The layout picture of runs closure-3, release-2 and closure-4, which have
 the same placement, is ``layout_units.png`` (``make layout-units``): the
 placed cells coloured by unit, the SRAMs and the
 keep-out outlined, and a tick for each pin on its edge. ``ir_vdd.png`` and
-``ir_vss.png`` are closure-4's drop maps (``make ir-maps``), which show the
-same drops as closure-3's and release-2's, red being the worst drop of either rail (13.2 mV), with each rail's landings and feed
+``ir_vss.png`` are run eco1's drop maps (``make ir-maps``), which show the
+same drops as closure-4's, closure-3's and release-2's, red being the worst drop of either rail (13.2 mV), with each rail's landings and feed
 points in black. ``layout_route.png`` is route-4's routed layout and
 ``layout_place.png`` the earlier floorplan of run place-lanes3, with the
 weight store turned.
@@ -77,7 +77,8 @@ they come from. ``handoff-route-4.rst`` has the first views and the check of
 the models against the block, ``handoff-release-2.rst`` release 1.0's views
 and the abstract and models of release 1.0.1, and ``handoff-closure-4.rst``
 closure-4's views and the stand-alone hand-off SDCs with their check. The
-views of closure-1 and release-3 are in those runs' own records.
+views of closure-1, release-3 and eco1 are in those runs' own records, and
+``eco1_area.png`` is the area that ECO 1 changed.
 
 Run eco1-trial is the first version of ECO 1 on release 1.0.1's final
 database, with the run gated into the loaded flag that every reader sees; its

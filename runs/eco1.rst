@@ -94,8 +94,8 @@ No timing repair was needed, so none was run.
 Sign-off
 --------
 
-``signoff run signoff/raiatea_npu_eco1.toml -j 8`` on the ECO database with
-the hand-off views not yet built: 29 groups passed. ``rebuilt`` had no built
+``signoff run signoff/raiatea_npu_eco1.toml -j 8`` on the ECO database,
+before the hand-off views were built: 29 groups passed. ``rebuilt`` had no built
 views and ``record`` had no row yet; both are run again below. ``frozen``
 passed all ten items against 1.0.1's final database (ports, pins, pin order,
 outline, clock tree, placement, and V7, M8, V8 and M9 unchanged), with
@@ -127,6 +127,32 @@ The worst setup path (``pix_first`` to ``u_frow.index[7]``) and the worst
 hold path at FF (``g_lane[0].u_decoder.bias_data[13]`` to
 ``g_lane[0].u_dwb.bias1[13]``) do not pass through the new cells. Both moved
 by about 2 ps and 0.6 ps with the rerouted neighbours.
+
+Own scripts and hand-off
+------------------------
+
+``make eco1-scripts`` on the ECO database passed: the reset check on the
+patched RTL, the scan shift through all eight chains (1,416 cycles, the
+chains of 1.0.1, since no flop was added), the SLVT share (15.67% of 71,561
+cells), the floorplan check, and ``scan-shift-timing`` (28 BIST registers,
+hold +44.57 / +26.45 / +17.19 ps at SS / TT / FF). ``make virus-activity``
+made the power-virus activity of the ECO's netlist (BENCH PASS, 23,413 ns),
+and ``make ir-maps`` drew the drop maps of this run's IR check
+(``ir_vdd.png``, ``ir_vss.png``: 1.88% and 1.72%, 2.35% and 2.16% at 1.25
+times virus power).
+
+``make -j 3 handoff-views`` built the ECO's views in 8 minutes: the abstract,
+equal byte for byte to release 1.0.1's, and late and early models of func,
+scan_shift and mbist at SS, TT and FF. ``make handoff-check`` passed, model
+minus block -0.0 to +0.0 ps in all 36 comparisons (4 arcs, 3 corners, 3
+modes), and the abstract check passed. ``make handoff-sdc-check`` passed in
+every mode and corner, hand-off minus sign-off within -0.001 to +0.002 ps
+(208 ports in func and mbist, 203 in scan_shift). ``make handoff-update``
+copied the abstract and the 18 models into ``views/``, and a second
+``signoff run signoff/raiatea_npu_eco1.toml -j 8 --record`` gave SIGNOFF
+PASS with 30 groups passed, ``rebuilt`` among them. ``signoff run
+signoff/raiatea_npu.toml -j 4`` on release 1.0.1's database gave SIGNOFF
+PASS (29 groups; ``rebuilt`` is now the ECO configuration's).
 
 Not checked here
 ----------------

@@ -315,33 +315,7 @@ foreach pin [all_registers -clock_pins] {
     dict set clock_pin_of [get_full_name [$pin instance]] $pin
 }
 
-proc stopped_registers {port direction} {
-    set limit 100
-    if {$direction eq "input"} {
-        set ends [find_timing_paths -from $port -unconstrained -path_delay max -group_path_count $limit \
-            -endpoint_path_count 1]
-        set side endpoint
-    } else {
-        set ends [find_timing_paths -to $port -unconstrained -path_delay max -group_path_count $limit \
-            -endpoint_path_count $limit]
-        set side startpoint
-    }
-    if {![llength $ends] || [llength $ends] >= $limit} {
-        return {}
-    }
-    set registers {}
-    foreach path_end $ends {
-        set name [get_full_name [[get_property $path_end $side] instance]]
-        if {![dict exists $::clock_pin_of $name]} {
-            return {}
-        }
-        if {[sta::pin_sim_logic_value [dict get $::clock_pin_of $name]] ni {0 1}} {
-            return {}
-        }
-        lappend registers $name
-    }
-    return [lsort -unique $registers]
-}
+source [file join [file dirname [info script]] .. scripts stopped_registers.tcl]
 
 # The clock gate above a register's clock pin, through buffers and inverters
 proc clock_gate_of {pin} {

@@ -3,13 +3,14 @@
 New cells in red over the placed cells, and the wires of the nets that the
 ECO routed again, by layer.
 """
-import glob
 import os
 import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
+
+from lef_sizes import lef_sizes
 
 def_file, report_file, png_file = sys.argv[1:4]
 flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -27,16 +28,7 @@ if not new_cells or not routed_nets:
     sys.exit(f"{report_file}: no new cells or no routed nets")
 
 # Cell sizes
-sizes = {}
-for lef in glob.glob(os.path.join(flow_home, "platforms", "asap7", "lef", "*.lef")):
-    macro = None
-    with open(lef) as stream:
-        for line in stream:
-            words = line.split()
-            if words[:1] in (["MACRO"], ["SITE"]):
-                macro = words[1] if words[0] == "MACRO" else None
-            elif words[:1] == ["SIZE"] and macro:
-                sizes[macro] = (float(words[1]), float(words[3]))
+sizes = lef_sizes(flow_home)
 
 # Cells, keep-out and the routed nets' wires
 dbu = 1000.0

@@ -8,6 +8,7 @@ foreach name {SLACKS_LIBS SLACKS_NETLIST SLACKS_SPEF SLACKS_SDC SLACKS_CORNER SL
 }
 
 source [file join [file dirname [info script]] read_mode.tcl]
+source [file join [file dirname [info script]] stopped_registers.tcl]
 
 # Hand-off session (sta): nothing may be sourced from outside the hand-off
 # folder. Sign-off session (openroad): the LEFs give the SRAMs as blocks,
@@ -165,33 +166,6 @@ foreach pin [all_registers -clock_pins] {
     dict set clock_pin_of [get_full_name [$pin instance]] $pin
 }
 
-proc stopped_registers {port direction} {
-    set limit 100
-    if {$direction eq "input"} {
-        set ends [find_timing_paths -from $port -unconstrained -path_delay max -group_path_count $limit \
-            -endpoint_path_count 1]
-        set side endpoint
-    } else {
-        set ends [find_timing_paths -to $port -unconstrained -path_delay max -group_path_count $limit \
-            -endpoint_path_count $limit]
-        set side startpoint
-    }
-    if {![llength $ends] || [llength $ends] >= $limit} {
-        return {}
-    }
-    set registers {}
-    foreach path_end $ends {
-        set name [get_full_name [[get_property $path_end $side] instance]]
-        if {![dict exists $::clock_pin_of $name]} {
-            return {}
-        }
-        if {[sta::pin_sim_logic_value [dict get $::clock_pin_of $name]] ni {0 1}} {
-            return {}
-        }
-        lappend registers $name
-    }
-    return [lsort -unique $registers]
-}
 
 # Worst setup and hold slack of each port
 set ports 0

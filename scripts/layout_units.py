@@ -1,6 +1,5 @@
 """Placed cells coloured by unit: python3 scripts/layout_units.py DEF PNG"""
 import collections
-import glob
 import os
 import re
 import sys
@@ -8,20 +7,13 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+from lef_sizes import lef_sizes
+
 def_file, png_file = sys.argv[1:3]
 flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 
 # Cell sizes
-sizes = {}
-for lef in glob.glob(os.path.join(flow_home, "platforms", "asap7", "lef", "*.lef")):
-    macro = None
-    with open(lef) as stream:
-        for line in stream:
-            words = line.split()
-            if words[:1] in (["MACRO"], ["SITE"]):
-                macro = words[1] if words[0] == "MACRO" else None
-            elif words[:1] == ["SIZE"] and macro:
-                sizes[macro] = (float(words[1]), float(words[3]))
+sizes = lef_sizes(flow_home)
 
 # Die, cells, pins, blockages and nets
 dbu = 1000.0

@@ -87,16 +87,17 @@ placed_checks=(signoff-early check-placed-test flow-place-detail)
 legal_checks=(check-floorplan check-floorplan-test scan-shift scan-shift-test check-vt check-vt-test)
 
 # Function checks beside the flow
-# The flow's stages keep their fixed 8 threads, and the function checks take 6
-# of the machine's 15. They end long before global placement does, which
-# leaves the room for the checks on the placed databases.
+# The flow's stages keep their fixed 8 threads, and the function checks of
+# both configurations take 7 of the machine's 15. They end long before global
+# placement does, which leaves the room for the checks on the placed
+# databases.
 step views make views
 background signoff-function signoff run signoff/raiatea_npu.toml --only lock,design,bench,coverage,mutants \
-    -j 6 --out build/ci/signoff-function
+    -j 5 --out build/ci/signoff-function
 # ECO 1: the patched RTL and testbench
 if step eco-source make eco-source; then
-    background signoff-eco1 signoff run signoff/raiatea_npu_eco1.toml --only lock,design,bench \
-        -j 3 --out build/ci/signoff-eco1
+    background signoff-eco1 signoff run signoff/raiatea_npu_eco1.toml --only lock,design,bench,coverage,mutants \
+        -j 2 --out build/ci/signoff-eco1
 else
     not_run "eco-source failed" signoff-eco1
 fi

@@ -99,13 +99,13 @@ needed.
 
 ## Use
 
-    make ci              # the test command (15 minutes for commit cfbac53 with
-                         # a flow build beside it; the flow's placement is
-                         # 13 of them): model tests, reset check, flow to
+    make ci              # the test command (17 minutes for commit e5b5564 with
+                         # a release build beside it; the flow's placement is
+                         # 15 of them): model tests, reset check, flow to
                          # placement and its checks, scan shift, SLVT share,
-                         # signoff --early, signoff --only
-                         # lock,design,bench,coverage,mutants, and the ECO
-                         # configuration's lock,design,bench on the patched RTL
+                         # signoff --early, and signoff --only
+                         # lock,design,bench,coverage,mutants in both
+                         # configurations (the ECO's on the patched RTL)
     make place-detail    # synthesis, floorplan, placement (build/flow)
     make check-floorplan # the floorplan check on the placed database
     make final           # clock tree, routing, one ECO round, GDS (about 3 hours);

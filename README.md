@@ -99,9 +99,9 @@ needed.
 
 ## Use
 
-    make ci              # the test command (17 minutes for commit e5b5564 with
+    make ci              # the test command (19 minutes for commit e990aae with
                          # a release build beside it; the flow's placement is
-                         # 15 of them): model tests, reset check, flow to
+                         # 17 of them): model tests, reset check, flow to
                          # placement and its checks, scan shift, SLVT share,
                          # signoff --early, and signoff --only
                          # lock,design,bench,coverage,mutants in both

@@ -23,7 +23,8 @@ of the design.
 Release 1.1
 -----------
 
-Release 1.1 is ECO 1 on release 1.0.1's routed block, and for the die top
+Release 1.1 (commit e5b5564, run release-4) is ECO 1 on release 1.0.1's
+routed block, and for the die top
 only the behaviour of ``STATUS.LOADED`` changes: a BIST run clears it, and the
 image must be loaded again after the run (Raiatea-NPU interface, "Memory
 BIST"). The ports, pins, outline, bump landings, clock tree and placement are

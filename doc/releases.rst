@@ -10,8 +10,8 @@ the run that made it, and its figures are that run's.
 =======  =======  =========  ===================================================
 Release  Commit   Run        State
 =======  =======  =========  ===================================================
-1.1      none     eco1       ECO 1 signed off in run eco1; the release run
-                             from a clean checkout is not yet recorded
+1.1      e5b5564  release-4  signed off, with ``aspect`` and
+                             ``scan_shift_bist_clock`` in ``signoff/pending``
 1.0.1    cfbac53  release-3  signed off, with ``aspect`` and
                              ``scan_shift_bist_clock`` in ``signoff/pending``
 1.0      563c781  release-2  signed off, with ``aspect`` in ``signoff/pending``
@@ -20,6 +20,12 @@ Release  Commit   Run        State
 
 Release 1.1
 -----------
+
+Release 1.1 is commit e5b5564, made by run release-4 from a clean checkout
+with an empty build folder (``runs/release-4.rst``): ``make signoff`` gave
+SIGNOFF PASS in both configurations and the project's scripts passed on both
+databases, and ``signoff run --release`` gave SIGNOFF PASS on both. Its
+databases equal run eco1's byte for byte.
 
 Release 1.1 is ECO 1. Its one change to the behaviour is that a BIST run
 clears ``STATUS.LOADED``. In release 1.0.1 a run leaves the flag as it was, so

@@ -25,6 +25,7 @@ closure-4       647aad7     GDS, sign-off       +27.5     0           none      
 release-3       cfbac53     GDS, sign-off       +27.5     0           none         0         0     cells 9,611, die 40,958
 eco1-trial      25d60d0+    ECO, GDS            -492.1    n/r         n/r          0         n/r   cells +12 (mbist setup, SS)
 eco1            8d98d1a     ECO, GDS, sign-off  +25.5     0           none         0         0     cells 9,612, die 40,958
+release-4       e5b5564     ECO, GDS, sign-off  +25.5     0           none         0         0     cells 9,612, die 40,958
 ==============  ==========  ==================  ========  ==========  ===========  ========  ====  ===========================
 
 The bench, coverage and mutant results on the RTL are in ``bench.rst``.
@@ -89,3 +90,8 @@ stopped. Run eco1 is ECO 1 as committed (``make eco1`` on the database that
 figures ``signoff.csv`` holds under ``raiatea_npu_eco1``. Run
 handoff-modes (``handoff-modes.rst``) is the first build and check of the
 timing models of ``scan_shift`` and ``mbist``, on release 1.0.1's database.
+Run release-4 is release 1.1: ``make signoff`` from a clean checkout of
+commit e5b5564 with an empty build folder, which rebuilt release 1.0.1's
+database and applied ECO 1 (SIGNOFF PASS in both configurations), with
+``signoff run --release`` on both; its databases equal eco1's byte for byte,
+and its figures are the ECO configuration's.

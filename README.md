@@ -23,35 +23,36 @@ integration notes are in `doc/integration.rst`, and the release notes are in
 
 ## Targets and measured results
 
-The figures below are the sign-off command's for release 1.1, from run eco1:
-`signoff run signoff/raiatea_npu_eco1.toml -j 8 --record` on ECO 1's
-database (release 1.0.1's final database with the ECO applied by `make
-eco1`), in func, scan_shift and mbist at SS, TT and FF, SIGNOFF PASS
-(`runs/eco1.rst`). `runs/signoff.csv` holds its figures and release 1.0.1's.
-Release 1.0.1's own figures are run release-3's (`runs/release-3.rst`).
-Earlier runs are in `runs/`.
+The figures below are the sign-off command's for release 1.1, from run
+release-4: `make signoff` on a clean checkout of commit e5b5564 with an empty
+build folder, which rebuilt release 1.0.1's database, applied ECO 1 and ran
+`signoff run signoff/raiatea_npu_eco1.toml` in func, scan_shift and mbist at
+SS, TT and FF, SIGNOFF PASS, with `signoff run --release` on the same build
+(`runs/release-4.rst`). They equal run eco1's (`runs/eco1.rst`), which
+`runs/signoff.csv` holds. Release 1.0.1's own figures are in
+`runs/release-3.rst`, and earlier runs in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz at SS, 5% OCV | setup met: +25.5 ps at SS in func and mbist, +0.93 ns at SS in scan_shift | eco1 |
-| Hold | met at every corner | +4.48 ps at FF, +13.3 ps at TT, +25.6 ps at SS, in every mode | eco1 |
-| Port-register skew | within 5% of the period (55.6 ps) | func and mbist, core_clk: 30.4 ps at SS, 30.9 ps at TT, 30.8 ps at FF | eco1 |
-| Clock slew | at most 60 ps at TT | 44.7 ps | eco1 |
-| Slew | at most 0.32 ns | 0 pins over; worst 0.274 ns at SS, 0.246 ns at TT, 0.255 ns at FF | eco1 |
+| Clock | 900 MHz at SS, 5% OCV | setup met: +25.5 ps at SS in func and mbist, +0.93 ns at SS in scan_shift | release-4 |
+| Hold | met at every corner | +4.48 ps at FF, +13.3 ps at TT, +25.6 ps at SS, in every mode | release-4 |
+| Port-register skew | within 5% of the period (55.6 ps) | func and mbist, core_clk: 30.4 ps at SS, 30.9 ps at TT, 30.8 ps at FF | release-4 |
+| Clock slew | at most 60 ps at TT | 44.7 ps | release-4 |
+| Slew | at most 0.32 ns | 0 pins over; worst 0.274 ns at SS, 0.246 ns at TT, 0.255 ns at FF | release-4 |
 | Power-virus lane rate | at least 95% | 97.76% (19,200 steps in 19,639 cycles) | bench, power_virus |
 | Sustained sparse network | fills at least 90% of the feature rows | 92.2% fill, lane rate 92.25% | bench, sparse_fill |
-| Size | about 50,000 cells, LANES 3 to 5 nearest | 64,531 logic cells in the ECO's synthesis at LANES = 3 (71,561 placed with buffers) | eco1 |
-| Power | power virus on the final netlist | 47.48 mW (SRAMs 23.54 mW) | eco1 |
-| Static IR drop | at most 3% at 1.25 x virus power | VDD 2.35%, VSS 2.16% (1.88% and 1.72% at virus power) | eco1 |
-| Outline | near 2:1 at 54% over the core less the keep-out | **1.46:1** (244.674 x 167.40 um die, frozen); 53.8% over the core less the keep-out, 49.7% over the core | eco1 |
-| Keep-out | no cell, wire, via or strap | empty, blocked on M1 to M9 | eco1 |
-| Pins | pixels and weights west, results east, ring south | 213 signal pins on their edges | eco1 |
-| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7 | eco1 |
-| Bumps | 50 um pitch, none over the keep-out | offset (27.5, 33.7) um, 14 bumps, one position left out | eco1 |
-| SLVT share | at most 28% of cells | 15.7% | eco1 |
-| DRC, LVS, routing | clean | 0 markers beyond stock rules, LVS clean, 0 router violations | eco1 |
-| Coverage, mutants | 90% of lines and branches | 99.93% lines, 99.48% branches, 90% of mutants killed | eco1 |
-| Sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF PASS (the outline's aspect and the BIST clock in scan_shift listed in `signoff/pending`) | eco1 |
+| Size | about 50,000 cells, LANES 3 to 5 nearest | 64,531 logic cells in the ECO's synthesis at LANES = 3 (71,561 placed with buffers) | release-4 |
+| Power | power virus on the final netlist | 47.48 mW (SRAMs 23.54 mW) | release-4 |
+| Static IR drop | at most 3% at 1.25 x virus power | VDD 2.35%, VSS 2.16% (1.88% and 1.72% at virus power) | release-4 |
+| Outline | near 2:1 at 54% over the core less the keep-out | **1.46:1** (244.674 x 167.40 um die, frozen); 53.8% over the core less the keep-out, 49.7% over the core | release-4 |
+| Keep-out | no cell, wire, via or strap | empty, blocked on M1 to M9 | release-4 |
+| Pins | pixels and weights west, results east, ring south | 213 signal pins on their edges | release-4 |
+| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7 | release-4 |
+| Bumps | 50 um pitch, none over the keep-out | offset (27.5, 33.7) um, 14 bumps, one position left out | release-4 |
+| SLVT share | at most 28% of cells | 15.7% | release-4 |
+| DRC, LVS, routing | clean | 0 markers beyond stock rules, LVS clean, 0 router violations | release-4 |
+| Coverage, mutants | 90% of lines and branches | 99.93% lines, 99.48% branches, 90% of mutants killed | release-4 |
+| Sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF PASS (the outline's aspect and the BIST clock in scan_shift listed in `signoff/pending`) | release-4 |
 
 The bench figures come from `signoff run signoff/raiatea_npu_eco1.toml` on the patched RTL. The IR
 figure at 1.25 x virus power is the measured drop scaled by 1.25 (`make
@@ -60,20 +61,18 @@ ir-maps`). Figures that rest on the SRAMs' typical-only views are estimates
 
 ## Status
 
-Release 1.0.1 (commit cfbac53) is signed off. Run release-3 made it from a
-clean checkout with an empty build folder, where `make signoff` and `signoff
-run --release` gave SIGNOFF PASS, the project's own scripts passed, and `make
-handoff-check` and `make handoff-sdc-check` passed on its views
-(`runs/release-3.rst`).
+Release 1.1 is commit e5b5564, made by run release-4 from a clean checkout
+with an empty build folder (`runs/release-4.rst`). It is release 1.0.1's
+block with ECO 1, in which a BIST run clears `STATUS.LOADED`, so that a host
+no longer computes frames from the test pattern after a run. The ECO is a
+script on release 1.0.1's final database (`make eco1`, 10 cells added, no
+start cell moved), and the RTL and testbench changes are patches in `eco/`.
+`make signoff` gave SIGNOFF PASS in both configurations, ECO 1's and release
+1.0.1's, the project's own scripts passed on both databases, `signoff run
+--release` gave SIGNOFF PASS on both, and `make handoff-check` and `make
+handoff-sdc-check` passed on the views of all three modes.
 
-Release 1.1 is ECO 1: a BIST run clears `STATUS.LOADED`, so that a host no
-longer computes frames from the test pattern after a run. The ECO is a script
-on release 1.0.1's final database (`make eco1`, 10 cells added, no start cell
-moved), with the RTL and testbench changes as patches in `eco/`. Run eco1
-gave SIGNOFF PASS in both configurations, on the ECO's database and on 1.0.1's,
-the own scripts passed on the ECO's database, and `make handoff-check` passed
-on its views of all three modes (`runs/eco1.rst`). The release run of 1.1
-from a clean checkout is not yet recorded.
+Release 1.0.1 is commit cfbac53, run release-3 (`runs/release-3.rst`).
 
 The block is **not signed off in its aspect ratio**, which the sign-off
 command does not measure. The outline is 1.46:1, not near 2:1, because the
@@ -81,8 +80,8 @@ weight-store banks must stand upright (row `aspect` in `signoff/pending`,
 design review R1). In scan_shift the command's timer leaves the 28 BIST
 registers behind `u_mbist_gate` without a clock (row `scan_shift_bist_clock`,
 a fault of the timer), and `make scan-shift-timing` stands in with hold
-+17.19 ps at FF on release-3. Neither row stopped or excused anything in
-release-3's runs.
++17.19 ps at FF on release-4. Neither row stopped or excused anything in
+release-4's runs.
 
 What each release changes, the hand-off views and the other open items are
 in `doc/releases.rst`.

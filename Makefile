@@ -265,5 +265,6 @@ signoff: final views eco1 eco-synth
 	exit $$status
 
 include flow/eco1.mk
+include flow/spares.mk
 include flow/virus.mk
 include flow/handoff.mk

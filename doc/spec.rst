@@ -614,6 +614,92 @@ so flops and clock buffers are LVT, and takes SLVT only where the speed is
 needed.
 
 
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the routed block carries clusters of spare cells, so that a
+later fix can be made in metal alone. Most fixes that this design is likely
+to need are in control logic (fetch arbiter, weight load, sequencer, register
+ring, BIST), where a wrong condition, a missing qualifier or a missing state
+bit is mended with a few gates. Release 1.1's own change is the measure: in
+spare terms it took six inverters, six NAND2 gates and a buffer, in three
+places, with a register's output as the run signal. A cluster therefore holds
+the following, every cell RVT and every input held low by the cluster's own
+tie cell.
+
+=========  ========================  =====  =========================================
+Cell       Master                    Count  Typical use
+=========  ========================  =====  =========================================
+INV        ``INVx1_ASAP7_75t_R``     2      polarity, since the flops have QN only
+NAND2      ``NAND2x1_ASAP7_75t_R``   2      an added qualifier (AND with an INV)
+NOR2       ``NOR2x1_ASAP7_75t_R``    2      the same on active-low terms
+AOI21      ``AOI21x1_ASAP7_75t_R``   1      a term added to an enable or select
+OAI21      ``OAI21x1_ASAP7_75t_R``   1      the same, other polarity
+XOR2       ``XOR2x1_ASAP7_75t_R``    1      a compare or toggle bit (ring, BIST)
+BUF        ``BUFx2_ASAP7_75t_R``     1      a hold fix or a split load
+DFF        ``DFFHQNx1_ASAP7_75t_R``  2      a sticky flag or a strobe delayed a cycle
+TIELO      ``TIELOx1_ASAP7_75t_R``   1      holds every spare input of the cluster
+=========  ========================  =====  =========================================
+
+A cluster has 13 cells, 5.72 um of row, 1.55 um2. Spare flops have no scan
+pins and stay outside the chains, and their clock pins are tied like their
+data pins. Sign-off's check for unconstrained endpoints passed with the
+clocks tied (a probe on the placed database), so they are not hung on the
+clock tree, which stays exactly as it was.
+
+Clusters stand on a 20 um grid over the core, starting 10 um in from its
+south-west corner. A site needs 3 um either side and 1 um above and below
+clear of the macros and the keep-out (each with 1 um added), and of the 5 um
+in front of every macro's pin edge. These strips are the pin-access and hold
+buffer room of the weight-store fetch channel, the feature-row channels and
+the decoded-weight buffers, so the broadcast and fetch wiring starts in free
+core. A grid point that is not clear moves to the nearest clear point within
+10 um, or is dropped when it lies in a macro or the keep-out. Where control
+logic is placed the grid is denser: the point between four grid points gets a
+site when its 20 um square holds 25 or more named cells of the control units.
+Every control unit gets a site inside its placed region (the box of the middle
+90% of its named cells in x and in y), and any cell still more than 20 um
+from a site gets one of its own. The 5 um left to the target of 25 um covers
+the spread of a cluster over its fill runs.
+
+The plan (``make spares-plan`` on release 1.1's database) gives:
+
+=================================  =====================================
+Item                               Figure
+=================================  =====================================
+sites on the grid                  42, and 31 moved clear of a macro edge
+grid points dropped                23
+sites for control logic            20
+sites for unit regions             2 (``u_ring``, ``u_mbist``)
+sites for uncovered cells          10, at the die's edges
+clusters                           105
+cells added                        1,365 (162.3 um2)
+farthest logic cell from a site    19.9 um
+utilization                        53.8% before, 54.2% after
+=================================  =====================================
+
+Utilization is taken as in the floorplan check (standard cells, taps and
+macros over the core less the keep-out), whose bound is the 54% target plus
+one point. A cluster's cells go, widest first, into the fill runs nearest its
+site, within 10 um along the rows and 3 um across them, abutted and centred
+on the site where a run allows. Only those runs lose their fill, and the gaps
+left over are filled again. No start cell moves, and only the 105 tie nets
+are routed. The router also takes up nets beside them: ECO 1 took up 31 beside
+the 21 that it changed, about 1.5 each, and a tie net has 23 pins against
+three or four. Sign-off's goals are therefore set from the plan before the
+first run, at 1,365 cells added, no cell moved and 420 nets rerouted (the 105
+tie nets and three neighbours each).
+
+A metal-only change may use the signal layers M1 to M7 and the vias V1 to V6.
+Every cell and its place, taps and fill, V7, M8, V8 and M9 and the supply
+grid stay as they are. A spare input leaves its tie by cutting its branch of
+the tie net and wiring the pin to the fix's net, while the inputs that the fix
+does not use stay tied. A spare flop gets its clock the same way, from the
+leaf net of the nearest register. The extra clock pin (about 0.5 fF) moves
+that leaf's arrival by a picosecond or two, which the fix's own sign-off
+must show.
+
 RTL freeze
 ----------
 

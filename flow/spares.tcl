@@ -333,7 +333,7 @@ foreach {kind master count} $::spare_cells {
     }
 }
 lappend cluster_masters [list tie $::spare_tie 0 [[$db findMaster $::spare_tie] getWidth]]
-set cluster_masters [lsort -integer -decreasing -stable -index 3 $cluster_masters]
+set cluster_masters [lsort -integer -decreasing -index 3 $cluster_masters]
 
 set new_cells {}
 set tie_nets {}

@@ -129,6 +129,7 @@ lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
 
 set macros {}
 set cell_area 0.0
+set spare_area 0.0
 set tap_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -141,6 +142,9 @@ foreach inst [$block getInsts] {
         set tap_area [expr {$tap_area + $area}]
     } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
+        if {[regexp {^spare_[0-9]+_} [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+        }
     }
 }
 
@@ -180,8 +184,9 @@ set problems {}
 if {$specified > $target + 1.0} {
     lappend problems [format "%.1f%% over the core less the keep-out, above the %.0f%% target" $specified $target]
 }
-report utilization $problems [format "%.1f%% over the core less the keep-out, %.1f%% over the core (cells %.0f, taps %.0f, macros %.0f um2)" \
-    $specified $signoff $cell_area $tap_area $macro_area]
+set spares [expr {$spare_area > 0 ? [format " of which spares %.1f" $spare_area] : ""}]
+report utilization $problems [format "%.1f%% over the core less the keep-out, %.1f%% over the core (cells %.0f%s, taps %.0f, macros %.0f um2)" \
+    $specified $signoff $cell_area $spares $tap_area $macro_area]
 
 # Keep-out: blockages in place, and nothing inside
 set problems {}
@@ -563,11 +568,31 @@ if {[info exists ::env(CHECK_SCAN)] && !$::env(CHECK_SCAN)} {
         return $source
     }
 
+    # Spare flops have no scan pins and stay out of the chains, with their
+    # data and clock held by a tie-low cell until a metal fix uses them.
+    proc tied_low {iterm} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set drivers {}
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                lappend drivers [[[$other getInst] getMaster] getName]
+            }
+        }
+        expr {[llength $drivers] == 1 && [string match TIELO* [lindex $drivers 0]]}
+    }
+
     set all_scan {}
+    set spare_flops 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master]} {
             dict set all_scan [$inst getName] [clock_source [[$inst findITerm CLK] getNet]]
+        } elseif {[string match DFFHQNx1* $master] && [regexp {^spare_[0-9]+_dff_[0-9]+$} [$inst getName]] \
+            && [tied_low [$inst findITerm D]] && [tied_low [$inst findITerm CLK]]} {
+            incr spare_flops
         } elseif {[string match DFFHQN* $master]} {
             lappend problems "[$inst getName] is a plain $master, not a scan flop"
         }
@@ -662,7 +687,8 @@ if {[info exists ::env(CHECK_SCAN)] && !$::env(CHECK_SCAN)} {
             lappend problems "scan flop $name is in no chain"
         }
     }
-    report chains $problems "8 chains of [join $lengths {, }] flops"
+    set outside [expr {$spare_flops ? "; $spare_flops spare flops outside the chains: spare cells for metal-only changes, no scan pins, inputs tied" : ""}]
+    report chains $problems "8 chains of [join $lengths {, }] flops$outside"
 }
 
 if {$failed} {

@@ -6,6 +6,9 @@ import sys
 
 CHAINS = 8
 SCAN_FLOP = re.compile(r"^SDFH")
+PLAIN_FLOP = re.compile(r"^DFFHQN")
+SPARE_FLOP = re.compile(r"^spare_\d+_dff_\d+$")
+TIE_LOW = re.compile(r"^TIELO")
 PASS_CELL = re.compile(r"^(BUF|HB)")
 INVERT_CELL = re.compile(r"^(INV|CKINV)")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
@@ -60,6 +63,25 @@ class Netlist:
 
     def scan_flops(self):
         return [name for name, cell in self.cells.items() if SCAN_FLOP.match(cell)]
+
+    def tied_low(self, net):
+        drivers = self.drivers.get(net, [])
+        return len(drivers) == 1 and bool(TIE_LOW.match(self.cells.get(drivers[0][0], "")))
+
+    def plain_flops(self):
+        """Plain flops, split into spares (data and clock tied low) and others."""
+        spares = []
+        others = []
+        for name, cell in self.cells.items():
+            if not PLAIN_FLOP.match(cell):
+                continue
+            pins = self.pins[name]
+            tied = all(self.tied_low(pins.get(pin, "")) for pin in ("D", "CLK"))
+            if cell.startswith("DFFHQNx1") and SPARE_FLOP.match(name) and tied:
+                spares.append(name)
+            else:
+                others.append(name)
+        return spares, others
 
     def trace(self, net):
         """Follow a net back through buffers and inverters.
@@ -135,7 +157,13 @@ def trace_chains(args):
     off_chain = [flop for flop in netlist.scan_flops() if flop not in on_chain]
     for flop in off_chain[:10]:
         print(f"netlist: scan flop {flop} is on no chain")
-    problems += len(missing) + len(off_chain)
+    spares, plain = netlist.plain_flops()
+    for flop in plain[:10]:
+        print(f"netlist: {flop} is a plain {netlist.cells[flop]}, not a scan flop, and is on no chain")
+    if spares:
+        print(f"netlist: {len(spares)} spare flops outside the chains: spare cells for metal-only changes, "
+              "no scan pins, inputs tied")
+    problems += len(missing) + len(off_chain) + len(plain)
 
     plusargs = []
     for chain, flops in enumerate(chains):

@@ -245,26 +245,32 @@ keepout-detours:
 keepout-detours-test:
 	env DETOUR_LIBS='$(call handoff_libs,ss)' tests/flow/keepout_detours_fault.sh $(DETOUR_DB) $(FLOW_RESULTS)/6_final.spef
 
-# The whole sign-off of release 1.1: release 1.0.1's flow to GDS, ECO 1 on
-# its final database, the views, both configurations side by side, and the
-# project's own scripts on both databases.
+# The whole sign-off of release 1.2: release 1.0.1's flow to GDS, ECO 1 on
+# its final database, the spare cells on ECO 1's, the views, the three
+# configurations side by side, and the project's own scripts on each
+# database.
 ECO1_DB = $(ECO1_RESULTS)/6_final.odb
 # Sign-off compares the committed views with the hand-off's, so those are
 # built first, four sessions at a time.
-signoff: final views eco1 eco-synth
+signoff: final views eco1 eco-synth spares
 	$(MAKE) --no-print-directory -j 4 handoff-views
-	signoff run signoff/raiatea_npu.toml -j 7 > build/signoff_raiatea_npu.log 2>&1 & release=$$!; \
-	signoff run signoff/raiatea_npu_eco1.toml -j 7; \
+	signoff run signoff/raiatea_npu.toml -j 5 > build/signoff_raiatea_npu.log 2>&1 & base=$$!; \
+	signoff run signoff/raiatea_npu_eco1.toml -j 5 > build/signoff_raiatea_npu_eco1.log 2>&1 & eco1=$$!; \
+	signoff run signoff/raiatea_npu_spares.toml -j 5; \
 	status=$$?; \
-	wait $$release || status=1; \
-	cat build/signoff_raiatea_npu.log; \
+	wait $$base || status=1; \
+	wait $$eco1 || status=1; \
+	cat build/signoff_raiatea_npu.log build/signoff_raiatea_npu_eco1.log; \
 	$(MAKE) --no-print-directory reset-xcheck scan-shift scan-shift-timing check-vt check-floorplan clock-report \
 		SCAN_DB=$(FINAL_DB) SCAN_ORDER=$(abspath $(FLOW_RESULTS))/scan_chains_cts.txt \
 		VT_DB=$(FINAL_DB) LEGAL_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) --no-print-directory eco1-scripts || status=1; \
+	$(MAKE) --no-print-directory spares-scripts || status=1; \
 	exit $$status
 
 include flow/eco1.mk
 include flow/spares.mk
+include flow/spares_checks.mk
+include flow/spares_picture.mk
 include flow/virus.mk
 include flow/handoff.mk

@@ -101,6 +101,8 @@ if step eco-source make eco-source; then
 else
     not_run "eco-source failed" signoff-eco1
 fi
+# Release 1.2's RTL and testbench are ECO 1's, so its lock alone
+background signoff-spares-lock signoff run signoff/raiatea_npu_spares.toml --only lock --out build/ci/signoff-spares-lock
 background model-tests python3 -m unittest
 background reset-xcheck scripts/reset_xcheck.sh
 

@@ -32,12 +32,7 @@ max = 0
 figure = "nets_rerouted"
 max = 60
 
-# Abstract and timing models of every mode for the die top, committed in
-# views/ and built again by make handoff-views from this database
-[[rebuilt]]
-committed = "views/*.lef"
-built = "build/handoff/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/handoff/*.lib"
+# views/ holds release 1.2's abstract and models, built from the database
+# with spare cells, so the comparison of views moved to
+# signoff/raiatea_npu_spares.toml. Release 1.1's own views are built by
+# make handoff-views HANDOFF_RESULTS=build/flow/results/asap7/raiatea_npu/eco1.

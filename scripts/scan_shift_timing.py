@@ -67,7 +67,7 @@ def session(corner):
     if reason:
         return None, reason
     result = {"design": {}, "design_after": {}, "before": [], "after": [], "gates": [], "opened": [],
-              "registers": {}, "seconds": time.time() - start}
+              "registers": {}, "spares": None, "seconds": time.time() - start}
 
     def slack(word):
         return None if word == "none" else float(word)
@@ -80,6 +80,8 @@ def session(corner):
             result[words[1]].append(words[2])
         elif words[0] == "gate" and len(words) == 6:
             result["gates"].append(words[1:])
+        elif words[0] == "spares" and len(words) == 2:
+            result["spares"] = int(words[1])
         elif words[0] == "opened" and len(words) == 2:
             result["opened"].append(words[1])
         elif words[0] == "register" and len(words) == 6:
@@ -107,6 +109,13 @@ for corner in CORNERS:
     say(f"     scan_shift {corner}: as sign-off reads the mode, setup {result['design']['max']:.2f} ps, "
         f"hold {result['design']['min']:.2f} ps, {len(result['before'])} register clock pins without a clock "
         f"({result['seconds']:.0f} s)")
+    if result["spares"] is None:
+        say(f"FAIL scan_shift {corner}: no count of spare flops in the session's table", True)
+        summary.append((corner, None))
+        continue
+    if result["spares"]:
+        say(f"     scan_shift {corner}: {result['spares']} spare flops left out, their clock pins on a tie cell "
+            f"(spare cells for metal-only changes)")
     for name, master, ena, se, gclk in result["gates"]:
         if ena == "0" and se == "1":
             say(f"     scan_shift {corner}: {name} ({master}) ENA {ena} SE {se}, GCLK taken as {gclk}; "

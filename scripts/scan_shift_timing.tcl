@@ -40,11 +40,22 @@ proc value {pin} {
     sta::pin_sim_logic_value $pin
 }
 
+# Spare flops keep their clock pin on the cluster's tie cell until a metal
+# fix uses them, so they have no clock in any mode and are listed apart.
+proc tied_spare {pin} {
+    set inst [$pin instance]
+    if {![regexp {^spare_[0-9]+_dff_[0-9]+$} [get_full_name $inst]]} {
+        return 0
+    }
+    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    expr {[llength $drivers] == 1 && [string match TIELO* [get_property [[lindex $drivers 0] instance] ref_name]]}
+}
+
 # Register clock pins that no clock reaches
 proc unclocked {} {
     set names {}
     foreach pin [all_registers -clock_pins] {
-        if {![llength [get_property $pin clocks]]} {
+        if {![llength [get_property $pin clocks]] && ![tied_spare $pin]} {
             lappend names [get_full_name $pin]
         }
     }
@@ -66,6 +77,14 @@ proc worst {side args} {
 foreach side {max min} {
     puts $out [join [list design $side [format %.3f [worst_slack -$side]]] \t]
 }
+
+set spares 0
+foreach pin [all_registers -clock_pins] {
+    if {[tied_spare $pin]} {
+        incr spares
+    }
+}
+puts $out [join [list spares $spares] \t]
 
 set before [unclocked]
 foreach pin $before {

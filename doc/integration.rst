@@ -20,6 +20,27 @@ and the hand-off checks gave the same figures on its views. Figures without a ru
 of the design.
 
 
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's routed block with 105 clusters of spare cells
+(1,365 cells) placed in its fill, for later metal-only fixes. Ports, pins,
+outline, bump landings, clock tree and every cell of release 1.1 keep their
+places, as sign-off's ``frozen`` check showed in run spares, and the abstract
+came out equal to release 1.1's byte for byte. The timing models are rebuilt
+from the new database and moved by less than a picosecond. The figures below
+that name an earlier run are still within a picosecond of this release's
+(``runs/spares.rst``).
+
+A metal-only fix inside the block changes only M1 to M7 and the vias V1 to
+V6. V7, M8, V8, M9, the bump landings and the abstract stay as they are, so
+the die top can take such a fix with new models and a new GDS, and no change
+of its own as long as the models still meet its budgets. The spare cells are
+not part of any scan chain, and their flip-flops have no clock until a fix
+connects one.
+
+
 Release 1.1
 -----------
 

@@ -18,6 +18,43 @@ Release  Commit   Run        State
 =======  =======  =========  ===================================================
 
 
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's block with 105 clusters of spare cells, so that
+a later fix can be made in metal alone. Each cluster holds two inverters, two
+NAND2 and two NOR2 gates, an AOI21, an OAI21, an XOR2, a buffer and two
+flip-flops, every input held low by the cluster's own tie cell. The clusters
+stand on a 20 um grid over the standard-cell area, denser over the control
+logic, and every logic cell lies within 25 um of a whole cluster. The
+Raiatea-NPU specification ("Floorplan", "Spare cells") gives the contents,
+the placement, the size and how a metal-only change uses them. The function,
+the RTL, the testbench and the timing of release 1.1 stay as they are.
+
+The clusters are added to release 1.1's final database by a script
+(``make spares``), which takes fill out where a cluster goes, leaves every
+start cell in place and routes only the 105 tie nets. The release has its own
+sign-off configuration (``signoff/raiatea_npu_spares.toml``), whose
+``frozen`` table keeps the ports, pins, outline, clock tree, placement, logic,
+netlist and the layers from V7 up, with only the spare cells excepted. The
+views, the power-virus activity and the IR maps now come from this database.
+Release 1.1's and 1.0.1's configurations still run on their own databases.
+
+Run spares (``runs/spares.rst``) added 1,365 cells (162.3 um2, utilization
+54.2% over the core less the keep-out) and rerouted 343 nets, 238 of them
+neighbours that the router took up, against goals of 1,365 and 420 set from
+the plan before the run. ``signoff run signoff/raiatea_npu_spares.toml
+--record`` gave SIGNOFF PASS on it. Setup is +25.6 ps at SS and hold +5.37 ps
+at FF, both within 1 ps of release 1.1's, since the spare cells add no path
+and only the rerouted nets move the timing. ``make spares-reach`` found the
+farthest logic cell 22.87 um from a whole cluster, and a cluster inside the
+placed region of each of the five control units.
+
+For the die top, nothing changes but the timing models, which moved by less
+than a picosecond. The abstract is the same file as release 1.1's.
+
+
 Release 1.1
 -----------
 

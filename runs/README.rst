@@ -26,6 +26,7 @@ release-3       cfbac53     GDS, sign-off       +27.5     0           none      
 eco1-trial      25d60d0+    ECO, GDS            -492.1    n/r         n/r          0         n/r   cells +12 (mbist setup, SS)
 eco1            8d98d1a     ECO, GDS, sign-off  +25.5     0           none         0         0     cells 9,612, die 40,958
 release-4       e5b5564     ECO, GDS, sign-off  +25.5     0           none         0         0     cells 9,612, die 40,958
+spares          324818c     spares, sign-off    +25.6     0           none         0         0     cells 9,774, die 40,958
 ==============  ==========  ==================  ========  ==========  ===========  ========  ====  ===========================
 
 The bench, coverage and mutant results on the RTL are in ``bench.rst``.
@@ -67,8 +68,8 @@ The layout picture of runs closure-3, release-2 and closure-4, which have
 the same placement, is ``layout_units.png`` (``make layout-units``): the
 placed cells coloured by unit, the SRAMs and the
 keep-out outlined, and a tick for each pin on its edge. ``ir_vdd.png`` and
-``ir_vss.png`` are run eco1's drop maps (``make ir-maps``), which show the
-same drops as closure-4's, closure-3's and release-2's, red being the worst drop of either rail (13.2 mV), with each rail's landings and feed
+``ir_vss.png`` are run spares' drop maps (``make ir-maps``), which show the
+same drops as eco1's, closure-4's, closure-3's and release-2's, red being the worst drop of either rail (13.2 mV), with each rail's landings and feed
 points in black. ``layout_route.png`` is route-4's routed layout and
 ``layout_place.png`` the earlier floorplan of run place-lanes3, with the
 weight store turned.
@@ -95,3 +96,9 @@ commit e5b5564 with an empty build folder, which rebuilt release 1.0.1's
 database and applied ECO 1 (SIGNOFF PASS in both configurations), with
 ``signoff run --release`` on both; its databases equal eco1's byte for byte,
 and its figures are the ECO configuration's.
+
+Run spares (``spares.rst``) is release 1.2's spare-cell stage on eco1's
+database (``make spares``), with its whole sign-off run ``signoff run
+signoff/raiatea_npu_spares.toml --record`` (SIGNOFF PASS), whose figures
+``signoff.csv`` holds under ``raiatea_npu_spares``, and ``spares.png`` is its
+picture of the clusters over the placed units (``make spares-picture``).

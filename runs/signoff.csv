@@ -31,3 +31,19 @@ raiatea_npu_eco1,setup_slack_ns,0.025463
 raiatea_npu_eco1,synth_cells,74413
 raiatea_npu_eco1,timed_endpoints,51398
 raiatea_npu_eco1,wire_length_um,437340
+raiatea_npu_spares,bench_cycles,19639
+raiatea_npu_spares,bench_lane_rate_pct,97.76
+raiatea_npu_spares,bench_sparse_lane_rate_pct,92.25
+raiatea_npu_spares,cell_area_um2,9774.17
+raiatea_npu_spares,core_area_um2,40736.2
+raiatea_npu_spares,die_area_um2,40958.4
+raiatea_npu_spares,excepted_endpoints,274
+raiatea_npu_spares,exceptions,17
+raiatea_npu_spares,hold_slack_ns,0.005371
+raiatea_npu_spares,max_delays_ns,1.111
+raiatea_npu_spares,period_ns,1.111
+raiatea_npu_spares,power_mw,47.4859
+raiatea_npu_spares,setup_slack_ns,0.025573
+raiatea_npu_spares,synth_cells,74413
+raiatea_npu_spares,timed_endpoints,51398
+raiatea_npu_spares,wire_length_um,438011

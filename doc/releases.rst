@@ -270,5 +270,5 @@ OpenROAD the die top must place the TSV field in the opening by hand. No die
 top has been built with the new abstract.
 
 The models are exact for the specification's driver and 10 fF load, so a
-slower driver at the top must be timed flat or given margin. Only the
-functional mode has models.
+slower driver at the top must be timed flat or given margin. Since release
+1.1 each of the three modes has its models.

@@ -104,8 +104,9 @@ needed.
                          # 17 of them): model tests, reset check, flow to
                          # placement and its checks, scan shift, SLVT share,
                          # signoff --early, and signoff --only
-                         # lock,design,bench,coverage,mutants in both
-                         # configurations (the ECO's on the patched RTL)
+                         # lock,design,bench,coverage,mutants in release
+                         # 1.0.1's and ECO 1's configurations (the ECO's on
+                         # the patched RTL), and the lock of release 1.2's
     make place-detail    # synthesis, floorplan, placement (build/flow)
     make check-floorplan # the floorplan check on the placed database
     make final           # clock tree, routing, one ECO round, GDS (about 3 hours);

@@ -168,6 +168,22 @@ The own scripts on the new database (``make spares-scripts``) passed: scan
 shift through the 8 chains (1,416 cycles), SLVT 15.38%, the floorplan check,
 ``scan-shift-timing`` (after the change above) and the reach check.
 
+Hand-off
+--------
+
+``make handoff-views`` built the abstract and the 18 models (three modes,
+three corners, late and early) from this database, and ``make
+handoff-update`` copied them to ``views/``. The abstract is the same file as
+release 1.1's, and the models moved by a fraction of a picosecond (for
+example 269.29 to 269.40 ps in an arc of ``raiatea_npu_ss.lib``). ``make
+handoff-check`` passed, with model minus block -0.0 to +0.0 ps in all 36
+comparisons (3 modes, 3 corners, 4 arcs) and the abstract check passing.
+``make handoff-sdc-check`` passed in every mode and corner, with hand-off
+minus sign-off from -0.001 to +0.008 ps (scan_shift setup at TT). ``make
+virus-activity`` wrote the power-virus activity of the new netlist (23,413
+ns), and ``make handoff-power`` and ``make ir-maps`` drew the drop maps from
+this run's sign-off.
+
 Not checked
 -----------
 

@@ -10,6 +10,8 @@ the run that made it, and its figures are that run's.
 =======  =======  =========  ===================================================
 Release  Commit   Run        State
 =======  =======  =========  ===================================================
+1.2      c4bea2a  release-5  signed off, with ``aspect`` and
+                             ``scan_shift_bist_clock`` in ``signoff/pending``
 1.1      e5b5564  release-4  signed off, with ``aspect`` and
                              ``scan_shift_bist_clock`` in ``signoff/pending``
 1.0.1    cfbac53  release-3  signed off, with ``aspect`` and
@@ -21,6 +23,14 @@ Release  Commit   Run        State
 
 Release 1.2
 -----------
+
+Release 1.2 is commit c4bea2a, made by run release-5 from a clean clone with
+an empty build folder (``runs/release-5.rst``). ``make signoff`` gave SIGNOFF
+PASS in all three configurations and the project's scripts passed on the
+three databases, and ``signoff run --release`` gave SIGNOFF PASS on all
+three. Its databases equal the development runs' byte for byte. The clone
+built release 1.0.1's and ECO 1's stages at an earlier commit whose inputs to
+them are the same, and was then moved to c4bea2a, as the record says.
 
 Release 1.2 is release 1.1's block with 105 clusters of spare cells, so that
 a later fix can be made in metal alone. Each cluster holds two inverters, two

@@ -700,6 +700,13 @@ leaf net of the nearest register. The extra clock pin (about 0.5 fF) moves
 that leaf's arrival by a picosecond or two, which the fix's own sign-off
 must show.
 
+Release 1.2 (run release-5) met the plan. It added the 1,365 cells with no
+start cell moved, and the router took up 238 nets beside the 105 tie nets, so
+343 were rerouted. The utilization is 54.2%, and the farthest logic cell lies
+22.87 um from a whole cluster. Each control unit's region holds between 1
+(``u_ring``, ``u_mbist``) and 18 (``u_seq``) clusters. Timing moved by less
+than a picosecond (setup +25.6 ps at SS, hold +5.37 ps at FF).
+
 RTL freeze
 ----------
 

@@ -27,6 +27,7 @@ eco1-trial      25d60d0+    ECO, GDS            -492.1    n/r         n/r       
 eco1            8d98d1a     ECO, GDS, sign-off  +25.5     0           none         0         0     cells 9,612, die 40,958
 release-4       e5b5564     ECO, GDS, sign-off  +25.5     0           none         0         0     cells 9,612, die 40,958
 spares          324818c     spares, sign-off    +25.6     0           none         0         0     cells 9,774, die 40,958
+release-5       c4bea2a     spares, sign-off    +25.6     0           none         0         0     cells 9,774, die 40,958
 ==============  ==========  ==================  ========  ==========  ===========  ========  ====  ===========================
 
 The bench, coverage and mutant results on the RTL are in ``bench.rst``.
@@ -102,3 +103,8 @@ database (``make spares``), with its whole sign-off run ``signoff run
 signoff/raiatea_npu_spares.toml --record`` (SIGNOFF PASS), whose figures
 ``signoff.csv`` holds under ``raiatea_npu_spares``, and ``spares.png`` is its
 picture of the clusters over the placed units (``make spares-picture``).
+Run release-5 is release 1.2: ``make signoff`` on a clean clone with an
+empty build folder, which built release 1.0.1's and ECO 1's stages at commit
+86fff82 and then, moved to commit c4bea2a, added the spares and gave SIGNOFF
+PASS in all three configurations, with ``signoff run --release`` on all
+three; its databases equal the main build's byte for byte.

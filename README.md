@@ -25,34 +25,38 @@ integration notes are in `doc/integration.rst`, and the release notes are in
 ## Targets and measured results
 
 The figures below are the sign-off command's for release 1.2, from run
-spares: `make spares` on release 1.1's final database, then `signoff run
-signoff/raiatea_npu_spares.toml --record` in func, scan_shift and mbist at
-SS, TT and FF, SIGNOFF PASS (`runs/spares.rst`), which `runs/signoff.csv`
-holds. Release 1.1's figures are in `runs/release-4.rst` and release 1.0.1's
-in `runs/release-3.rst`, and earlier runs in `runs/`.
+release-5: `make signoff` on a clean clone with an empty build folder
+(release 1.0.1's and ECO 1's stages built first, then the clone moved to
+commit c4bea2a), which added the spare cells to ECO 1's database and ran
+`signoff run signoff/raiatea_npu_spares.toml` in func, scan_shift and mbist
+at SS, TT and FF, SIGNOFF PASS, with `signoff run --release` on the same
+build (`runs/release-5.rst`). They equal run spares' (`runs/spares.rst`),
+which `runs/signoff.csv` holds. Release 1.1's figures are in
+`runs/release-4.rst` and release 1.0.1's in `runs/release-3.rst`, and
+earlier runs in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz at SS, 5% OCV | setup met: +25.6 ps at SS in func and mbist, +0.93 ns at SS in scan_shift | spares |
-| Hold | met at every corner | +5.37 ps at FF, +13.3 ps at TT, +25.6 ps at SS, in every mode | spares |
-| Port-register skew | within 5% of the period (55.6 ps) | func and mbist, core_clk: 30.2 ps at SS, 30.6 ps at TT, 30.6 ps at FF | spares |
-| Clock slew | at most 60 ps at TT | 44.7 ps | spares |
-| Slew | at most 0.32 ns | 0 pins over; worst 0.274 ns at SS, 0.246 ns at TT, 0.255 ns at FF | spares |
+| Clock | 900 MHz at SS, 5% OCV | setup met: +25.6 ps at SS in func and mbist, +0.93 ns at SS in scan_shift | release-5 |
+| Hold | met at every corner | +5.37 ps at FF, +13.3 ps at TT, +25.6 ps at SS, in every mode | release-5 |
+| Port-register skew | within 5% of the period (55.6 ps) | func and mbist, core_clk: 30.2 ps at SS, 30.6 ps at TT, 30.6 ps at FF | release-5 |
+| Clock slew | at most 60 ps at TT | 44.7 ps | release-5 |
+| Slew | at most 0.32 ns | 0 pins over; worst 0.274 ns at SS, 0.246 ns at TT, 0.255 ns at FF | release-5 |
 | Power-virus lane rate | at least 95% | 97.76% (19,200 steps in 19,639 cycles) | bench, power_virus |
 | Sustained sparse network | fills at least 90% of the feature rows | 92.2% fill, lane rate 92.25% | bench, sparse_fill |
-| Size | about 50,000 cells, LANES 3 to 5 nearest | 64,531 logic cells (sign-off's `logic_cells`: the synthesized netlist without buffers and ties) and 74,413 cells in all (`synth_cells`), both of the ECO's synthesis at LANES = 3; 72,926 placed, with repair buffers, the clock tree and 1,365 spare cells | spares |
-| Power | power virus on the final netlist | 47.49 mW (SRAMs 23.54 mW) | spares |
-| Static IR drop | at most 3% at 1.25 x virus power | VDD 2.35%, VSS 2.16% (1.88% and 1.72% at virus power) | spares |
-| Outline | near 2:1 at 54% over the core less the keep-out | **1.46:1** (244.674 x 167.40 um die, frozen); 54.2% over the core less the keep-out with the spares, 50.1% over the core | spares |
-| Keep-out | no cell, wire, via or strap | empty, blocked on M1 to M9 | spares |
-| Pins | pixels and weights west, results east, ring south | 213 signal pins on their edges | spares |
-| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7 | spares |
-| Bumps | 50 um pitch, none over the keep-out | offset (27.5, 33.7) um, 14 bumps, one position left out | spares |
-| SLVT share | at most 28% of cells | 15.4% | spares |
-| DRC, LVS, routing | clean | 0 markers beyond stock rules, LVS clean, 0 router violations | spares |
-| Spare cells | every logic cell within 25 um of a complete cluster, one in each control unit's region | 105 clusters of 13 cells; farthest logic cell 22.87 um from a whole cluster; 1 to 18 clusters inside each of the five control units' regions | spares |
-| Coverage, mutants | 90% of lines and branches | 99.93% lines, 99.48% branches, 90% of mutants killed | spares |
-| Sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF PASS (the outline's aspect and the BIST clock in scan_shift listed in `signoff/pending`) | spares |
+| Size | about 50,000 cells, LANES 3 to 5 nearest | 64,531 logic cells (sign-off's `logic_cells`: the synthesized netlist without buffers and ties) and 74,413 cells in all (`synth_cells`), both of the ECO's synthesis at LANES = 3; 72,926 placed, with repair buffers, the clock tree and 1,365 spare cells | release-5 |
+| Power | power virus on the final netlist | 47.49 mW (SRAMs 23.54 mW) | release-5 |
+| Static IR drop | at most 3% at 1.25 x virus power | VDD 2.35%, VSS 2.16% (1.88% and 1.72% at virus power) | release-5 |
+| Outline | near 2:1 at 54% over the core less the keep-out | **1.46:1** (244.674 x 167.40 um die, frozen); 54.2% over the core less the keep-out with the spares, 50.1% over the core | release-5 |
+| Keep-out | no cell, wire, via or strap | empty, blocked on M1 to M9 | release-5 |
+| Pins | pixels and weights west, results east, ring south | 213 signal pins on their edges | release-5 |
+| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7 | release-5 |
+| Bumps | 50 um pitch, none over the keep-out | offset (27.5, 33.7) um, 14 bumps, one position left out | release-5 |
+| SLVT share | at most 28% of cells | 15.4% | release-5 |
+| DRC, LVS, routing | clean | 0 markers beyond stock rules, LVS clean, 0 router violations | release-5 |
+| Spare cells | every logic cell within 25 um of a complete cluster, one in each control unit's region | 105 clusters of 13 cells; farthest logic cell 22.87 um from a whole cluster; 1 to 18 clusters inside each of the five control units' regions | release-5 |
+| Coverage, mutants | 90% of lines and branches | 99.93% lines, 99.48% branches, 90% of mutants killed | release-5 |
+| Sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF PASS (the outline's aspect and the BIST clock in scan_shift listed in `signoff/pending`) | release-5 |
 
 The bench figures come from `signoff run signoff/raiatea_npu_spares.toml` on ECO 1's patched RTL. The IR
 figure at 1.25 x virus power is the measured drop scaled by 1.25 (`make
@@ -61,13 +65,17 @@ ir-maps`). Figures that rest on the SRAMs' typical-only views are estimates
 
 ## Status
 
-Release 1.2 is release 1.1's block with 105 clusters of spare cells (1,365
-cells), so that a later fix can be made in metal alone. The clusters are
-added to release 1.1's final database by a script (`make spares`) that moves
-no start cell and routes only their tie nets. Run spares gave SIGNOFF PASS
-in its own configuration (`signoff/raiatea_npu_spares.toml`), whose `frozen`
-table excepts only the spare cells, and the project's own scripts passed on
-its database. The function, RTL and testbench are release 1.1's.
+Release 1.2 is commit c4bea2a, made by run release-5 (`runs/release-5.rst`).
+It is release 1.1's block with 105 clusters of spare cells (1,365 cells), so
+that a later fix can be made in metal alone. The clusters are added to
+release 1.1's final database by a script (`make spares`) that moves no start
+cell and routes only their tie nets. `make signoff` gave SIGNOFF PASS in all
+three configurations, release 1.2's (`signoff/raiatea_npu_spares.toml`, whose
+`frozen` table excepts only the spare cells), release 1.1's and release
+1.0.1's, each on its own database, and the project's own scripts passed on
+the three databases. `signoff run --release` gave SIGNOFF PASS on all three,
+and `make handoff-check` and `make handoff-sdc-check` passed on the views.
+The function, RTL and testbench are release 1.1's.
 
 Release 1.1 is commit e5b5564, made by run release-4 from a clean checkout
 with an empty build folder (`runs/release-4.rst`). It is release 1.0.1's
@@ -81,8 +89,8 @@ weight-store banks must stand upright (row `aspect` in `signoff/pending`,
 design review R1). In scan_shift the command's timer leaves the 28 BIST
 registers behind `u_mbist_gate` without a clock (row `scan_shift_bist_clock`,
 a fault of the timer), and `make scan-shift-timing` stands in with hold
-+17.19 ps at FF on run spares. Neither row stopped or excused anything in
-run spares.
++17.19 ps at FF on release-5. Neither row stopped or excused anything in
+release-5's runs.
 
 What each release changes, the hand-off views and the other open items are
 in `doc/releases.rst`.

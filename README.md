@@ -107,9 +107,9 @@ needed.
 
 ## Use
 
-    make ci              # the test command (19 minutes for commit e990aae with
-                         # a release build beside it; the flow's placement is
-                         # 17 of them): model tests, reset check, flow to
+    make ci              # the test command (20 minutes for commit d740fbc on a
+                         # quiet machine; the flow's placement is 16 of them):
+                         # model tests, reset check, flow to
                          # placement and its checks, scan shift, SLVT share,
                          # signoff --early, and signoff --only
                          # lock,design,bench,coverage,mutants in release

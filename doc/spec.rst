@@ -784,22 +784,29 @@ must pass against ECO 2's synthesized RTL and fail against ECO 1's, which it
 does on exactly the nine registers that the change alters.
 
 The detailed router takes up nets beside the ones it routes, the clock trunk
-among them, and neither a FIXED wire type nor ``dont_touch`` stops it. The
-changed nets are therefore routed in a scratch session
-(``flow/eco2_route.py``) that reads the edited design from DEF and turns
-every other routed signal net into a special net whose shapes are special
-wires, so the router sees them as obstacles only. Their wires are then copied
-into the edited database opcode by opcode (``flow/eco2_wires.py``), which
-checks that every copied net has the same shapes as in the scratch session,
-and the flow's last stage writes the GDS and the extracted parasitics. ECO 2
-needs no spare flop, so the clock tree and the chains are untouched.
+among them, unless a net is fixed: it never rips up, and never writes back, a
+regular net whose wire is FIXED. The changed nets are therefore routed in a
+scratch session (``flow/eco2_route.py``) that reads the edited design from
+DEF with every other routed signal net's wire marked FIXED, so that the
+router checks every rule, corner spacing too, against the held wires, and
+routes only the changed nets. A whole-block session took 30 GB and 24
+minutes, so the scratch design is first cut down to the changed nets' cells
+and a 10 um margin: cells, wires and special boxes wholly outside it are
+taken out of the scratch copy only. The session fails if a held wire changed,
+if a changed net is left unrouted or if the router leaves a marker. The
+changed nets' wires are then copied into the edited database opcode by
+opcode (``flow/eco2_wires.py``), which checks that every copied net has the
+same shapes as in the scratch session. A fresh session then checks the
+result with every net regular over the changed nets' region and fails on any
+conflict of a changed net, and the flow's last stage writes the GDS and the
+extracted parasitics. ECO 2 needs no spare flop, so the clock tree and the
+chains are untouched.
 
-The router checks no corner of a fixed shape, so the held special wires hide
-corner-spacing conflicts (20 nm on M2 and M3) with the new wires. The stage
-checks the result in a fresh session with every net regular and reports
-them: run eco2-2 kept every cell and rerouted only the 41 nets, no clock net
-among them, with timing met, but left 10 such conflicts, so ECO 2's
-database is not yet signed off (``runs/eco2.rst``).
+An earlier method held the other nets as special wires. The router checks no
+corner of a special wire, and runs eco2-1 and eco2-2 left 10 corner-spacing
+conflicts (20 nm on M2 and M3) that sign-off's routing check found; the
+fresh-session check reports nine of them on that result. Figures of the
+method in use are in ``runs/eco2.rst``.
 
 RTL freeze
 ----------

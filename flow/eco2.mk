@@ -65,10 +65,11 @@ ECO2_STEPS = $(ECO2_START) && \
 	$(MAKE) --no-print-directory eco2-equiv && \
 	$(ECO2_ORFS) run RUN_SCRIPT=$(abspath flow/eco2_route.py) RUN_LOG_NAME_STEM=6_eco2_route && \
 	grep -q "ECO2 ROUTE DONE" $(ECO2_LOGS)/6_eco2_route.log && \
-	$(ECO2_ORFS) run RUN_SCRIPT=$(abspath flow/eco2_route.py) RUN_LOG_NAME_STEM=6_eco2_check ECO2_ROUTE_STEP=check && \
-	grep "ECO2 ROUTE CHECK" $(ECO2_LOGS)/6_eco2_check.log && \
 	$(ECO2_ORFS) run RUN_SCRIPT=$(abspath flow/eco2_wires.py) RUN_LOG_NAME_STEM=6_eco2_wires && \
 	grep -q "ECO2 WIRES DONE" $(ECO2_LOGS)/6_eco2_wires.log && \
+	$(ECO2_ORFS) run RUN_SCRIPT=$(abspath flow/eco2_route.py) RUN_LOG_NAME_STEM=6_eco2_check ECO2_ROUTE_STEP=check && \
+	grep "ECO2 ROUTE CHECK" $(ECO2_LOGS)/6_eco2_check.log && \
+	grep -q "ECO2 ROUTE CHECK PASS" $(ECO2_LOGS)/6_eco2_check.log && \
 	$(ECO2_ORFS) do-finish do-gds
 
 eco2: spares eco2-synth eco-synth

@@ -45,3 +45,13 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 41
+
+# Abstract and timing models of every mode for the die top, committed in
+# views/ and built again by make handoff-views from this database
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"

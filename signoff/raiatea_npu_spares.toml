@@ -34,12 +34,5 @@ max = 0
 figure = "nets_rerouted"
 max = 420
 
-# Abstract and timing models of every mode for the die top, committed in
-# views/ and built again by make handoff-views from this database
-[[rebuilt]]
-committed = "views/*.lef"
-built = "build/handoff/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/handoff/*.lib"
+# The views for the die top come from ECO 2's database from release 1.3, so
+# the [[rebuilt]] check moved to signoff/raiatea_npu_eco2.toml.

@@ -31,6 +31,22 @@ raiatea_npu_eco1,setup_slack_ns,0.025463
 raiatea_npu_eco1,synth_cells,74413
 raiatea_npu_eco1,timed_endpoints,51398
 raiatea_npu_eco1,wire_length_um,437340
+raiatea_npu_eco2,bench_cycles,19639
+raiatea_npu_eco2,bench_lane_rate_pct,97.76
+raiatea_npu_eco2,bench_sparse_lane_rate_pct,92.25
+raiatea_npu_eco2,cell_area_um2,9774.17
+raiatea_npu_eco2,core_area_um2,40736.2
+raiatea_npu_eco2,die_area_um2,40958.4
+raiatea_npu_eco2,excepted_endpoints,274
+raiatea_npu_eco2,exceptions,17
+raiatea_npu_eco2,hold_slack_ns,0.005371
+raiatea_npu_eco2,max_delays_ns,1.111
+raiatea_npu_eco2,period_ns,1.111
+raiatea_npu_eco2,power_mw,47.4864
+raiatea_npu_eco2,setup_slack_ns,0.025572
+raiatea_npu_eco2,synth_cells,74468
+raiatea_npu_eco2,timed_endpoints,51398
+raiatea_npu_eco2,wire_length_um,438296
 raiatea_npu_spares,bench_cycles,19639
 raiatea_npu_spares,bench_lane_rate_pct,97.76
 raiatea_npu_spares,bench_sparse_lane_rate_pct,92.25

@@ -21,14 +21,22 @@ of the design.
 
 
 
-Release 1.3 (in work)
----------------------
+Release 1.3
+-----------
 
-Nothing changes for the die top yet. ECO 2's metal-only change to the
-register ring (``CNT_CLR`` acts once, ``CONFIG[7:4]`` reads the metal
-revision) is not signed off, and the views in ``views/`` stay release
-1.2's. Once it is, it keeps every cell, pin and the clock tree as they are,
-so only the timing models can move.
+Release 1.3 changes the register ring in metal alone (ECO 2: ``CNT_CLR``
+acts once, ``WDROP`` clears with the clear write, ``CONFIG[7:4]`` reads the
+metal revision 1, so ``CONFIG`` reads 0x13). Ports, pins, outline, bump
+landings, the clock tree, the scan chains and every cell of release 1.2 keep
+their places, and V7, M8, V8 and M9 are unchanged, as sign-off's ``frozen``
+check showed in run release-6. The abstract in ``views/`` is equal to release
+1.2's byte for byte. The timing models are rebuilt from ECO 2's database and
+moved by at most 0.22 ps (``ring_out_data[2]``'s clock-to-output at SS in
+mbist); ``make handoff-check`` and ``make handoff-sdc-check`` passed on
+them. So the die top takes a new GDS, netlist and models, and needs no change
+of its own. A host that reads ``CONFIG`` sees 0x13 from this release on, and
+one write of ``CNT_CLR`` now clears the counters (the old two writes still
+work).
 
 Release 1.2
 -----------

@@ -10,8 +10,8 @@ the run that made it, and its figures are that run's.
 =======  =======  =========  ===================================================
 Release  Commit   Run        State
 =======  =======  =========  ===================================================
-1.3      none     none       in work (ECO 2): not built, its database not
-                             signed off (``runs/eco2.rst``)
+1.3      b2b9f4b  release-6  signed off, with ``aspect`` and
+                             ``scan_shift_bist_clock`` in ``signoff/pending``
 1.2      c4bea2a  release-5  signed off, with ``aspect`` and
                              ``scan_shift_bist_clock`` in ``signoff/pending``
 1.1      e5b5564  release-4  signed off, with ``aspect`` and
@@ -23,27 +23,49 @@ Release  Commit   Run        State
 
 
 
-Release 1.3 (in work)
----------------------
+Release 1.3
+-----------
 
-Release 1.3 is to be ECO 2, made in metal alone on release 1.2's spare
-cells. The interface held ``ECC_CNT``, ``FRAMES``, ``ECC_DED``,
-``FRAME_ERR`` and ``WDROP`` at 0 while ``CTRL.CNT_CLR`` was 1, and the host
-clears them by writing ``CNT_CLR`` to 1 and then to 0, with at least eight
-``ring_clk`` cycles between the writes plus both crossings. A weight-store
-double error or a ``pix_first`` inside a frame in that window (well over a
-hundred core cycles) was never reported, and frames and corrected errors in
-it were not counted. This was found by reading the interface ("Registers",
-``CTRL`` and ``STATUS``), not by a failing test. In ECO 2 a ``CTRL`` write
-with bit 3 set clears once and the bit reads 0, an event in the clear's
-cycle is kept, ``WDROP`` clears at the ring node with the clear write that
-the crossing takes, and ``CONFIG[7:4]`` reads 1.
+Release 1.3 is commit b2b9f4b, ECO 2, made in metal alone on release 1.2's
+spare cells and built by run release-6 from a clean clone with an empty
+build folder (``runs/release-6.rst``). ``make signoff`` ran at commit
+20f2a99 and gave SIGNOFF PASS in the three earlier configurations; in ECO 2's
+its one failure was ``record``, since ECO 2 had no recorded figures yet.
+``signoff run --record`` then gave SIGNOFF PASS, commit b2b9f4b adds its row
+and nothing else, and ``signoff run --release`` on the same build gave
+SIGNOFF PASS in all four configurations (two of them started at 20f2a99, as
+the record says).
 
-The RTL and testbench patches and the review rows E9 to E23 are in, and
-sign-off's function checks pass on ECO 2's RTL. The metal-only database of
-run eco2-2 is not signed off (corner-spacing conflicts after routing, see
-``runs/eco2.rst``), so nothing of release 1.3 has been handed off, and the
-die top keeps release 1.2's views.
+The interface held ``ECC_CNT``, ``FRAMES``, ``ECC_DED``, ``FRAME_ERR`` and
+``WDROP`` at 0 while ``CTRL.CNT_CLR`` was 1, and the host clears them by
+writing ``CNT_CLR`` to 1 and then to 0, with at
+least eight ``ring_clk`` cycles between the writes plus both crossings. A
+weight-store double error or a ``pix_first`` inside a frame in that window
+(well over a hundred core cycles) was never reported, and frames and
+corrected errors in it were not counted. This was found by reading the
+interface ("Registers", ``CTRL`` and ``STATUS``), not by a failing test.
+
+In ECO 2 a ``CTRL`` write with bit 3 set clears the four counters and sticky
+bits once, in the core cycle after the write arrives, and the bit reads 0.
+An event in the clear's cycle is kept, and no event is lost in any other
+cycle; the old two-write sequence still clears once. ``WDROP`` clears at the
+ring node with the clear write that the crossing takes, and a dropped clear
+write sets ``WDROP`` and clears nothing. ``CONFIG[7:4]`` reads 1, the metal
+revision (0 in every earlier release), so ``CONFIG`` reads 0x13; ``ID``
+stays 0x52. The interface ("Registers", "Reads and writes across the
+clocks", "Request collisions") gives the outcome wherever two requests meet.
+
+The change uses 19 spare cells of clusters 001, 009 and 010 and no spare
+flop. No cell was added, removed, resized or moved, no fill was touched, and
+only the 41 nets whose pins changed were routed, none of them a clock net,
+as sign-off's ``frozen`` check (11 of 11, ``base_layers`` and ``clock_tree``
+unchanged) and its goals (41 of at most 41 nets rerouted) showed. Setup (+25.6 ps
+at SS), hold (+5.37 ps at FF), power and IR drop are release 1.2's; setup at
+TT is 0.9 ps less. The ports, pins, abstract, clock tree
+and scan chains are release 1.2's; the timing models moved by at most
+0.22 ps. After ECO 2, 560 logic cells lie beyond 25 um of a complete spare
+cluster and ``u_ring``'s region holds none, since the change took cells of
+its only cluster.
 
 Release 1.2
 -----------

@@ -30,6 +30,8 @@ spares          324818c     spares, sign-off    +25.6     0           none      
 release-5       c4bea2a     spares, sign-off    +25.6     0           none         0         0     cells 9,774, die 40,958
 eco2-1          58bf971     ECO 2, GDS          met       0           none         0         10    slew 8 pins over (0.487 ns)
 eco2-2          ffe97f3     ECO 2, GDS          +27.4     0           none         0         10+1  cells 9,774, die 40,958
+eco2-3          20f2a99     ECO 2, GDS          n/r       n/r         n/r          0         0     cells 9,774, die 40,958
+release-6       20f2a99     ECO 2, sign-off     +25.6     0           none         0         0     cells 9,774, die 40,958
 ==============  ==========  ==================  ========  ==========  ===========  ========  ====  ===========================
 
 The bench, coverage and mutant results on the RTL are in ``bench.rst``.
@@ -115,5 +117,12 @@ Runs eco2-1 and eco2-2 (``eco2.rst``) are ECO 2's metal-only stage on
 release 1.2's database (``make eco2``) with sign-off's physical checks
 (``--only``, no bench). Their DRC column gives the routing check's
 corner-spacing conflicts and, for eco2-2, the deck's one M3.S.6 marker.
-Neither is signed off. ``eco2.png`` is the changed area (``make
-eco2-picture``).
+Neither is signed off. Run eco2-3 holds the other nets as regular nets with
+FIXED wires; on the development build sign-off's ``routing`` and ``drc``
+checks passed on it (``--only``), and its timing was read only in run
+release-6, which built the same database byte for byte. ``eco2.png`` is run
+eco2-3's changed area (``make eco2-picture``). Run release-6 is release 1.3:
+``make signoff`` on a clean clone with an empty build folder, which built
+release 1.0.1's, ECO 1's and the spare stages at commit 9eb9a99, and then,
+moved to commit 20f2a99, applied ECO 2 and ran all four configurations
+(``release-6.rst``).

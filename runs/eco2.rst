@@ -1,13 +1,15 @@
-Runs eco2-1 and eco2-2: ECO 2 in metal on release 1.2's database
-================================================================
+Runs eco2-1 to eco2-3: ECO 2 in metal on release 1.2's database
+===============================================================
 
 ECO 2 makes ``CNT_CLR`` act once, clears ``WDROP`` at the ring node with
 the clear write, and shows the metal revision in ``CONFIG[7:4]`` (see the
 specification, "Register ring", and the interface, "Registers"). The stage
 (``make eco2``, ``flow/eco2.tcl``) edits release 1.2's final database with
-spare cells only. Neither run is signed off: both leave corner-spacing
-conflicts between the rerouted nets and their held neighbours, which
-sign-off's routing check finds.
+spare cells only. Runs eco2-1 and eco2-2 held the other nets as special
+wires and left corner-spacing conflicts between the rerouted nets and their
+held neighbours, which sign-off's routing check found. Run eco2-3 holds them
+as regular nets with FIXED wires, and its routing and deck checks pass; its
+whole sign-off is run release-6 (``release-6.rst``).
 
 Mapping
 -------
@@ -38,6 +40,8 @@ clock net. The tool's lines of run eco2-2::
     ECO2 EQUIV: edited database against ECO 2's netlist: pass; against ECO 1's netlist: fail (must fail)
     ECO2 ROUTE: 71845 nets held as special wires (1363932 shapes) in 6.5 s; 41 nets to route
     ECO2 WIRES: 41 nets copied, 678.1 um of wire
+
+The mapping, the edit and the equivalence lines are the same in run eco2-3.
 
 Against ECO 1's netlist the equivalence check fails on exactly the nine
 registers that the change alters: ``u_cdc.ctrl_q[3]``, ``ecc_count_q[0]``,
@@ -91,10 +95,66 @@ to mend them in the scratch session were tried on the development build and
 dropped: an obstruction at each conflict made the next round unroutable (7
 violations left after 62 iterations), and routing the neighbours in conflict
 again took up new conflicts of their own with other held wires (9, 4, 6, then
-14 in four rounds). The stage now routes once, reports the conflicts
-(``ECO2 ROUTE CHECK``) and leaves the judgement to sign-off.
+14 in four rounds). Run eco2-3 replaced the method.
 
-After the change the reach check (``make eco2-scripts``) finds the 19 cells
+Run eco2-3
+----------
+
+Commit 20f2a99. The router never rips up a regular net whose wire is FIXED,
+and never writes it back, so the scratch session now reads the edited DEF
+with every routed signal net's wire marked FIXED and routes the 41 changed
+nets in the regular view, where it checks corner spacing against the held
+wires too. A trial on the whole block (uncommitted, on the development
+build) routed them with 0 markers and no held wire changed, but took 30 GB
+and 24 minutes; it ran beside the release build, whose detailed routing the
+kernel's out-of-memory killer then stopped. The stage therefore cuts the
+scratch design to the changed nets' cells and a 10 um margin first. The
+tool's lines (``make eco2``, 14 threads, 14.5 minutes in all)::
+
+    ECO2 ROUTE: region (-2.602, -7.300) to (113.896, 57.520) um, margin 10.0 um
+    ECO2 ROUTE: 71845 nets held with FIXED wires; cropped 151920 cells, 56561 wires, 272 nets and 75488 special boxes in 5.8 s; 36811 cells and 15284 held nets left; 41 nets to route
+    ECO2 ROUTE: router's own markers 0
+    ECO2 ROUTE DONE: 41 nets routed, held nets unchanged
+    ECO2 WIRES: 41 nets copied, 667.6 um of wire
+    ECO2 ROUTE CHECK: 0 conflicts of the changed nets, 108 other markers in the region, with every net regular
+    ECO2 ROUTE CHECK PASS
+
+Detailed routing took 5 minutes 45 seconds at a peak of 11.8 GB. The check
+after the copy reads the merged database in a fresh session; on run eco2-2's
+database the same check reports nine conflicts of the changed nets and
+fails. The 108 other markers name no changed net: they lie among release
+1.2's own wires (the wording of that line was made plainer after this run).
+On the development build, sign-off's ``routing`` (6 of 6) and ``drc`` passed
+on this database (``--only routing,drc``), and ``frozen`` (11 of 11),
+``lvs``, ``crossings``, ``structure``, ``grid``, ``size`` and ``placement``
+passed in a run that was stopped for memory before its end. The whole
+sign-off is run release-6's, on the same database byte for byte; against run
+spares (release 1.2):
+
+=======================================  ===========================  ==============================
+Figure                                   Run spares                   Run eco2-3 (release-6)
+=======================================  ===========================  ==============================
+setup, func and mbist SS                 +25.573 ps                   +25.572 ps
+setup, func TT / FF                      +143.1 / +203.8 ps           +142.2 / +203.7 ps
+setup, scan_shift SS                     +931.76 ps                   +931.77 ps
+hold, every mode, FF / TT / SS           +5.37 / +13.34 / +25.59 ps   +5.37 / +13.34 / +25.59 ps
+port skew, core_clk, SS / TT / FF        30.2 / 30.6 / 30.6 ps        30.2 / 30.6 / 30.6 ps
+worst slew SS / TT / FF                  0.274 / 0.246 / 0.255 ns     0.274 / 0.246 / 0.255 ns
+wire                                     438,011 um                   438,296 um
+power, virus at TT                       47.486 mW                    47.486 mW
+IR drop, VDD / VSS                       1.88 / 1.72%                 1.88 / 1.72%
+cells added, removed, resized, moved     1,365 added                  0 (frozen 11 of 11)
+nets rerouted                            343                          41 (goal: at most 41)
+clock nets rerouted                      15                           0 (``clock_tree``: 0 changes)
+routing check conflicts                  0                            0
+deck markers beyond stock                0                            0
+=======================================  ===========================  ==============================
+
+No clock net is among the 41, and the route step fails if any held wire
+changed, so no clock net's wires moved; sign-off's ``clock_tree`` item
+found 0 changes.
+
+After the change (run eco2-2) the reach check (``make eco2-scripts``) finds the 19 cells
 used and only them, and lists what lost its cover: 560 logic cells beyond
 25 um of a complete cluster (farthest ``input291``, 41.74 um), and no
 complete cluster left inside ``u_ring``'s region, since cluster 009, its only
@@ -118,5 +178,6 @@ block. The tests bound the clear by the two ``ring_clk`` cycles that the
 specification gives, and the four survivors stay listed until a test can
 tell the cycles apart. The reset check passes on ECO 2's RTL.
 
-Not done: the bench, power and IR on the ECO 2 database, its views, and the
-own scripts other than the reach check. Release 1.3 has not been built.
+Run eco2-3's database was built again by run release-6 (release 1.3), byte
+for byte, and signed off there with the bench, power, IR and its views
+(``release-6.rst``), as were the own scripts.

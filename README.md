@@ -24,39 +24,39 @@ integration notes are in `doc/integration.rst`, and the release notes are in
 
 ## Targets and measured results
 
-The figures below are the sign-off command's for release 1.2, from run
-release-5: `make signoff` on a clean clone with an empty build folder
-(release 1.0.1's and ECO 1's stages built first, then the clone moved to
-commit c4bea2a), which added the spare cells to ECO 1's database and ran
-`signoff run signoff/raiatea_npu_spares.toml` in func, scan_shift and mbist
-at SS, TT and FF, SIGNOFF PASS, with `signoff run --release` on the same
-build (`runs/release-5.rst`). They equal run spares' (`runs/spares.rst`),
-which `runs/signoff.csv` holds. Release 1.1's figures are in
-`runs/release-4.rst` and release 1.0.1's in `runs/release-3.rst`, and
-earlier runs in `runs/`.
+The figures below are the sign-off command's for release 1.3, from run
+release-6: `make signoff` on a clean clone with an empty build folder
+(release 1.0.1's, ECO 1's and the spare stages built first, then the clone
+moved to commit 20f2a99), which applied ECO 2 to release 1.2's database and
+ran `signoff run signoff/raiatea_npu_eco2.toml` in func, scan_shift and mbist
+at SS, TT and FF, with `signoff run --record` and `--release` on the same
+build (`runs/release-6.rst`), whose figures `runs/signoff.csv` holds. Release
+1.2's figures are in `runs/release-5.rst`, release 1.1's in
+`runs/release-4.rst` and release 1.0.1's in `runs/release-3.rst`, and earlier
+runs in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz at SS, 5% OCV | setup met: +25.6 ps at SS in func and mbist, +0.93 ns at SS in scan_shift | release-5 |
-| Hold | met at every corner | +5.37 ps at FF, +13.3 ps at TT, +25.6 ps at SS, in every mode | release-5 |
-| Port-register skew | within 5% of the period (55.6 ps) | func and mbist, core_clk: 30.2 ps at SS, 30.6 ps at TT, 30.6 ps at FF | release-5 |
-| Clock slew | at most 60 ps at TT | 44.7 ps | release-5 |
-| Slew | at most 0.32 ns | 0 pins over; worst 0.274 ns at SS, 0.246 ns at TT, 0.255 ns at FF | release-5 |
+| Clock | 900 MHz at SS, 5% OCV | setup met: +25.6 ps at SS in func and mbist, +0.93 ns at SS in scan_shift | release-6 |
+| Hold | met at every corner | +5.37 ps at FF, +13.3 ps at TT, +25.6 ps at SS, in every mode | release-6 |
+| Port-register skew | within 5% of the period (55.6 ps) | func and mbist, core_clk: 30.2 ps at SS, 30.6 ps at TT, 30.6 ps at FF | release-6 |
+| Clock slew | at most 60 ps at TT | 44.7 ps | release-6 |
+| Slew | at most 0.32 ns | 0 pins over; worst 0.274 ns at SS, 0.246 ns at TT, 0.255 ns at FF | release-6 |
 | Power-virus lane rate | at least 95% | 97.76% (19,200 steps in 19,639 cycles) | bench, power_virus |
 | Sustained sparse network | fills at least 90% of the feature rows | 92.2% fill, lane rate 92.25% | bench, sparse_fill |
-| Size | about 50,000 cells, LANES 3 to 5 nearest | 64,531 logic cells (sign-off's `logic_cells`: the synthesized netlist without buffers and ties) and 74,413 cells in all (`synth_cells`), both of the ECO's synthesis at LANES = 3; 72,926 placed, with repair buffers, the clock tree and 1,365 spare cells | release-5 |
-| Power | power virus on the final netlist | 47.49 mW (SRAMs 23.54 mW) | release-5 |
-| Static IR drop | at most 3% at 1.25 x virus power | VDD 2.35%, VSS 2.16% (1.88% and 1.72% at virus power) | release-5 |
-| Outline | near 2:1 at 54% over the core less the keep-out | **1.46:1** (244.674 x 167.40 um die, frozen); 54.2% over the core less the keep-out with the spares, 50.1% over the core | release-5 |
-| Keep-out | no cell, wire, via or strap | empty, blocked on M1 to M9 | release-5 |
-| Pins | pixels and weights west, results east, ring south | 213 signal pins on their edges | release-5 |
-| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7 | release-5 |
-| Bumps | 50 um pitch, none over the keep-out | offset (27.5, 33.7) um, 14 bumps, one position left out | release-5 |
-| SLVT share | at most 28% of cells | 15.4% | release-5 |
-| DRC, LVS, routing | clean | 0 markers beyond stock rules, LVS clean, 0 router violations | release-5 |
-| Spare cells | every logic cell within 25 um of a complete cluster, one in each control unit's region | 105 clusters of 13 cells; farthest logic cell 22.87 um from a whole cluster (the reach check's distance, to the farthest cell of the nearest complete cluster); 1 to 18 clusters inside each of the five control units' regions | release-5 |
-| Coverage, mutants | 90% of lines and branches | 99.93% lines, 99.48% branches, 90% of mutants killed | release-5 |
-| Sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF PASS (the outline's aspect and the BIST clock in scan_shift listed in `signoff/pending`) | release-5 |
+| Size | about 50,000 cells, LANES 3 to 5 nearest | 64,636 logic cells (sign-off's `logic_cells`: the synthesized netlist without buffers and ties) and 74,468 cells in all (`synth_cells`), both of ECO 2's synthesis at LANES = 3; 72,926 placed, with repair buffers, the clock tree and 1,365 spare cells | release-6 |
+| Power | power virus on the final netlist | 47.49 mW (SRAMs 23.54 mW) | release-6 |
+| Static IR drop | at most 3% at 1.25 x virus power | VDD 2.35%, VSS 2.16% (1.88% and 1.72% at virus power) | release-6 |
+| Outline | near 2:1 at 54% over the core less the keep-out | **1.46:1** (244.674 x 167.40 um die, frozen); 54.2% over the core less the keep-out with the spares, 50.1% over the core | release-6 |
+| Keep-out | no cell, wire, via or strap | empty, blocked on M1 to M9 | release-6 |
+| Pins | pixels and weights west, results east, ring south | 213 signal pins on their edges | release-6 |
+| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7 | release-6 |
+| Bumps | 50 um pitch, none over the keep-out | offset (27.5, 33.7) um, 14 bumps, one position left out | release-6 |
+| SLVT share | at most 28% of cells | 15.4% | release-6 |
+| DRC, LVS, routing | clean | 0 markers beyond stock rules (the deck runs on 85 of the die's 425 windows, 15 of them in ECO 2's region), LVS clean, 0 router violations | release-6 |
+| Spare cells | every logic cell within 25 um of a complete cluster, one in each control unit's region | release 1.2: 105 clusters of 13 cells, farthest logic cell 22.87 um from a whole cluster (release-5). Release 1.3, after ECO 2 took 19 cells: 102 complete clusters, **560 logic cells beyond 25 um** (farthest 41.74 um, the reach check's distance to the farthest cell of the nearest complete cluster) and **no complete cluster inside `u_ring`'s region**; the reach check lists them | release-6 |
+| Coverage, mutants | 90% of lines and branches | 99.93% lines, 99.48% branches, 90% of mutants killed | release-6 |
+| Sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF PASS (the outline's aspect and the BIST clock in scan_shift listed in `signoff/pending`) | release-6 |
 
 The bench figures come from `signoff run signoff/raiatea_npu_spares.toml` on ECO 1's patched RTL. The IR
 figure at 1.25 x virus power is the measured drop scaled by 1.25 (`make
@@ -65,30 +65,31 @@ ir-maps`). Figures that rest on the SRAMs' typical-only views are estimates
 
 ## Status
 
+Release 1.3 is commit b2b9f4b, made by run release-6 (`runs/release-6.rst`)
+on a clean clone with an empty build folder. It is ECO 2: `CNT_CLR` acts
+once, `WDROP` clears at the ring node with the clear write and `CONFIG[7:4]`
+reads the metal revision, made in metal alone on release 1.2's spare cells
+(`make eco2`, `runs/eco2.rst`). It uses 19 spare cells, adds, removes,
+resizes or moves no cell, and routes only the 41 changed nets, no clock net
+among them. The other nets are held as regular nets with FIXED wires, which
+the router never rips up, in a scratch copy cut to the change's region.
+`make signoff` (at commit 20f2a99) gave SIGNOFF PASS in the three earlier
+configurations, and in ECO 2's every check passed but `record`, since ECO 2
+had no recorded figures yet. `signoff run signoff/raiatea_npu_eco2.toml
+--record` then gave SIGNOFF PASS, and b2b9f4b adds its row to
+`runs/signoff.csv`. `signoff run --release` on the same build gave SIGNOFF
+PASS in all four configurations. The project's own scripts passed on all
+four databases. The hand-off views, virus activity and IR maps come from
+ECO 2's database, and `make handoff-check` and `make handoff-sdc-check`
+passed on its views. ECO 2 used cells of cluster 009, the only complete
+cluster inside `u_ring`'s region, so after it 560 logic cells lie beyond
+25 um of a complete cluster, which the reach check lists.
+
 Release 1.2 is commit c4bea2a, made by run release-5 (`runs/release-5.rst`).
 It is release 1.1's block with 105 clusters of spare cells (1,365 cells), so
-that a later fix can be made in metal alone. The clusters are added to
-release 1.1's final database by a script (`make spares`) that moves no start
-cell and routes only their tie nets. `make signoff` gave SIGNOFF PASS in all
-three configurations, release 1.2's (`signoff/raiatea_npu_spares.toml`, whose
-`frozen` table excepts only the spare cells), release 1.1's and release
-1.0.1's, each on its own database, and the project's own scripts passed on
-the three databases. `signoff run --release` gave SIGNOFF PASS on all three,
-and `make handoff-check` and `make handoff-sdc-check` passed on the views.
-The function, RTL and testbench are release 1.1's.
-
-ECO 2 (release 1.3, in work) makes `CNT_CLR` act once, clears `WDROP` at
-the ring node with the clear write and shows the metal revision in
-`CONFIG[7:4]`, in metal alone on release 1.2's spare cells (`make eco2`,
-`runs/eco2.rst`). Its RTL patch, testbench patch and review rows E9 to E23
-are in; sign-off's lock, design, bench, coverage and mutants pass on its
-RTL, and CI runs them. Its database is **not signed off**: run eco2-2 kept
-every cell, moved none and rerouted only the 41 changed nets (no clock net),
-with timing and equivalence passing, but sign-off's routing check finds 10
-corner-spacing conflicts between rerouted nets and held neighbours and the
-deck one M3.S.6 marker. `make signoff` therefore fails in ECO 2's
-configuration. The hand-off views, virus activity and IR maps stay release
-1.2's. Release 1.3 has not been built.
+that a later fix can be made in metal alone. `make signoff` gave SIGNOFF PASS
+in release 1.2's, release 1.1's and release 1.0.1's configurations, and
+`signoff run --release` gave SIGNOFF PASS on all three.
 
 Release 1.1 is commit e5b5564, made by run release-4 from a clean checkout
 with an empty build folder (`runs/release-4.rst`). It is release 1.0.1's

@@ -77,7 +77,12 @@ layers, clock tree, V7, M8, V8, M9, each with 0 changes), ``goals`` (7 of
 7: 0 cells added, removed, resized or moved, 41 nets rerouted of at most 41),
 ``routing`` (6 of 6), ``drc`` (3 of 3) and ``lvs`` (7 of 7) passed. The
 deck ran on 85 of the die's 425 windows, as sign-off draws them, and 15 of
-those lie in ECO 2's region; the routing check reads the whole block.
+those lie in ECO 2's region; the routing check reads the whole block. One
+more draw on the development build's identical database (``signoff run
+signoff/raiatea_npu_eco2.toml --only drc --seed 2``) passed too, on 85 other
+windows, 18 of them in the region (counted from where each window's stock
+markers lie). The rest of the region's windows were not run through the
+deck.
 
 ``signoff run --release``, each with its own ``--out``, on the same build::
 

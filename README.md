@@ -121,7 +121,7 @@ needed.
 
 ## Use
 
-    make ci              # the test command (15 minutes for commit a3c1ec4 on a clean clone with
+    make ci              # the test command (17.5 minutes for commit 6e6b921 on a clean clone with
                          # an empty HOME, 19 steps passed): model tests, reset check on the frozen
                          # and on ECO 2's RTL, flow to placement and its checks,
                          # scan shift, SLVT share, signoff --early, signoff --only

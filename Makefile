@@ -246,35 +246,23 @@ keepout-detours:
 keepout-detours-test:
 	env DETOUR_LIBS='$(call handoff_libs,ss)' tests/flow/keepout_detours_fault.sh $(DETOUR_DB) $(FLOW_RESULTS)/6_final.spef
 
-# The whole sign-off of release 1.3: release 1.0.1's flow to GDS, ECO 1 on
-# its final database, the spare cells on ECO 1's, ECO 2 in metal on the
-# spares' database, the views, the four configurations, and the project's own
-# scripts on each database.
-ECO1_DB = $(ECO1_RESULTS)/6_final.odb
-
-# Sign-off compares the committed views with the hand-off's, so those are
-# built first, four sessions at a time. Three sign-off runs side by side take
-# about 36 GB, so the fourth follows them.
-signoff: final views eco1 eco-synth spares eco2-synth eco2
+# The whole sign-off of release 1.4: the flow on ECO 3's RTL to GDS, the spare
+# cells on its routed database, the views, the sign-off run and the project's
+# own scripts on the final database, side by side. Releases 1.0.1 to 1.3 were
+# built by the targets final, eco1, spares and eco2, which are no longer part
+# of it (their last build was at commit ec10f00, run release-6).
+signoff: eco3 views
 	$(MAKE) --no-print-directory -j 4 handoff-views
-	signoff run signoff/raiatea_npu_eco1.toml -j 5 > build/signoff_raiatea_npu_eco1.log 2>&1 & eco1=$$!; \
-	signoff run signoff/raiatea_npu_spares.toml -j 5 > build/signoff_raiatea_npu_spares.log 2>&1 & spares=$$!; \
-	signoff run signoff/raiatea_npu_eco2.toml -j 5; \
+	$(MAKE) --no-print-directory eco3-scripts > build/eco3_scripts.log 2>&1 & scripts=$$!; \
+	signoff run signoff/raiatea_npu_eco3.toml -j 8; \
 	status=$$?; \
-	wait $$eco1 || status=1; \
-	wait $$spares || status=1; \
-	signoff run signoff/raiatea_npu.toml -j 8 > build/signoff_raiatea_npu.log 2>&1 || status=1; \
-	cat build/signoff_raiatea_npu_eco1.log build/signoff_raiatea_npu_spares.log build/signoff_raiatea_npu.log; \
-	$(MAKE) --no-print-directory reset-xcheck scan-shift scan-shift-timing check-vt check-floorplan clock-report \
-		SCAN_DB=$(FINAL_DB) SCAN_ORDER=$(abspath $(FLOW_RESULTS))/scan_chains_cts.txt \
-		VT_DB=$(FINAL_DB) LEGAL_DB=$(FINAL_DB) || status=1; \
-	$(MAKE) --no-print-directory eco1-scripts || status=1; \
-	$(MAKE) --no-print-directory spares-scripts || status=1; \
-	$(MAKE) --no-print-directory eco2-scripts || status=1; \
+	wait $$scripts || status=1; \
+	cat build/eco3_scripts.log; \
 	exit $$status
 
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/eco3.mk
 include flow/spares.mk
 include flow/spares_checks.mk
 include flow/spares_picture.mk

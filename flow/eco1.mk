@@ -6,6 +6,7 @@ ECO1_RESULTS = $(FLOW_WORK)/results/asap7/raiatea_npu/eco1
 ECO1_LOGS = $(FLOW_WORK)/logs/asap7/raiatea_npu/eco1
 ECO1_SYNTH_WORK = $(ECO1_DIR)/flow
 ECO1_PATCHES = eco/rtl.patch eco/tb.patch
+ECO1_DB = $(ECO1_RESULTS)/6_final.odb
 
 # Patched copy of the frozen RTL and testbench
 .PHONY: eco-source eco-synth eco1

@@ -4,11 +4,12 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_CHECK_DIR ?= build/handoff_check
 HANDOFF_THREADS ?= 2
 
-# Sources: release 1.3 hands off ECO 2's database.
-# HANDOFF_RESULTS=$(SPARES_RESULTS) gives release 1.2's views,
+# Sources: release 1.4 hands off its database with spare cells.
+# HANDOFF_RESULTS=$(ECO2_RESULTS) gives release 1.3's views,
+# HANDOFF_RESULTS=$(SPARES_RESULTS) release 1.2's,
 # HANDOFF_RESULTS=$(ECO1_RESULTS) release 1.1's, and
 # HANDOFF_RESULTS=$(FLOW_RESULTS) release 1.0.1's.
-HANDOFF_RESULTS ?= $(ECO2_RESULTS)
+HANDOFF_RESULTS ?= $(ECO3_RESULTS)
 HANDOFF_DB ?= $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_SPEF ?= $(HANDOFF_RESULTS)/6_final.spef
 HANDOFF_NETLIST ?= $(HANDOFF_RESULTS)/6_final.v
@@ -135,7 +136,7 @@ $(HANDOFF_DIR)/raiatea_npu_%.sdc: constraints/raiatea_npu_%.sdc constraints/raia
 # Both come from other steps and are only copied here, with the pictures of
 # sign-off's node voltages.
 HANDOFF_ACTIVITY ?= build/virus/power_virus
-HANDOFF_IR ?= build/signoff/raiatea_npu_eco2/ir
+HANDOFF_IR ?= build/signoff/raiatea_npu_eco3/ir
 
 handoff-power:
 	@missing=""; \

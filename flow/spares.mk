@@ -1,14 +1,17 @@
-# Spare cells on release 1.1's routed database
+# Spare cells on a routed database: release 1.1's for release 1.2, or the one
+# named by SPARES_FROM with the stamp of the stage that made it
 
 SPARES_RESULTS = $(FLOW_WORK)/results/asap7/raiatea_npu/spares
 SPARES_LOGS = $(FLOW_WORK)/logs/asap7/raiatea_npu/spares
 SPARES_REPORTS = $(FLOW_WORK)/reports/asap7/raiatea_npu/spares
 SPARES_DB = $(SPARES_RESULTS)/6_final.odb
+SPARES_FROM ?= $(ECO1_RESULTS)
+SPARES_FROM_STAMP ?= eco1
 SPARES_INPUTS = flow/spares.tcl flow/spares_recipe.tcl
 SPARES_ORFS = $(ORFS) FLOW_VARIANT=spares NUM_CORES=$(ROUTE_CORES) NPU_SPARES_RECIPE=$(abspath flow/spares_recipe.tcl)
 SPARES_START = rm -rf $(SPARES_RESULTS) $(SPARES_LOGS) $(SPARES_REPORTS) && mkdir -p $(SPARES_RESULTS) && \
-	cp $(ECO1_RESULTS)/6_final.odb $(SPARES_RESULTS)/6_spares_start.odb && \
-	cp $(ECO1_RESULTS)/6_final.sdc $(SPARES_RESULTS)/6_spares_start.sdc
+	cp $(SPARES_FROM)/6_final.odb $(SPARES_RESULTS)/6_spares_start.odb && \
+	cp $(SPARES_FROM)/6_final.sdc $(SPARES_RESULTS)/6_spares_start.sdc
 
 # The plan alone: sites and figures, no edit
 .PHONY: spares spares-plan
@@ -23,8 +26,12 @@ SPARES_STEPS = $(SPARES_START) && \
 	$(SPARES_ORFS) do-finish do-gds
 
 spares: eco1
+	@$(MAKE) --no-print-directory spares-stage
+
+.PHONY: spares-stage
+spares-stage:
 	@mkdir -p $(FLOW_STAMPS)
-	@hash=$$( { cat $(FLOW_STAMPS)/eco1.sha; sha256sum $(SPARES_INPUTS); echo '$(ROUTE_CORES)'; } | sha256sum | cut -d ' ' -f 1 ) && \
+	@hash=$$( { cat $(FLOW_STAMPS)/$(SPARES_FROM_STAMP).sha; sha256sum $(SPARES_INPUTS); echo '$(ROUTE_CORES)'; } | sha256sum | cut -d ' ' -f 1 ) && \
 	if [ -f $(SPARES_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/spares.sha 2>/dev/null)" ]; then \
 		echo "spares: up to date"; \
 	else \

@@ -2,8 +2,8 @@
 
 .PHONY: virus-activity ir-maps pin-table
 
-# Release 1.3's netlist (ECO 2 on the spare cells)
-VIRUS_NETLIST ?= $(ECO2_RESULTS)/6_final.v
+# Release 1.4's netlist
+VIRUS_NETLIST ?= $(ECO3_RESULTS)/6_final.v
 
 virus-activity:
 	scripts/virus_activity.sh $(VIRUS_NETLIST)
@@ -11,12 +11,12 @@ virus-activity:
 # The drop is read from sign-off's last IR run. Both rails are drawn to one
 # colour scale. The supply is the typical corner's, at which sign-off runs
 # power and IR.
-IR_DIR ?= build/signoff/raiatea_npu_eco2/ir
+IR_DIR ?= build/signoff/raiatea_npu_eco3/ir
 IR_SUPPLY_V = 0.7
 IR_BUMP_OFFSET = $(shell sed -n 's/^export NPU_BUMP_OFFSET = //p' flow/floorplan.mk)
 
 IR_MAP_DIR ?= runs
-IR_DEF ?= $(ECO2_RESULTS)/6_final.def
+IR_DEF ?= $(ECO3_RESULTS)/6_final.def
 
 ir-maps:
 	@mkdir -p $(IR_MAP_DIR)

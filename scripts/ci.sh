@@ -82,39 +82,45 @@ not_run() {
     done
 }
 
-placed=build/flow/results/asap7/raiatea_npu/base/3_3_place_gp.odb
+# The flow runs on ECO 3's RTL, which release 1.4 is laid out from.
+eco3_flow=(FLOW_WORK=build/eco3/flow "NPU_RTL=$PWD/build/eco3/src/rtl/*.v")
+placed=build/eco3/flow/results/asap7/raiatea_npu/base/3_3_place_gp.odb
 placed_checks=(signoff-early check-placed-test flow-place-detail)
 legal_checks=(check-floorplan check-floorplan-test scan-shift scan-shift-test check-vt check-vt-test)
 
 # Function checks beside the flow
-# ECO 2's RTL and testbench are the function that ships from release 1.3, so
+# ECO 3's RTL and testbench are the function that ships from release 1.4, so
 # its configuration runs the bench with coverage and mutants on 5 of the
-# machine's 15 cores, beside the flow's fixed 8. The earlier configurations'
-# function checks would need more cores than are left and are run by make
-# signoff, so here they run their lock alone.
+# machine's 15 cores, beside the flow's fixed 8. The earlier configurations
+# are no longer built, and here they run their lock alone.
 step views make views
-if step eco2-source make eco2-source; then
-    background signoff-eco2 signoff run signoff/raiatea_npu_eco2.toml --only lock,design,bench,coverage,mutants \
-        -j 5 --out build/ci/signoff-eco2
-    background reset-xcheck-eco2 make reset-xcheck RESET_RTL=build/eco2/src/rtl RESET_OUT=build/ci/reset_xcheck_eco2
+if step eco3-source make eco3-source; then
+    background signoff-eco3 signoff run signoff/raiatea_npu_eco3.toml --only lock,design,bench,coverage,mutants \
+        -j 5 --out build/ci/signoff-eco3
+    background reset-xcheck-eco3 make reset-xcheck RESET_RTL=build/eco3/src/rtl RESET_OUT=build/ci/reset_xcheck_eco3
+    source_made=1
 else
-    not_run "eco2-source failed" signoff-eco2 reset-xcheck-eco2
+    not_run "eco3-source failed" signoff-eco3 reset-xcheck-eco3
+    source_made=0
 fi
 background signoff-lock signoff run signoff/raiatea_npu.toml --only lock --out build/ci/signoff-lock
 background signoff-eco1-lock signoff run signoff/raiatea_npu_eco1.toml --only lock --out build/ci/signoff-eco1-lock
 background signoff-spares-lock signoff run signoff/raiatea_npu_spares.toml --only lock --out build/ci/signoff-spares-lock
+background signoff-eco2-lock signoff run signoff/raiatea_npu_eco2.toml --only lock --out build/ci/signoff-eco2-lock
 background model-tests python3 -m unittest
 background reset-xcheck scripts/reset_xcheck.sh
 
 # Global placement and its checks
 # The checks on the global placement run while the detailed placement goes on.
-if step flow-place make place; then
-    background signoff-early signoff run signoff/raiatea_npu.toml --early "$placed" -j 2 --out build/ci/signoff-early
-    background check-placed-test make check-placed-test
+if [ $source_made -eq 0 ]; then
+    not_run "eco3-source failed" flow-place "${placed_checks[@]}" "${legal_checks[@]}"
+elif step flow-place make place "${eco3_flow[@]}"; then
+    background signoff-early signoff run signoff/raiatea_npu_eco3.toml --early "$placed" -j 2 --out build/ci/signoff-early
+    background check-placed-test make check-placed-test "${eco3_flow[@]}"
 
-    if step flow-place-detail make place-detail; then
+    if step flow-place-detail make place-detail "${eco3_flow[@]}"; then
         for name in "${legal_checks[@]}"; do
-            background "$name" make "$name"
+            background "$name" make "$name" "${eco3_flow[@]}"
         done
     else
         not_run "flow-place-detail failed" "${legal_checks[@]}"

@@ -46,12 +46,5 @@ max = 0
 figure = "nets_rerouted"
 max = 41
 
-# Abstract and timing models of every mode for the die top, committed in
-# views/ and built again by make handoff-views from this database
-[[rebuilt]]
-committed = "views/*.lef"
-built = "build/handoff/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/handoff/*.lib"
+# The views for the die top come from release 1.4's database, so the
+# [[rebuilt]] check moved to signoff/raiatea_npu_eco3.toml.

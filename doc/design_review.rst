@@ -306,8 +306,9 @@ run that covers the case. Cases whose run does not exist yet are marked
        never ends and ``BUSY`` stays 1 until a core reset.
      - The fetch arbiter goes on serving while a frame is in progress, so
        the frame drains on what the run left in the store and ``BUSY``
-       falls. Its results are meaningless and the image is loaded again. The
-       host clears ``RUN`` and waits for ``BUSY`` 0 before a run, as the
+       falls. Its results are meaningless and the image is loaded again.
+       Before a run the pixel source stops after a frame's last word, and
+       the host then clears ``RUN`` and waits for ``BUSY`` 0, as the
        interface states.
      - ``+test=eco_bist_busy`` (a run started during a frame, ``BUSY``
        falling, then a new load and a frame that matches the model)

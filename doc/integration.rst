@@ -507,8 +507,9 @@ The signed-off modes are ``func``, ``scan_shift`` and ``mbist``, set by the
 static pins ``test_mode``, ``scan_enable`` and ``mbist_mode`` as listed under
 "Test ports and modes" in the Raiatea-NPU interface. These pins reach the
 logic through buffers only. Sign-off holds them constant in each mode and
-times no path from them, so they must change only while the clocks are
-stopped.
+times no path from them, so ``test_mode`` and ``scan_enable`` must change only
+while the clocks are stopped. ``mbist_mode`` may change with the clocks
+running, under the rule given with the ports in the Raiatea-NPU interface.
 
 Scan
 ~~~~
@@ -544,15 +545,17 @@ Memory BIST
 
 The BIST runs March C- over all nine SRAMs at once, at speed on ``core_clk``,
 with the sequence listed under "Memory BIST" in the Raiatea-NPU interface.
-``mbist_mode`` is set and cleared only while ``core_rst_n`` is low, a rising
-``mbist_start`` starts the run, and ``mbist_done`` rises 20,483 cycles later
-(22.8 us at 1.111 ns) with ``mbist_fail`` valid beside it. ``mbist_start``
+``mbist_mode`` is set and cleared under the rule given with the ports in the
+interface. The run starts in the first core cycle in which the BIST sees
+``mbist_start`` high with ``mbist_mode`` high, after a rising ``mbist_start``
+or at the end of a core reset through which both were held high, and
+``mbist_done`` rises 20,483 cycles later (22.8 us at 1.111 ns) with
+``mbist_fail`` valid beside it. ``mbist_start``
 must fall before ``mbist_mode`` does, or both outputs stay frozen until the
 next core reset. The functional ports must be idle during the run.
 
-The run overwrites every SRAM, the weight store included. After the closing
-core reset the host must load the weight image again and set ``CTRL.RUN``
-before the next frame.
+The run overwrites every SRAM, the weight store included, so the host must
+load the weight image again and set ``CTRL.RUN`` before the next frame.
 
 
 Estimates

@@ -51,17 +51,17 @@ Port                 Dir  Width  Clock         Reset value  Description
 ``scan_enable``      in   1      static                     scan shift
 ``scan_in``          in   8      see `Scan`_                scan chain inputs
 ``scan_out``         out  8      see `Scan`_   0            scan chain outputs
-``mbist_mode``       in   1      static                     memory BIST owns the SRAMs
+``mbist_mode``       in   1      static                     memory BIST mode
 ``mbist_start``      in   1      ``core_clk``               starts a BIST run
 ``mbist_done``       out  1      ``core_clk``  0            BIST run finished
 ``mbist_fail``       out  1      ``core_clk``  0            BIST found a mismatch
 ===================  ===  =====  ============  ===========  ===================================
 
 Stream and ring inputs are ignored while their domain is in reset.
-``mbist_mode`` is changed while ``core_rst_n`` is low, or, from release 1.1,
-while the core is idle (``RUN`` 0, ``BUSY`` 0, no load in progress) and
-``mbist_start`` is low. Nothing that the core captures then depends on
-``mbist_mode``, and the BIST clock gate switches without a glitch.
+``mbist_mode`` may change at any time, with the clocks running, once
+``mbist_start`` has been low for two ``core_clk`` cycles. The SRAMs go to the
+BIST only while a run is in progress, so nothing that the core captures then
+depends on ``mbist_mode``, and the BIST clock gate switches without a glitch.
 
 
 Streams
@@ -93,9 +93,10 @@ example, with ``G = 2`` and ``C0 = 3`` the words of row 0 are (c0 g0), (c0 g1),
 Between frames the pixel port is idle. While it is idle, ``pix_ready`` is high
 and every word taken is dropped unless it carries ``pix_first`` at a time when
 the image is loaded, the block has read the image's descriptors, and
-``CTRL.RUN`` is set. That word starts the frame. The descriptors are read within
-100 ``core_clk`` cycles after the last image word is taken, and a frame offered
-before that may be dropped.
+``CTRL.RUN`` is set. That word starts the frame. ``pix_ready`` is low while
+the block reads the descriptors after a load, within 100 ``core_clk`` cycles
+after the last image word is taken. A frame offered before that read starts
+may be dropped.
 
 During a frame, ``pix_ready`` is high while a row may enter and the pixel queue
 has room. A row enters only when its slot is free (the Slot rule in the
@@ -118,22 +119,23 @@ written in order, and ``STATUS.LOADED`` is set once word ``N - 1`` has been
 written. Words taken before any ``wld_first``, or after the last word of an
 image, are dropped.
 
-``wld_ready`` is high whenever no frame is in progress. It falls at the edge
-after the one that takes a frame's first word, and rises again once the frame
-has finished.
+``wld_ready`` is high while ``RUN`` is clear and no frame is in progress. It
+falls at the edge after ``RUN`` is set in the core, and rises again once
+``RUN`` is clear and the frame in progress has finished.
 
 The block does not check the image. ``N`` must be 8 to 4096 as the
 specification says, and an image that breaks one of its rules gives undefined
-results. The image must be loaded with ``RUN`` clear. Because ``wld_ready``
-is still high at the two edges that start a frame, a load that begins with
-``RUN`` set can meet the start of a frame, and that frame's results are then
-undefined.
+results. The image must be loaded with ``RUN`` clear. With ``RUN`` set no
+load can start, so a load start can meet a frame start only at the first edge
+after ``RUN`` is set in the core, and that frame's results are then undefined.
 
 A weight-store word with a single-bit error is corrected when it is read, and
 each such read adds one to ``ECC_CNT``. A word with a double error is used as
-read and sets ``STATUS.ECC_DED``. The same stored word is read again for every
-output row and by every decoder, so one bad word can count many times. Reads
-at or beyond word ``N`` return 0 without an ECC event.
+read and sets ``STATUS.ECC_DED``. The store is read only by the descriptor
+read after a load and by the decoders during a frame. The same stored word is
+read again for every output row and by every decoder, so one bad word can
+count many times.
+Reads at or beyond word ``N`` return 0 without an ECC event.
 
 Results
 ~~~~~~~
@@ -158,7 +160,7 @@ Words  Row    Group  Channels, word
 and word 16 starts row 1.
 
 A frame is complete, ``FRAMES`` counts it and ``STATUS.BUSY`` falls, once its
-last result words are in the result buffer. Up to ``2 * LANES + 1`` result
+last result words are in the result buffer. Up to ``2 * LANES + 2`` result
 words may still be waiting at the result port at that time. ``res_ready`` may
 stay low as long as the receiver needs. The block then stalls and takes no more
 pixels, and no result is lost.
@@ -178,7 +180,8 @@ Byte    Contents
 2       write data, or the read value on the way back
 ======  =======================================================
 
-Every byte is passed on. A byte taken on ``ring_in`` at rising edge ``k`` is
+Every byte is passed on, except bytes taken in the quiet period after a ring
+reset, which are dropped. A byte taken on ``ring_in`` at rising edge ``k`` is
 driven on ``ring_out`` from edge ``k + 1`` to edge ``k + 2``, with
 ``ring_out_valid`` high. A packet with ``done`` set passes unchanged. A packet
 with ``done`` clear and ``hop`` other than 0 passes with ``hop`` less one. A
@@ -296,8 +299,11 @@ data byte arrives 15 or more ``ring_clk`` cycles after the write's data byte
 (two cycles to act in the core, at most one for the clear and 12 to reach the
 copy) returns the counters and sticky bits as cleared, with only the events
 since the clear. Two write packets to this node must start at least eight
-``ring_clk`` cycles apart. A write whose data byte arrives while the crossing
-is busy is dropped and sets ``WDROP``.
+``ring_clk`` cycles apart. The crossing takes a write at the ``ring_clk`` edge
+after its data byte. A write that finds the crossing busy then, or the core in
+reset (``core_rst_n`` low, or the first two ``ring_clk`` cycles after it
+rises), is dropped and sets ``WDROP``. A write that the crossing has taken and
+a core reset then loses does not set ``WDROP``.
 
 
 Request collisions
@@ -398,15 +404,20 @@ reset                           core. A core reset clears the core's counters
                                 ``CNT_CLR`` again.
 ring write while the previous   The new write is dropped and ``WDROP`` is set.
 write still crosses             The write already crossing is applied.
-ring write during a core reset  Dropped, and ``WDROP`` is set (see
-                                `Resets`_).
+ring write during a core reset  A write that the crossing would take (at
+                                the ``ring_clk`` edge after its data byte)
+                                while ``core_rst_n`` is low, or in the first
+                                two ``ring_clk`` cycles after it rises, is
+                                dropped and sets ``WDROP``. A write that the
+                                crossing has taken and a core reset then loses
+                                does not set ``WDROP`` (see `Resets`_).
 ring read against a core        The order is free. The read returns the copy,
 update                          which is at most 12 ``ring_clk`` cycles old.
 ``wld_first`` against           The image must be loaded with ``RUN`` clear.
-``pix_first``                   With ``RUN`` set, a frame start and a load
-                                start within two cycles of each other are both
-                                accepted, and that frame's results are
-                                undefined.
+``pix_first``                   With ``RUN`` set no load can start, so the two
+                                can meet only at the first edge after ``RUN``
+                                is set in the core. Both are then accepted,
+                                and that frame's results are undefined.
 ==============================  ==============================================
 
 
@@ -455,12 +466,15 @@ loaded image                             lost (``LOADED`` is 0), so the image
                                          reset values, within 12 ``ring_clk``
                                          cycles after ``core_rst_n`` rises.
 ring node and ``WDROP``                  unchanged, and packets keep passing
-ring write crossing to the core          dropped, never applied later
-ring write whose data byte arrives       dropped, and ``WDROP`` is set. A write
-while ``core_rst_n`` is low              in the first two ``ring_clk`` cycles
-                                         after ``core_rst_n`` rises can be
-                                         dropped the same way.
-BIST run                                 stopped
+ring write crossing to the core          dropped, never applied later, and
+                                         ``WDROP`` is not set
+ring write that the crossing would       dropped, and ``WDROP`` is set. The
+take while ``core_rst_n`` is low, or     crossing takes a write at the
+in the first two ``ring_clk`` cycles     ``ring_clk`` edge after its data byte.
+after it rises
+BIST run                                 stopped. If ``mbist_start`` and
+                                         ``mbist_mode`` are still high when the
+                                         reset ends, a new run starts.
 =======================================  =======================================
 
 ``ring_rst_n`` alone
@@ -518,23 +532,19 @@ The BIST tests all ``6 + LANES`` SRAMs at once with March C- over 2048
 addresses, one access per ``core_clk`` cycle. A memory shallower than 2048
 words takes only the addresses below its depth. The sequence is
 
-#. with the core idle, or with ``core_rst_n`` held low, set ``mbist_mode``
-   (and release the reset),
+#. set ``mbist_mode``,
 #. raise ``mbist_start``,
 #. wait for ``mbist_done``, which rises 20,483 cycles after the first edge that
    samples ``mbist_start`` high (about 22.8 us),
 #. read ``mbist_fail`` (1 if any read mismatched),
 #. lower ``mbist_start``, which clears both outputs within two cycles,
-#. clear ``mbist_mode`` in the same way.
-
-A core reset clears ``LOADED`` by itself. The clear by the run matters to a
-host that changes ``mbist_mode`` with the core idle.
+#. clear ``mbist_mode`` (see `Ports`_).
 
 ``mbist_done`` and ``mbist_fail`` hold until ``mbist_start`` falls, and
 lowering ``mbist_start`` earlier ends a run. The BIST controller's clock is
 gated by ``mbist_mode``, so ``mbist_start`` must fall before ``mbist_mode``
 does, or both outputs stay frozen until the next core reset. The functional
-ports must be idle in this mode, since the SRAMs ignore functional accesses
+ports must be idle during a run, since the SRAMs ignore functional accesses
 while the BIST owns them.
 
 The run overwrites every SRAM, so the image is loaded again afterwards.
@@ -551,8 +561,10 @@ stays 0. Setting ``mbist_mode`` without raising ``mbist_start`` leaves
 ``STATUS``, within 12 ``ring_clk`` cycles. In release 1.0.1 a run leaves
 ``LOADED`` as it was, so it can read 1 over an overwritten weight store.
 
-Before a run the host clears ``RUN`` and waits for ``STATUS.BUSY`` to fall,
-as before a load. A run started while ``BUSY`` is 1 does not hang the block.
+Before a run, as before a load, the pixel source stops after a frame's last
+word, and the host then clears ``RUN`` and waits for ``STATUS.BUSY`` to fall.
+A frame paused by ``RUN`` keeps ``BUSY`` at 1 until ``RUN`` is set again or a
+core reset ends it. A run started while ``BUSY`` is 1 does not hang the block.
 The frame in progress goes on reading the weight store until it ends, on
 whatever the run left there (March C- ends with every word 0), so its results
 are meaningless. The frame still counts in ``FRAMES``, and its reads of the

@@ -325,7 +325,7 @@ Port                 Dir    Width   Description
 ``scan_enable``      in     1       scan shift
 ``scan_in``          in     8       scan chain inputs
 ``scan_out``         out    8       scan chain outputs
-``mbist_mode``       in     1       memory BIST owns the SRAMs
+``mbist_mode``       in     1       memory BIST mode
 ``mbist_start``      in     1       starts the BIST run (``core_clk``)
 ``mbist_done``       out    1       BIST run finished
 ``mbist_fail``       out    1       BIST found a mismatch
@@ -353,7 +353,10 @@ The weight image arrives as ``N`` words from word 0, which carries
 is loaded when its ``N``-th word has been written, and further words are
 dropped until the next ``wld_first``. ``wld_ready`` is low while ``RUN`` is
 set or a frame is in progress, so a load never meets a frame. To load a new
-image, the host clears ``RUN`` and waits for ``STATUS.BUSY`` to fall.
+image, the pixel source stops after a frame's last word, and the host then
+clears ``RUN`` and waits for ``STATUS.BUSY`` to fall. A frame paused by
+``RUN`` keeps ``BUSY`` at 1 until ``RUN`` is set again or a core reset ends
+it.
 
 Results leave in the order in which they are made: for each row ``y`` of the
 last layer, for each channel group ``j``, for each word ``g``, for each lane
@@ -511,11 +514,15 @@ Clocks, raw resets and the static controls ``test_mode``, ``scan_enable`` and
 Memory BIST
 ~~~~~~~~~~~
 
-With ``mbist_mode`` high, a rising ``mbist_start`` runs a March C- test over
-all nine SRAMs (``6 + LANES``) at once, each through the BIST multiplexer in
-its wrapper. When it ends, ``mbist_done`` rises and ``mbist_fail`` shows
-whether any read mismatched. Both hold until ``mbist_start`` falls. The
-functional ports are idle in this mode.
+A BIST run is a March C- test over all nine SRAMs (``6 + LANES``) at once,
+each through the BIST multiplexer in its wrapper. It starts in the first core
+cycle in which the BIST controller sees ``mbist_start`` high with
+``mbist_mode`` high, after a rising ``mbist_start`` or at the end of a core
+reset through which both were held high. When it ends, ``mbist_done`` rises
+and ``mbist_fail`` shows whether any read mismatched. Both hold until
+``mbist_start`` falls. The wrappers give the macros to the BIST only while a
+run is in progress, so ``mbist_mode`` alone changes no SRAM access, and the
+functional ports are idle during a run.
 
 A BIST run overwrites every SRAM, the weight store included, so it clears the
 image. The run's first core cycle is the first in which the BIST controller
@@ -538,8 +545,9 @@ added. In release 1.0.1 a run leaves ``STATUS.LOADED`` as it was, so it can
 still read 1 although every SRAM has been overwritten.
 
 A load cannot start during a frame, so a BIST run is the only event that can
-clear the flag under a frame in progress. The host must clear ``RUN`` and wait
-for ``STATUS.BUSY`` to fall before it starts a run, as before a load. If a run
+clear the flag under a frame in progress. Before a run, as before a load, the
+pixel source stops after a frame's last word, and the host then clears ``RUN``
+and waits for ``STATUS.BUSY`` to fall. If a run
 starts while ``BUSY`` is 1, the fetch arbiter goes on serving the frame until
 it ends. The frame then drains on whatever the run left in the store (March C-
 ends with every word 0), its results are meaningless, ``BUSY`` falls, and the

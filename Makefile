@@ -263,6 +263,7 @@ signoff: eco3 views
 include flow/eco1.mk
 include flow/eco2.mk
 include flow/eco3.mk
+include flow/eco3_bench.mk
 include flow/spares.mk
 include flow/spares_checks.mk
 include flow/spares_picture.mk

@@ -103,11 +103,29 @@ def case_specs(lanes):
         g=1, h=7, c0=1, lanes=lanes, seed=808,
         layers=[LayerSpec(k=3 if number % 2 == 0 else 1, c_out=lanes, relu=number < 7, shift=7,
                           density=0.6) for number in range(8)])
+
+    specs["few_layers"] = NetSpec(
+        g=2, h=5, c0=2, lanes=lanes, frames=2, seed=909,
+        layers=[
+            LayerSpec(k=3, c_out=2 * lanes, shift=7, density=0.5),
+            LayerSpec(k=1, c_out=2 * lanes, shift=6, density=0.5),
+            LayerSpec(k=3, c_out=lanes, relu=False, shift=8, density=0.5),
+        ])
+
+    # One channel group, so that an output row is one unit of 8 x 120 steps. Seed 1001
+    # gives every code 4 bits at 3 to 5 lanes (see FOUR_BIT_CODES).
+    specs["even_g"] = NetSpec(
+        g=8, h=12, c0=16, lanes=lanes, seed=1001,
+        layers=[LayerSpec(k=3, c_out=lanes, relu=False, shift=11, nonzeros=[120], pair=0,
+                          base=0)])
     return specs
 
 
 # Cases whose image has an unused word between the descriptors and the first table
 SPARE_WORD = {"smoke_spare"}
+
+# Cases whose codes must all be 4 bits long
+FOUR_BIT_CODES = {"even_g"}
 
 PURPOSE = {
     "smoke": "One 3x3 layer over two frames.",
@@ -129,6 +147,11 @@ PURPOSE = {
     "long_codes": "Skewed weight frequencies that give 12-bit codes in both layers, zero runs "
                   "longer than 15, and 192 nonzeros per filter in one group.",
     "deep": "Eight layers, 3x3 and 1x1 in turn.",
+    "few_layers": "Three small layers (3x3, 1x1, 3x3) in about 100 image words, for a load "
+                  "before every frame. Two frames.",
+    "even_g": "One 3x3 layer with G = 8 over 12 rows of 16 channels, whose rows fill bank "
+              "pair 0. Its LANES filters form one channel group with 120 nonzeros and "
+              "4-bit codes, so an output row is one unit of 960 steps.",
 }
 
 
@@ -164,8 +187,11 @@ def insert_spare_word(words):
     return moved
 
 
-def build_case(spec, spare=False):
+def build_case(spec, spare=False, four_bit=False):
     generated = npu_gen.generate(spec)
+    if four_bit and any(set(built.lengths) != {4} for built in generated.layers):
+        raise npu_gen.NetworkError("seed %d does not give 4-bit codes at %d lanes"
+                                   % (spec.seed, spec.lanes))
     words = insert_spare_word(generated.words) if spare else generated.words
     network = npu_model.decode_image(words, spec.lanes)
     check_decoded(generated, network)
@@ -255,7 +281,7 @@ def build_all(lanes):
     outputs = {}
     table = []
     for name, spec in case_specs(lanes).items():
-        files, figures = build_case(spec, name in SPARE_WORD)
+        files, figures = build_case(spec, name in SPARE_WORD, name in FOUR_BIT_CODES)
         for file_name, text in files.items():
             outputs[os.path.join(name, file_name)] = text
         table.append((name, str(len(spec.layers)), str(figures["frames"]), str(figures["steps"]),

@@ -125,8 +125,8 @@ run that covers the case. Cases whose run does not exist yet are marked
        it reads never drains, so the lane rate fell to 67 to 80%.
      - Consecutive layers use different bank pairs, so write-backs never meet
        their own layer's reads. "Drain" in the specification gives the cycles
-       in which 3x3 and 1x1 layers leave a bank free, and a pixel word that has
-       waited four cycles makes the sequencer skip one issue.
+       in which 3x3 and 1x1 layers leave a bank free, and a pixel word kept
+       waiting makes the sequencer skip one issue.
      - ``+test=power_virus`` (``bench_lane_rate_pct``, goal 95% or more),
        ``+test=sparse_fill`` (``sparse_lane_rate_pct``)
    * - R9

@@ -343,15 +343,17 @@ Feature rows and buffers
 ==============================  ==============================================
 Requests                        Outcome
 ==============================  ==============================================
-read against write-back or      The read always wins. Pixel words wait in a
-pixel write on one bank         four-word queue and write-backs in the write
-                                buffer until a cycle in which their bank is not
-                                read.
+read against write-back or      The read always wins. Pixel words wait in
+pixel write on one bank         two four-word queues, one for each bank of the
+                                pair, and write-backs in the write buffer,
+                                until a cycle in which their bank is not read.
 pixel write against write-back  The pixel word goes first, and the write-back
 on one bank                     waits for the next free cycle of that bank.
-pixel word kept waiting         When the pixel word at the head of the queue
-                                has waited four cycles, the sequencer skips one
-                                issue cycle, so the banks are idle for it.
+pixel word kept waiting         When the pixel word at the head of a queue
+                                has waited 8 cycles while the sequencer has no
+                                next unit that it may start, or 256 cycles in
+                                any case, the sequencer skips one issue cycle,
+                                so the banks are idle for it.
 read against a row not yet      Never happens. A row is read only once every
 written                         word of it has left the buffers (the Order
                                 rule), and the RTL asserts this on every read.
@@ -456,7 +458,7 @@ Item                                     Effect
 ``res_valid``
 ``res_data``, ``res_first``,             0 from the first ``core_clk`` edge
 ``mbist_done``, ``mbist_fail``
-frame in progress                        lost, with the pixel queue, the rows
+frame in progress                        lost, with the pixel queues, the rows
                                          and every result not yet taken
 load in progress                         lost
 loaded image                             lost (``LOADED`` is 0), so the image

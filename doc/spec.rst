@@ -238,14 +238,28 @@ Within a row the next unit is simply the next group.
 Drain
 ~~~~~
 
-Write-backs and pixel words wait in a write buffer and enter a bank in a cycle
-in which that bank is not read. The buffer accepts one word from every lane in
-the same cycle. Before issuing the last weight of a word group, the sequencer
-reserves an entry for each lane, in the write buffer or, for the last layer, in
-the result buffer, and it stalls while none is free. Results already inside the
-lane pipeline are never held back, so no buffer entry is ever overwritten. A
-pixel word that has waited four cycles for its bank makes the sequencer skip one
-issue cycle.
+Pixel words wait in two pixel queues of four words, one for each bank of
+layer 1's pair, and write-backs wait in the write buffer. A word enters its
+bank in a cycle in which that bank is not read, and a pixel word goes before a
+write-back. The index ``i`` of the words of a frame rises by one a word, and
+the ``K + 1`` slots hold an even number of words, so the words alternate
+between the banks and each queue simply counts its addresses up from
+``base``. Both queue heads can be written in the same cycle. A pixel row is
+complete once its last word has been taken and no word of it is left in the
+queues, and rows complete in order.
+
+The write buffer accepts one word from every lane in the same cycle. Before
+issuing the last weight of a word group, the sequencer reserves an entry for
+each lane, in the write buffer or, for the last layer, in the result buffer,
+and it stalls while none is free. Results already inside the lane pipeline are
+never held back, so no buffer entry is ever overwritten.
+
+A pixel word at the head of its queue makes the sequencer skip one issue
+cycle, so that both banks are free, after it has waited 8 cycles while the
+sequencer has no next unit that it may start, or after 256 cycles in any
+case, and only once for each word. A word group reads one bank for at most 192
+steps, so a word that only waits for its group to end costs no issue cycle,
+while a row that the next unit needs is not held up for long.
 
 Consecutive layers must use different bank pairs, so the write-backs of a
 running layer never meet its own reads. The pixel writes to layer 1's pair
@@ -253,18 +267,32 @@ meet the reads of layers that read that pair. A 3x3 layer reads one bank only
 for its centre-column weights, and a 1x1 layer reads one bank for a whole word
 group when ``G`` is even, so those cycles carry the writes.
 
-The drain budget follows from this. A pixel row of layer 1 is ``C0 * G`` words.
-While a dense 3x3 layer reads the pair, a third of its steps (the centre
-column) leave one bank free, so a unit of ``G * nnz`` steps offers about
-``G * nnz / 3`` free bank cycles. In the power virus (``C0`` = 16, ``G`` = 8,
-144 nonzeros) one unit offers about 384 free cycles against the 128 pixel
-words of a row. A 1x1 layer with even ``G`` leaves the other bank free in
-every step. With ``G`` = 1 the words of a row alternate between the banks by
-channel, so a 1x1 layer leaves a bank free whenever two successive nonzeros
-are in channels of the same parity. Where free cycles do not come, the issue
-skip after four cycles bounds the wait of a pixel word. Write-backs into the
-other pair meet reads only when the next layer already reads complete rows of
-that pair, and its idle bank cycles carry them in the same way.
+The drain budget follows from this. A pixel row of layer 1 is ``C0 * G``
+words, half of them for each bank. With ``G`` even, word ``g`` of every
+channel lies in bank ``g mod 2``, so a word group of a 3x3 layer reads that
+bank in every step (the centre column alone, the side columns with the
+neighbouring word), and only the other bank is free, in about a third of the
+steps. A unit of ``G * nnz`` steps thus offers each bank about
+``G * nnz / 6`` free cycles, in the word groups of the other parity. In the
+power virus (``C0`` = 16, ``G`` = 8, 144 nonzeros) that is about 192 free
+cycles for each bank against the 64 words of a row that go to it. The words
+for the bank being read wait in their queue while the other queue drains, so
+without skips only about eight words enter in a word group. When one unit is
+a whole row, the next row must be in before the next unit can start, so its
+last words come in through the skips: a 3x3 layer with ``C0`` = 16, ``G`` = 8
+and 120 nonzeros, one unit a row, takes 995 cycles a unit on average and
+1005 at most, a lane rate of 96.5% (``+test=eco3_even_g_rate``). With ``G``
+odd the words of a channel alternate, and the reads of a word group are
+spread over both banks. A 1x1 layer with even ``G`` leaves the other bank free
+in every step. With ``G`` = 1 the words of a row alternate between the banks
+by channel, so a 1x1 layer leaves a bank free whenever two successive
+nonzeros are in channels of the same parity. Filters of fewer than about 120
+nonzeros give too few free cycles for a 64-pixel row, and stay below 95%.
+
+Write-backs into the other pair meet reads only when the next layer already
+reads complete rows of that pair, and its idle bank cycles carry them in the
+same way. In the power virus and ``+test=sparse_fill`` no issue cycle is lost
+while a write-back waits for its bank.
 
 
 Pipeline and cycle budgets

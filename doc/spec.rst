@@ -280,8 +280,8 @@ for the bank being read wait in their queue while the other queue drains, so
 without skips only about eight words enter in a word group. When one unit is
 a whole row, the next row must be in before the next unit can start, so its
 last words come in through the skips: a 3x3 layer with ``C0`` = 16, ``G`` = 8
-and 120 nonzeros, one unit a row, takes 995 cycles a unit on average and
-1005 at most, a lane rate of 96.5% (``+test=eco3_even_g_rate``). With ``G``
+and 120 nonzeros, one unit a row, takes 1,005 cycles for each unit during
+which a pixel row enters, a lane rate of 95.5% (``+test=eco3_even_g_rate``). With ``G``
 odd the words of a channel alternate, and the reads of a word group are
 spread over both banks. A 1x1 layer with even ``G`` leaves the other bank free
 in every step. With ``G`` = 1 the words of a row alternate between the banks

@@ -26,7 +26,14 @@ ECO3_WORK = $(ECO3_DIR)/flow
 ECO3_BASE = $(ECO3_WORK)/results/asap7/raiatea_npu/base
 ECO3_RESULTS = $(ECO3_WORK)/results/asap7/raiatea_npu/spares
 ECO3_DB = $(ECO3_RESULTS)/6_final.odb
-ECO3_FLOW = $(MAKE) --no-print-directory FLOW_WORK=$(ECO3_WORK) NPU_RTL='$(abspath $(ECO3_SRC))/rtl/*.v'
+# Two ECO rounds: in run release-7 the first round's keep-out split moved the
+# far loads of 92 nets to buffers at the keep-out's corners, and the routed
+# wires to 12 of those buffers came out over the slew limit (up to 0.574 ns
+# at SS), with setup at -20.5 ps. The second round repairs them from its own
+# extraction, and stops early once one round's extraction is clean.
+ECO3_ROUNDS ?= 2
+ECO3_FLOW = $(MAKE) --no-print-directory FLOW_WORK=$(ECO3_WORK) NPU_RTL='$(abspath $(ECO3_SRC))/rtl/*.v' \
+	ECO_ROUNDS=$(ECO3_ROUNDS)
 
 .PHONY: eco3-place eco3-place-detail eco3-final eco3
 eco3-place: eco3-source

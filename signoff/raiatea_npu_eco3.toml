@@ -20,11 +20,14 @@ layers = ["V7", "M8", "V8", "M9"]
 except = ["spare_*"]
 reason = "the spare cells and their tie nets are the change"
 
-# The spare plan of the specification's "Spare cells": 105 clusters of 13
-# cells, and at most three neighbours rerouted for each tie net
+# The spare plan of the specification's "Spare cells", which the stage prints
+# before its edit. On release 1.2's database it gave 105 clusters of 13
+# cells, the first bound here; on release 1.4's routed database (run
+# release-7) it gave 106 clusters, 1,378 cells, so the bound follows the plan.
+# At most three neighbours are rerouted for each tie net.
 [[goal]]
 figure = "cells_added"
-max = 1365
+max = 1378
 
 [[goal]]
 figure = "cells_moved"
@@ -32,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 420
+max = 424
 
 # Abstract and timing models of every mode for the die top, committed in
 # views/ and built again by make handoff-views from this database. The

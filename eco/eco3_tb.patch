@@ -34,7 +34,7 @@ diff -ru a/tb/raiatea_npu_tb.sv b/tb/raiatea_npu_tb.sv
          end
          res_next = res_next + 1;
          measure_last = core_cycle;
-@@ -2922,6 +2935,426 @@
+@@ -2922,6 +2935,435 @@
      end
    endtask
  
@@ -394,6 +394,12 @@ diff -ru a/tb/raiatea_npu_tb.sv b/tb/raiatea_npu_tb.sv
 +  // words of two rows is the unit's issue time. Only the units during which
 +  // pixel words still enter go into the mean, because the last ones have
 +  // the feature rows to themselves.
++  // Each unit during which a pixel row enters must take exactly 1,005
++  // cycles, the figure given for this layer. A pixel word that skips an
++  // issue before it has waited its turn costs a few cycles a unit, which
++  // the 95% limit alone would let through.
++  localparam EVEN_G_ENTRY_CYCLES = 1005;
++
 +  task test_eco3_even_g_rate;
 +    integer row;
 +    integer row_steps;
@@ -443,6 +449,9 @@ diff -ru a/tb/raiatea_npu_tb.sv b/tb/raiatea_npu_tb.sv
 +          counted_rows = {counted_rows, $sformatf(" %0d", row)};
 +          counted = counted + 1;
 +          total = total + cycles;
++          if (cycles != EVEN_G_ENTRY_CYCLES)
++            fail($sformatf("output row %0d took %0d cycles while %0d pixel words entered, not %0d",
++                           row, cycles, row_pixels[row], EVEN_G_ENTRY_CYCLES));
 +        end
 +      end
 +      $display("cycles of output rows 3 to %0d, %0d steps each:%s", rows - 1, row_steps, listing);
@@ -461,7 +470,7 @@ diff -ru a/tb/raiatea_npu_tb.sv b/tb/raiatea_npu_tb.sv
    // watchdog, extended by every test of a run
    real watchdog_ns;
  
-@@ -2982,6 +3415,13 @@
+@@ -2982,6 +3424,13 @@
        held_phase = -1.0;
        frame_cycles = 0;
        trial_cycles = 0;
@@ -475,7 +484,7 @@ diff -ru a/tb/raiatea_npu_tb.sv b/tb/raiatea_npu_tb.sv
      end
    endtask
  
-@@ -3121,6 +3561,18 @@
+@@ -3121,6 +3570,18 @@
          watchdog_ns = watchdog_ns + 50000.0;
          test_eco2_config;
        end

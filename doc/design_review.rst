@@ -23,6 +23,17 @@ rest on logic outside the change, which was then read in the RTL. E23 found
 an error in the interface, since corrected, and E16 and E22 ask for the
 specification to say more, which it does not yet.
 
+Rows E24 to E36 are the cases of ECO 3 (release 1.4), in which the SRAM
+wrappers go to the BIST only during a run and the pixel queue becomes one
+four-word queue for each bank of layer 1's pair, with row tags and a skip
+rule that follows the sequencer's ``row_wait``. They were worked cycle by
+cycle from the ECO's RTL change, the specification and the interface, and the
+cases were run on the ECO's RTL with its testbench and the RTL's assertions
+compiled in, in copies of the testbench with review tests of their own. E24
+found a gap in the interface's rule for ``mbist_mode``, since closed in the
+interface. Where the ECO 3 bench list does not reach a case, the last column
+says so.
+
 The last column names the testbench run (``+test=...``), the check or the flow
 run that covers the case. Cases whose run does not exist yet are marked
 "planned".
@@ -550,6 +561,210 @@ run that covers the case. Cases whose run does not exist yet are marked
        directly like ``CONFIG``.
      - ``+test=eco2_config`` (expecting 0x13 and 0x52, also in the first packet
        after a ring reset)
+   * - E24
+     - medium
+     - ``mbist_mode`` falls before ``mbist_start``, which the interface
+       forbids, three cycles into a run (element 0, address 1, a write of 0
+       pending), and ``mbist_start`` falls four cycles later. The BIST clock
+       is stopped, so ``start_q`` stays 1 and ``state_q`` stays ``RUN``. The
+       host loads the image again and runs a frame, which matches. Some 3,000
+       cycles after ``mbist_start`` fell it raises ``mbist_mode`` for three
+       cycles during the next frame of ``smoke``, which "Ports" allows. Until
+       the first core edge after the rise, ``start`` is 1 again, so
+       ``bist_sel``, ``bist_en`` and ``bist_we`` are 1 and every SRAM takes a
+       write of 0 at address 1 at that edge, and ``mbist_run`` clears
+       ``LOADED``. The frame gave 18 of 24 result words wrong and ``STATUS``
+       read 0x00. With the controller stopped in ``DONE`` instead, the same
+       pulse takes the macros from the core for that edge (2 words wrong,
+       ``ECC_DED`` set, ``LOADED`` cleared), and ``mbist_done``, held at 1,
+       clears at the pulse rather than at the next core reset as the
+       interface says. Release 1.3 fails the same way, but there the pulse
+       was itself outside the rules.
+     - The interface's rule now covers it: ``mbist_mode`` may change once
+       ``mbist_start`` has been low for two cycles with ``mbist_mode`` high,
+       or since a core reset, and after an early fall of ``mbist_mode`` it is
+       raised again only with ``core_rst_n`` low. The RTL is unchanged.
+       Enabling the BIST clock gate while ``start_q`` is 1 (``mbist_mode ||
+       start_q || !core_reset_n``) passed both sequences on a copy of ECO 3's
+       RTL, but it changes when ``mbist_done`` clears and makes the gate's
+       enable depend on a register in ``scan_shift``, so it was not taken.
+     - None, since the sequence is outside the rule. A review test that
+       makes it fails on ECO 3's RTL as above.
+   * - E25
+     - high
+     - ``mbist_mode`` toggled every 23 and 61 cycles with ``mbist_start`` low
+       throughout, through a load, the descriptor read and every frame of
+       ``few_layers``, ``narrow``, ``order``, ``deep`` and ``power_virus``
+       (ECO 3's own defect, extended to frames). Also a change of the pin
+       inside the setup window of the gate's latch, since the pin is now
+       asynchronous to ``core_clk``.
+     - None needed. With ``start_q`` at 0, ``start``, ``bist_sel`` and
+       ``mbist_run`` stay 0 and the SRAMs stay with the core. Every BIST
+       register then has its next value equal to its present one, so even a
+       short pulse from the gate changes nothing. All frames matched the
+       model with ``LOADED`` kept. Release 1.3 fails the same runs (431
+       errors in ``few_layers``, and ``power_virus`` never finished).
+     - ``+test=eco3_mode_after_load`` (432 pulses 0 to 110 edges after a
+       load's last word, across the descriptor read, and pulses early and
+       late in a frame and between two frames). During a load, none. A test
+       that toggles the pin through a load would.
+   * - E26
+     - medium
+     - A run's first access. The run's first cycle follows the edge at which
+       ``start_q`` rises. ``bist_sel`` needs ``state_q`` out of ``IDLE``, so
+       it rises one edge later, and the first access (``w0`` at address 0)
+       is made at the edge after that, once ``LOADED`` has fallen at the end
+       of the first cycle. A functional access in the first cycle, a load's
+       last write for example, still reaches its macro.
+     - None needed. The clear has priority over that write (E7), and the
+       run overwrites the whole store anyway.
+     - ``+test=eco_bist_last_word`` (last word -4 to 2 edges from the run's
+       first edge), ``+test=eco_bist_reload``
+   * - E27
+     - medium
+     - ``mbist_start`` falls mid-run, in runs of 1 and 60 cycles.
+     - None needed. ``start_q`` falls at the next edge and ``bist_sel`` with
+       it, so the macros return to the core one edge after ``mbist_start``
+       falls. The state resets an edge later, and ``access_q`` still at 1 in
+       that cycle reaches no macro. Release 1.3 kept the macros until
+       ``mbist_mode`` fell.
+     - ``+test=eco_bist_last_word`` (each short run followed by a load and a
+       frame checked against the model)
+   * - E28
+     - medium
+     - A core reset during a run, and a run with ``mbist_start`` and
+       ``mbist_mode`` held high through the reset.
+     - None needed. The gate is enabled during reset, so ``start_q`` and the
+       state reset, and ``bist_sel`` stays 0 until the new run's second
+       cycle. The held start gave ``mbist_done`` 20,486 cycles after
+       ``core_rst_n`` rose (three edges of synchronizer and start register,
+       then 20,483) with ``mbist_fail`` 0, and a load and a frame after it
+       matched the model.
+     - ``+test=eco_bist_core_reset`` for a reset during a run with
+       ``mbist_start`` lowered inside the reset. A start held through the
+       reset, none. A test that holds both through it would.
+   * - E29
+     - medium
+     - In ``mbist`` mode release 1.3's ``bist_sel`` was the pin, constant
+       under the mode's case analysis. It is now ``start_q & (state_q !=
+       IDLE)`` from registers on the BIST clock, and it selects the
+       multiplexer of every SRAM input (some 600 inputs, on both sides of the
+       keep-out).
+     - None shown. The flow's constraints leave ``mbist_mode`` free, so a
+       path from the pin through these selects has been timed and buffered
+       since release 1.0.1, and ``bist_en`` and ``bist_data`` take the same
+       trip from the same registers. The new path adds an AND and a two-bit
+       compare.
+     - Sign-off's setup check in ``mbist`` on release 1.4's routed database
+       (run release-7): +5.1 ps at SS, the same worst slack as ``func``.
+   * - E30
+     - high
+     - Pixel port with the input register between port and queues. A word
+       taken at edge t enters its queue at edge t + 1, while the port may
+       take the next word, for the other queue, at the same edge. Worked with
+       both queues at three and four words.
+     - None needed. After a take, ``ready_q`` is computed from the room of
+       the next word's queue (the other one), and without a take from the
+       waiting word's own queue, whose count already holds the word in the
+       input register, so no word is taken without room. A full queue whose
+       head waits on a read holds ``pix_ready`` low only until the head is
+       written, at most 263 cycles (E34), so the port cannot deadlock.
+     - ``+test=power_virus`` and ``+test=eco3_even_g_rate`` (a queue is
+       full in 1,940 and 4,779 cycles, and the port waits for room in about
+       as many), with the RTL's assertion that a fill finds a free entry
+   * - E31
+     - high
+     - Row order and completion: one-word rows with K = 3 (``C0 * G`` = 1),
+       two-word rows, rows of 3, 9 and 15 words, a 1x1 first layer, three
+       rows in flight at a frame start, H = 1024, frames back to back. With
+       one-word rows, row y + 1 in queue 1 is written while row y waits in
+       queue 0.
+     - None needed. The oldest open row completes once ``row`` has passed
+       ``done_tag``, no word of it is in the input register, and neither
+       queue's head after this cycle's write carries its tag. Each queue is
+       in row order, so a head is the only place such a word can be, and row
+       y + 1 completes at the earliest in the cycle after row y. ``row`` is at most three
+       rows ahead of ``done_tag`` (rows 0 to 2 at a frame start with K = 3,
+       two after that), so the 2-bit tags never alias. At a frame end the
+       queues are empty, and ``done_tag``, ``row`` and the parity return to 0
+       together. Cases of every shape above matched the model.
+     - ``+test=order`` (``deep``, one-word rows), ``+test=narrow``,
+       ``+test=smoke``, ``+test=power_virus``, with the RTL's assertion that
+       no word of a completed row is left. Odd rows of more than one word, a
+       1x1 first layer and H = 1024, none: every bench case has a 3x3 first
+       layer and even or one-word rows. A case with a 1x1 first layer and
+       3-word rows would.
+   * - E32
+     - high
+     - Address counters of the queues. With K = 3 a queue wraps after
+       ``2 * pix_row_words`` words, with K = 1 after ``pix_row_words``.
+       Cases: 128-word rows at base 0 with K = 3 (``slot_words`` 256), 15-word
+       rows with K = 3 at base 226 and with K = 1 at base 241, 128-word rows
+       with K = 1 at base 128, one-word rows with K = 1 (one address a queue)
+       and K = 3 (two).
+     - None needed. The capacity rule keeps ``base + slot_words`` within 256,
+       so ``last_addr`` is at most 255, and 256 words a queue occur only at
+       base 0, where the 8-bit sum gives 255. Every case above ends each
+       queue at 255 or at its own last address and matched the model.
+     - K = 3: ``+test=eco3_even_g_rate`` and ``+test=power_virus`` (wrap at
+       255 from base 0), ``+test=order`` (``deep``). K = 1, none. A case with
+       a 1x1 first layer would.
+   * - E33
+     - medium
+     - A core reset mid-frame, and ``RUN`` cleared and set again while a
+       frame's pixels are still entering (7 and 11 pauses in the frames
+       of ``power_virus`` and ``even_g``).
+     - None needed. The reset clears the counts, head addresses, tags, row
+       and parity in one edge. With ``RUN`` clear ``pix_ready`` falls, the
+       words already taken are written, the open row stays incomplete and
+       ``BUSY`` stays 1, and the row goes on when ``RUN`` is set. Every frame
+       matched the model.
+     - ``+test=reset_core`` (reset half way through the pixels and a third
+       into the results, then a frame). ``RUN`` cleared mid-frame, none. A
+       test that pauses a frame over the ring would.
+   * - E34
+     - high
+     - A head waiting for a bank that is read. After 8 cycles with
+       ``row_wait``, or at its 256th cycle in any case, ``pix_overdue`` sets
+       ``skip`` for one cycle, and ``skipped`` holds until the head is
+       written. Can a word wait forever, or skips starve the lanes?
+     - None needed. Every bank read comes from an issue, so the lost issue
+       leaves both banks unread six cycles later and the head is written by
+       then, at most 263 cycles after it became the head. A word causes at
+       most one skip, so skips never outnumber pixel words. ``row_wait`` is
+       ``can_choose && !choose``, registered, so it is high only while no
+       next unit is chosen.
+     - ``+test=eco3_even_g_rate`` (405 skips, every one with ``row_wait``).
+       The 256-cycle skip fires in no bench test (the longest head wait is
+       141 cycles, in ``power_virus``). It needs more than 256 cycles of
+       reads of one bank, longer than a word group, so only units back to
+       back on one bank reach it. None. A case built for that would.
+   * - E35
+     - high
+     - Pixel writes against write-backs to layer 1's pair, now that two heads
+       can claim both banks in the same cycle.
+     - None needed. A bank whose queue has a head is never given to a
+       write-back, even while a read holds the head off. The bank's address
+       and data select use the same head bit, so the two are never written
+       in one cycle. A write-back waits at most until its bank's queue
+       empties, which follows within a few cycles once the sequencer stalls
+       for write credit. Three-layer cases with layer 3 on pair 0 at G = 8
+       gave 4 to 13 cycles with a pixel head and a write-back for one free
+       bank, and matched the model.
+     - None. In all 12 runs of the ECO 3 bench list no cycle has a pixel
+       head and a write-back for the same bank, so dropping the pixel
+       priority goes unseen. Such a three-layer case would cover it.
+   * - E36
+     - medium
+     - New paths in the feature rows: ``row_wait`` from the sequencer to the
+       ``skip`` register through a compare and an OR, the pop through the
+       next head's tag to ``done_tag`` and ``pix_row_done``, and the input
+       register now loading eight queue entries for each bit instead of four.
+     - None shown. Each is one or two gates deeper than release 1.3's
+       matching path.
+     - Sign-off's setup check in ``func`` on release 1.4's routed database
+       (run release-7): +5.1 ps at SS. Which paths set that figure was not
+       read.
 
 One observation was not a fault. Without a bias, 192 products of INT8 values
 cannot saturate a 24-bit accumulator (3.1 M against 8.4 M). Each accumulator is

@@ -21,6 +21,30 @@ of the design.
 
 
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of the block, built by the flow from ECO 2's RTL
+with ECO 3's change, with spare cells added as in release 1.2 (run
+release-7). It is not signed off: five pins miss the slew limit and two
+clock pins the clock slew limit at TT (see the release notes), and the
+figures below that name other runs are those of release 1.0.1's layout. The outline,
+pins, pin order, bump landings and abstract are those of earlier releases
+(the committed abstract equals the one built from the new database), so the
+die top's floorplan and power grid do not change. The netlist, parasitics,
+timing models, GDS, scan chain order and the spare cells' places are all
+new, and the die top takes every view of the release again.
+
+Two things differ at the ports. ``mbist_mode`` may now change with the clocks
+running, once ``mbist_start`` has been low for two ``core_clk`` cycles,
+because the SRAMs go to the BIST only during a run; in release 1.3 and
+earlier it was changed only with the core idle and no descriptor read in
+progress, or with ``core_rst_n`` low. With ``G`` even, pixel words enter
+through two queues, one a bank, so a frame with 64-pixel rows takes fewer
+cycles and ``pix_ready`` is low in other cycles than before. ``CONFIG``
+still reads 0x13 and ``ID`` 0x52, as in release 1.3, so software cannot
+tell the two releases apart by their registers.
+
 Release 1.3
 -----------
 

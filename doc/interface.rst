@@ -59,8 +59,9 @@ Port                 Dir  Width  Clock         Reset value  Description
 
 Stream and ring inputs are ignored while their domain is in reset.
 ``mbist_mode`` may change at any time, with the clocks running, once
-``mbist_start`` has been low for two ``core_clk`` cycles. The SRAMs go to the
-BIST only while a run is in progress, so nothing that the core captures then
+``mbist_start`` has been low for two ``core_clk`` cycles with ``mbist_mode``
+high, or since a core reset. The SRAMs go to the BIST only while a run is in
+progress, so nothing that the core captures then
 depends on ``mbist_mode``, and the BIST clock gate switches without a glitch.
 
 
@@ -545,7 +546,9 @@ words takes only the addresses below its depth. The sequence is
 ``mbist_done`` and ``mbist_fail`` hold until ``mbist_start`` falls, and
 lowering ``mbist_start`` earlier ends a run. The BIST controller's clock is
 gated by ``mbist_mode``, so ``mbist_start`` must fall before ``mbist_mode``
-does, or both outputs stay frozen until the next core reset. The functional
+does, or both outputs stay frozen until the next core reset. After such a
+fall ``mbist_mode`` is raised again only while ``core_rst_n`` is low, since
+the stopped controller would otherwise take the SRAMs for one cycle. The functional
 ports must be idle during a run, since the SRAMs ignore functional accesses
 while the BIST owns them.
 

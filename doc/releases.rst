@@ -10,6 +10,9 @@ the run that made it, and its figures are that run's.
 =======  =======  =========  ===================================================
 Release  Commit   Run        State
 =======  =======  =========  ===================================================
+1.4      --       release-7  not signed off: ``electrical`` (5 slew pins)
+                             and ``clocks`` (clock slew at TT) fail, listed
+                             in ``signoff/pending``
 1.3      b2b9f4b  release-6  signed off, with ``aspect`` and
                              ``scan_shift_bist_clock`` in ``signoff/pending``
 1.2      c4bea2a  release-5  signed off, with ``aspect`` and
@@ -22,6 +25,35 @@ Release  Commit   Run        State
 =======  =======  =========  ===================================================
 
 
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout, by run release-7 on a clean clone with an
+empty build folder (``runs/release-7.rst``), of ECO 2's RTL with ECO 3's
+change (``runs/eco3.rst``). It replaces the chain of ECOs on release 1.0.1's
+database. It is not signed off: ``signoff run --record`` passed every group
+but ``electrical`` (five pins over the 0.32 ns slew limit, worst 0.539 ns at
+SS, each the input of a buffer that the flow's ECO round placed at a corner
+of the keep-out) and ``clocks`` (68.5 ps of clock slew at TT at two clock
+pins, against 60 ps). Both are rows of ``signoff/pending``.
+
+ECO 3 mends two defects of release 1.3. Setting ``mbist_mode`` while the
+sequencer read the layer descriptors after a load (about 20 to 25 cycles
+after ``LOADED`` was set) took the SRAMs from it, so ``STATUS`` read 0x05
+and frames gave wrong results or hung. The SRAMs now go to the BIST only
+while a run is in progress, and the interface gives one rule for changing
+``mbist_mode``. With ``G`` even, a pixel word for the bank that a word group
+reads waited at the head of the single pixel queue and cost an issue cycle,
+so a 3x3 layer with 64-pixel rows and 120 nonzeros ran at 93.5 to 94.7%.
+There are now two pixel queues, one for each bank, and that layer runs at
+95.5%.
+
+The outline, pins and abstract are release 1.3's. Timing, setup +5.1 ps at
+SS and hold +3.3 ps at FF, is below release 1.3's +25.6 and +5.37 ps. Power
+is 48.25 mW and the worst static drop 1.85% at virus power. The timing
+models are new and committed in ``views/``. ``CONFIG`` still reads 0x13, as
+in release 1.3.
 
 Release 1.3
 -----------

@@ -32,6 +32,9 @@ eco2-1          58bf971     ECO 2, GDS          met       0           none      
 eco2-2          ffe97f3     ECO 2, GDS          +27.4     0           none         0         10+1  cells 9,774, die 40,958
 eco2-3          20f2a99     ECO 2, GDS          n/r       n/r         n/r          0         0     cells 9,774, die 40,958
 release-6       20f2a99     ECO 2, sign-off     +25.6     0           none         0         0     cells 9,774, die 40,958
+release-7       bab0423     spares, sign-off    +5.1      0           none         0         0     cells 10,067, die 40,958;
+                                                                                                     sign-off fails on 5 slew
+                                                                                                     pins and clock slew at TT
 ==============  ==========  ==================  ========  ==========  ===========  ========  ====  ===========================
 
 The bench, coverage and mutant results on the RTL are in ``bench.rst``.
@@ -126,3 +129,11 @@ eco2-3's changed area (``make eco2-picture``). Run release-6 is release 1.3:
 release 1.0.1's, ECO 1's and the spare stages at commit 9eb9a99, and then,
 moved to commit 20f2a99, applied ECO 2 and ran all four configurations
 (``release-6.rst``).
+
+Run release-7 is release 1.4: a new layout of ECO 3's RTL (``eco3.rst``) on
+a clean clone, with two ECO rounds and the spare stage, whose sign-off
+failed only on five slew pins at the keep-out's corner buffers and on clock
+slew at TT (``release-7.rst``). Its first ECO round, with the flow's single
+round, left setup at -20.5 ps and 12 slew pins; that database was replaced
+and its figures are in the record. ``layout_units.png`` is now release-7's
+placement (``make eco3-picture``).

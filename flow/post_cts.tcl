@@ -231,9 +231,135 @@ foreach entry $::npu_sram_clocks {
     $buffer setLocation $bx $y
     $buffer setPlacementStatus PLACED
 }
+utl::info FLW 903 "Hung [llength $::npu_sram_clocks] SRAM clock pins on the register tree, each through a leaf buffer of its own."
+
+# Leaf nets across the keep-out
+#
+# The tree builder clusters sinks by distance and knows nothing of the
+# keep-out. In run release-7 the leaf buffer clkbuf_leaf_34 of lane 0's
+# clock, on the keep-out's north edge, drove 7 registers on its west side and
+# 2 on its east side: the wire to the east ones goes round the keep-out's
+# north-east corner, and their clock slew came out at 68.5 ps at TT (at most
+# 60). For each leaf net with sinks facing opposite sides of the keep-out
+# (north and south, or west and east), the sinks on the side farther from the
+# leaf buffer, by the shortest path round the keep-out, go to a sibling leaf
+# buffer: the same master, driven from the same tree net, placed at their
+# centroid. The SRAM clock pins were hung in the same way above.
+proc keepout_face {x y} {
+    set box $::npu_keepout
+    if {$x > [$box xMin] && $x < [$box xMax]} {
+        if {$y >= [$box yMax]} {
+            return N
+        }
+        if {$y <= [$box yMin]} {
+            return S
+        }
+    }
+    if {$y > [$box yMin] && $y < [$box yMax]} {
+        if {$x <= [$box xMin]} {
+            return W
+        }
+        if {$x >= [$box xMax]} {
+            return E
+        }
+    }
+    return ""
+}
+
+set leaf_splits 0
+if {$keepout ne ""} {
+    set leaf_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set leaf_buffer [$driver getInst]
+        if {![string match "BUF*" [[$leaf_buffer getMaster] getName]] || [[$leaf_buffer findITerm A] getNet] eq "NULL"} {
+            continue
+        }
+        # a leaf net drives registers and no tree buffer
+        set registers 0
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match "BUF*" $master]} {
+                incr buffers
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                incr registers
+            }
+        }
+        if {$registers > 0 && $buffers == 0} {
+            lappend leaf_nets $net
+        }
+    }
+    foreach net $leaf_nets {
+        set driver [$net getFirstOutput]
+        set leaf_buffer [$driver getInst]
+        set source [$leaf_buffer getLocation]
+        set sides [dict create]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set location [[$iterm getInst] getLocation]
+            set side [keepout_face {*}$location]
+            if {$side ne ""} {
+                dict lappend sides $side [list $iterm $location]
+            }
+        }
+        foreach {a b} {N S W E} {
+            if {![dict exists $sides $a] || ![dict exists $sides $b]} {
+                continue
+            }
+            # the side whose sinks lie farther from the leaf buffer, on average
+            set distance [dict create]
+            foreach side [list $a $b] {
+                set total 0
+                foreach sink [dict get $sides $side] {
+                    incr total [keepout_distance $source [lindex $sink 1]]
+                }
+                dict set distance $side [expr {$total / [llength [dict get $sides $side]]}]
+            }
+            set far [expr {[dict get $distance $a] >= [dict get $distance $b] ? $a : $b}]
+            set sinks [dict get $sides $far]
+            set sum_x 0
+            set sum_y 0
+            foreach sink $sinks {
+                lassign [lindex $sink 1] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set index [llength [$block getInsts]]
+            set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_keepout_${index}"]
+            set far_net [odb::dbNet_create $block "clknet_keepout_${index}"]
+            $far_net setSigType CLOCK
+            [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+            [$buffer findITerm Y] connect $far_net
+            foreach sink $sinks {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $far_net
+            }
+            $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+            $buffer setPlacementStatus PLACED
+            utl::info FLW 921 [format "%s: %d sinks on the keep-out's %s side, away from %s, go to the sibling leaf buffer %s." \
+                [$net getName] [llength $sinks] $far [$leaf_buffer getName] [$buffer getName]]
+            incr leaf_splits
+            break
+        }
+    }
+}
+utl::info FLW 922 "$leaf_splits leaf clock nets taken apart at the keep-out."
+
 global_connect
 detailed_placement
-utl::info FLW 903 "Hung [llength $::npu_sram_clocks] SRAM clock pins on the register tree, each through a leaf buffer of its own."
 
 # Timing repair once the clock tree is built
 #

@@ -194,10 +194,11 @@ scan-shift-test:
 # enable is at 1), on the routed netlist and parasitics with the clock-gate
 # copies of the sequential Liberty, one session a corner
 SHIFT_TIMING_DIR ?= build/scan_shift_timing
+SHIFT_RESULTS ?= $(ECO3_RESULTS)
 shift_timing = libs_ss=$$($(call icg_libs,$(call handoff_check_libs,ss))) && \
 	libs_tt=$$($(call icg_libs,$(call handoff_check_libs,tt))) && \
 	libs_ff=$$($(call icg_libs,$(call handoff_check_libs,ff))) && \
-	env SHIFT_THREADS=2 SHIFT_NETLIST=$(FLOW_RESULTS)/6_final.v SHIFT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	env SHIFT_THREADS=2 SHIFT_NETLIST=$(SHIFT_RESULTS)/6_final.v SHIFT_SPEF=$(SHIFT_RESULTS)/6_final.spef \
 	SHIFT_LEFS='$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)' \
 	SHIFT_LIBS_SS="$$libs_ss" SHIFT_LIBS_TT="$$libs_tt" SHIFT_LIBS_FF="$$libs_ff" \
 	python3 scripts/scan_shift_timing.py
@@ -229,22 +230,23 @@ clock-report:
 		CLOCK_DB=$(abspath $(FLOW_RESULTS)/4_cts.odb)
 
 # Paths round the keep-out twice: setup at SS and hold at FF through each
-# chain's far buffer, from the final database
-DETOUR_DB ?= $(FINAL_DB)
+# chain's far buffer, from release 1.4's final database
+DETOUR_RESULTS ?= $(ECO3_RESULTS)
+DETOUR_DB ?= $(DETOUR_RESULTS)/6_final.odb
 DETOUR_DIR ?= build/keepout_detours
 keepout-detours:
 	@mkdir -p $(DETOUR_DIR)
-	env DETOUR_DB=$(DETOUR_DB) DETOUR_SPEF=$(FLOW_RESULTS)/6_final.spef DETOUR_SDC=constraints/raiatea_npu_func.sdc \
+	env DETOUR_DB=$(DETOUR_DB) DETOUR_SPEF=$(DETOUR_RESULTS)/6_final.spef DETOUR_SDC=constraints/raiatea_npu_func.sdc \
 		DETOUR_LIBS='$(call handoff_libs,ss)' DETOUR_SIDE=max DETOUR_OUT=$(DETOUR_DIR)/setup_ss.tsv \
 		openroad -no_init -no_splash -threads 2 -exit scripts/keepout_detours.tcl > $(DETOUR_DIR)/setup_ss.log 2>&1
-	env DETOUR_DB=$(DETOUR_DB) DETOUR_SPEF=$(FLOW_RESULTS)/6_final.spef DETOUR_SDC=constraints/raiatea_npu_func.sdc \
+	env DETOUR_DB=$(DETOUR_DB) DETOUR_SPEF=$(DETOUR_RESULTS)/6_final.spef DETOUR_SDC=constraints/raiatea_npu_func.sdc \
 		DETOUR_LIBS='$(call handoff_libs,ff)' DETOUR_SIDE=min DETOUR_OUT=$(DETOUR_DIR)/hold_ff.tsv \
 		openroad -no_init -no_splash -threads 2 -exit scripts/keepout_detours.tcl > $(DETOUR_DIR)/hold_ff.log 2>&1
 	@grep -h "DETOURS DONE" $(DETOUR_DIR)/setup_ss.log $(DETOUR_DIR)/hold_ff.log
 	@cat $(DETOUR_DIR)/setup_ss.tsv $(DETOUR_DIR)/hold_ff.tsv
 
 keepout-detours-test:
-	env DETOUR_LIBS='$(call handoff_libs,ss)' tests/flow/keepout_detours_fault.sh $(DETOUR_DB) $(FLOW_RESULTS)/6_final.spef
+	env DETOUR_LIBS='$(call handoff_libs,ss)' tests/flow/keepout_detours_fault.sh $(DETOUR_DB) $(DETOUR_RESULTS)/6_final.spef
 
 # The whole sign-off of release 1.4: the flow on ECO 3's RTL to GDS, the spare
 # cells on its routed database, the views, the sign-off run and the project's

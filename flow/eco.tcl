@@ -278,6 +278,33 @@ proc eco_side {x y} {
     return ""
 }
 
+# Sides that a load faces: its side, or for a point beside a corner the two
+# sides that meet there. In run release-7 the second round never took apart
+# the nets that fed the first round's corner buffers, since a buffer beside
+# a corner faced no side.
+proc eco_faces {x y} {
+    set side [eco_side $x $y]
+    if {$side ne ""} {
+        return [list $side]
+    }
+    set box $::eco_keepout
+    set faces {}
+    if {$y <= [$box yMin]} {
+        lappend faces S
+    } elseif {$y >= [$box yMax]} {
+        lappend faces N
+    }
+    if {$x <= [$box xMin]} {
+        lappend faces W
+    } elseif {$x >= [$box xMax]} {
+        lappend faces E
+    }
+    if {[llength $faces] != 2} {
+        return {}
+    }
+    return $faces
+}
+
 proc eco_pin_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
@@ -339,6 +366,21 @@ proc eco_changed_nets {} {
 
 set eco_split_count 0
 set eco_move_count 0
+# Nets that the split made or took apart keep the extraction of the net
+# before the split, or have none, so the repairs below would judge them
+# wrongly. They are dont_touch until the repairs are done, and the next
+# round judges them from their own extraction.
+set eco_held [dict create]
+proc eco_hold {flag} {
+    set block [ord::get_db_block]
+    foreach name [dict keys $::eco_held] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            eco_fail "split net $name is gone"
+        }
+        $net setDoNotTouch $flag
+    }
+}
 proc eco_keepout_split {nets label {mode split}} {
     set block [ord::get_db_block]
     if {$::eco_keepout eq ""} {
@@ -347,6 +389,9 @@ proc eco_keepout_split {nets label {mode split}} {
     set box $::eco_keepout
     set clearance [ord::microns_to_dbu 1.0]
     set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+    # The near buffer drives one buffer input along one side. In run
+    # release-7 BUFx2 drove up to 175 um of such wire within the slew limit.
+    set near_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     set opposite {N S S N W E E W}
     set corners [dict create \
         N [list [list [$box xMin] [$box yMax] -1 1] [list [$box xMax] [$box yMax] 1 1]] \
@@ -357,7 +402,7 @@ proc eco_keepout_split {nets label {mode split}} {
     set moved 0
     foreach net $nets {
         set name [$net getName]
-        if {[$net getSigType] in {CLOCK POWER GROUND} || [$net isSpecial]} {
+        if {[$net getSigType] in {CLOCK POWER GROUND} || [$net isSpecial] || [dict exists $::eco_held $name]} {
             continue
         }
         set driver [$net getFirstOutput]
@@ -372,8 +417,7 @@ proc eco_keepout_split {nets label {mode split}} {
                 continue
             }
             lassign [eco_pin_xy $iterm] lx ly
-            set side [eco_side $lx $ly]
-            if {$side ne ""} {
+            foreach side [eco_faces $lx $ly] {
                 dict lappend sides $side [list $iterm $lx $ly]
             }
         }
@@ -440,6 +484,31 @@ proc eco_keepout_split {nets label {mode split}} {
             lassign $best cx cy sx sy
             set bx [expr {$cx + $sx * $clearance}]
             set by [expr {$cy + $sy * $clearance}]
+            # A driver that faces the opposite side reaches the far corner
+            # round two corners, along a whole side of the keep-out. In run
+            # release-7 five such nets, from the west side to the south-east
+            # corner, were routed round the north instead, 223 to 260 um of
+            # wire for 73 to 83 um of distance, and came out at up to
+            # 0.539 ns of slew at SS. A buffer at the near corner on the same
+            # way leaves each new net along one side at most.
+            set source_net $net
+            set near_note ""
+            if {$driver_side eq [dict get $opposite $far]} {
+                if {$far in {N S}} {
+                    set nx [expr {$cx + $sx * $clearance}]
+                    set ny [expr {($sy > 0 ? [$box yMin] : [$box yMax]) - $sy * $clearance}]
+                } else {
+                    set nx [expr {($sx > 0 ? [$box xMin] : [$box xMax]) - $sx * $clearance}]
+                    set ny [expr {$cy + $sy * $clearance}]
+                }
+                set near [odb::dbInst_create $block $near_master "keepout_near_${::eco_round}_$::eco_split_count"]
+                set source_net [odb::dbNet_create $block "keepout_near_net_${::eco_round}_$::eco_split_count"]
+                [$near findITerm A] connect $net
+                [$near findITerm Y] connect $source_net
+                $near setLocation $nx $ny
+                $near setPlacementStatus PLACED
+                set near_note [format " through a buffer at (%.1f, %.1f) um" [ord::dbu_to_microns $nx] [ord::dbu_to_microns $ny]]
+            }
             set buffer [odb::dbInst_create $block $master "keepout_buf_${::eco_round}_$::eco_split_count"]
             set far_net [odb::dbNet_create $block "keepout_net_${::eco_round}_$::eco_split_count"]
             foreach load $loads {
@@ -447,12 +516,15 @@ proc eco_keepout_split {nets label {mode split}} {
                 $iterm disconnect
                 $iterm connect $far_net
             }
-            [$buffer findITerm A] connect $net
+            [$buffer findITerm A] connect $source_net
             [$buffer findITerm Y] connect $far_net
             $buffer setLocation $bx $by
             $buffer setPlacementStatus PLACED
-            utl::info FLW 917 [format "%s: %d loads on the keep-out's %s side, away from the driver, go to a buffer at (%.1f, %.1f) um." \
-                $name [llength $loads] $far [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]]
+            foreach held [list $net $source_net $far_net] {
+                dict set ::eco_held [$held getName] 1
+            }
+            utl::info FLW 917 [format "%s: %d loads on the keep-out's %s side, away from the driver, go to a buffer at (%.1f, %.1f) um%s." \
+                $name [llength $loads] $far [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by] $near_note]
             incr count
             incr ::eco_split_count
             break
@@ -530,6 +602,7 @@ proc eco_legalize {} {
 set eco_hold_margin 5
 eco_gate_bypass
 eco_keepout_split [eco_violator_nets] "nets with slew violations"
+eco_hold 1
 
 # Slew margin: in run route-4 the ECO repaired slew to the limit, and seven
 # pins came out of its routing up to 0.381 ns at SS (at most 0.32). Each of
@@ -554,11 +627,14 @@ eco_legalize
 set eco_changed [eco_changed_nets]
 set eco_taken [eco_keepout_split $eco_changed "nets made or changed by this round" move]
 incr eco_taken [eco_keepout_split $eco_changed "nets made or changed by this round"]
+eco_hold 1
 if {$eco_taken > 0} {
     repair_design -slew_margin 20 -cap_margin 10 -verbose
 }
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+eco_hold 0
+utl::info FLW 923 "[dict size $eco_held] nets of the keep-out split were held from the repairs."
 
 eco_legalize
 check_placement -verbose

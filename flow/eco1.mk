@@ -57,7 +57,7 @@ eco1-scripts:
 	$(MAKE) --no-print-directory reset-xcheck RESET_RTL=$(ECO1_SRC)/rtl RESET_OUT=build/reset_xcheck_eco1 || status=1; \
 	$(MAKE) --no-print-directory scan-shift check-vt check-floorplan SCAN_DB=$(ECO1_DB) \
 		SCAN_ORDER=$(abspath $(FLOW_RESULTS))/scan_chains_cts.txt VT_DB=$(ECO1_DB) LEGAL_DB=$(ECO1_DB) || status=1; \
-	$(MAKE) --no-print-directory scan-shift-timing FLOW_RESULTS=$(ECO1_RESULTS) \
+	$(MAKE) --no-print-directory scan-shift-timing SHIFT_RESULTS=$(ECO1_RESULTS) \
 		SHIFT_TIMING_DIR=build/scan_shift_timing_eco1 || status=1; \
 	exit $$status
 

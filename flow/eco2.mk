@@ -92,7 +92,7 @@ eco2-scripts:
 	$(MAKE) --no-print-directory reset-xcheck RESET_RTL=$(ECO2_SRC)/rtl RESET_OUT=build/reset_xcheck_eco2 || status=1; \
 	$(MAKE) --no-print-directory scan-shift check-vt check-floorplan SCAN_DB=$(ECO2_DB) \
 		SCAN_ORDER=$(abspath $(FLOW_RESULTS))/scan_chains_cts.txt VT_DB=$(ECO2_DB) LEGAL_DB=$(ECO2_DB) || status=1; \
-	$(MAKE) --no-print-directory scan-shift-timing FLOW_RESULTS=$(ECO2_RESULTS) \
+	$(MAKE) --no-print-directory scan-shift-timing SHIFT_RESULTS=$(ECO2_RESULTS) \
 		SHIFT_TIMING_DIR=build/scan_shift_timing_eco2 || status=1; \
 	$(MAKE) --no-print-directory spares-reach SPARES_REACH_DB=$(ECO2_DB) SPARES_REACH_DIR=build/eco2_reach \
 		SPARES_REACH_USED=$(ECO2_RESULTS)/6_eco2_spares.txt || status=1; \

@@ -26,12 +26,9 @@ ECO3_WORK = $(ECO3_DIR)/flow
 ECO3_BASE = $(ECO3_WORK)/results/asap7/raiatea_npu/base
 ECO3_RESULTS = $(ECO3_WORK)/results/asap7/raiatea_npu/spares
 ECO3_DB = $(ECO3_RESULTS)/6_final.odb
-# Two ECO rounds: in run release-7 the first round's keep-out split moved the
-# far loads of 92 nets to buffers at the keep-out's corners, and the routed
-# wires to 12 of those buffers came out over the slew limit (up to 0.574 ns
-# at SS), with setup at -20.5 ps. The second round repairs them from its own
-# extraction, and stops early once one round's extraction is clean.
-ECO3_ROUNDS ?= 2
+# Up to three ECO rounds, each judged by the extraction of the one before. A
+# round stops the stage once its own extraction is clean.
+ECO3_ROUNDS ?= 3
 ECO3_FLOW = $(MAKE) --no-print-directory FLOW_WORK=$(ECO3_WORK) NPU_RTL='$(abspath $(ECO3_SRC))/rtl/*.v' \
 	ECO_ROUNDS=$(ECO3_ROUNDS)
 
@@ -57,7 +54,7 @@ eco3-scripts:
 	$(MAKE) --no-print-directory reset-xcheck RESET_RTL=$(ECO3_SRC)/rtl RESET_OUT=build/reset_xcheck_eco3 || status=1; \
 	$(MAKE) --no-print-directory scan-shift check-vt check-floorplan SCAN_DB=$(ECO3_DB) \
 		SCAN_ORDER=$(abspath $(ECO3_BASE))/scan_chains_cts.txt VT_DB=$(ECO3_DB) LEGAL_DB=$(ECO3_DB) || status=1; \
-	$(MAKE) --no-print-directory scan-shift-timing FLOW_RESULTS=$(ECO3_RESULTS) \
+	$(MAKE) --no-print-directory scan-shift-timing SHIFT_RESULTS=$(ECO3_RESULTS) \
 		SHIFT_TIMING_DIR=build/scan_shift_timing_eco3 || status=1; \
 	$(MAKE) --no-print-directory clock-report FLOW_WORK=$(ECO3_WORK) || status=1; \
 	$(MAKE) --no-print-directory spares-reach SPARES_REACH_DB=$(ECO3_DB) SPARES_REACH_DIR=build/eco3_reach || status=1; \

@@ -47,7 +47,7 @@ spares-scripts:
 	@status=0; \
 	$(MAKE) --no-print-directory scan-shift check-vt check-floorplan SCAN_DB=$(SPARES_DB) \
 		SCAN_ORDER=$(abspath $(FLOW_RESULTS))/scan_chains_cts.txt VT_DB=$(SPARES_DB) LEGAL_DB=$(SPARES_DB) || status=1; \
-	$(MAKE) --no-print-directory scan-shift-timing FLOW_RESULTS=$(SPARES_RESULTS) \
+	$(MAKE) --no-print-directory scan-shift-timing SHIFT_RESULTS=$(SPARES_RESULTS) \
 		SHIFT_TIMING_DIR=build/scan_shift_timing_spares || status=1; \
 	$(MAKE) --no-print-directory spares-reach || status=1; \
 	exit $$status

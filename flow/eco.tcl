@@ -389,9 +389,6 @@ proc eco_keepout_split {nets label {mode split}} {
     set box $::eco_keepout
     set clearance [ord::microns_to_dbu 1.0]
     set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-    # The near buffer drives one buffer input along one side. In run
-    # release-7 BUFx2 drove up to 175 um of such wire within the slew limit.
-    set near_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     set opposite {N S S N W E E W}
     set corners [dict create \
         N [list [list [$box xMin] [$box yMax] -1 1] [list [$box xMax] [$box yMax] 1 1]] \
@@ -484,31 +481,7 @@ proc eco_keepout_split {nets label {mode split}} {
             lassign $best cx cy sx sy
             set bx [expr {$cx + $sx * $clearance}]
             set by [expr {$cy + $sy * $clearance}]
-            # A driver that faces the opposite side reaches the far corner
-            # round two corners, along a whole side of the keep-out. In run
-            # release-7 five such nets, from the west side to the south-east
-            # corner, were routed round the north instead, 223 to 260 um of
-            # wire for 73 to 83 um of distance, and came out at up to
-            # 0.539 ns of slew at SS. A buffer at the near corner on the same
-            # way leaves each new net along one side at most.
             set source_net $net
-            set near_note ""
-            if {$driver_side eq [dict get $opposite $far]} {
-                if {$far in {N S}} {
-                    set nx [expr {$cx + $sx * $clearance}]
-                    set ny [expr {($sy > 0 ? [$box yMin] : [$box yMax]) - $sy * $clearance}]
-                } else {
-                    set nx [expr {($sx > 0 ? [$box xMin] : [$box xMax]) - $sx * $clearance}]
-                    set ny [expr {$cy + $sy * $clearance}]
-                }
-                set near [odb::dbInst_create $block $near_master "keepout_near_${::eco_round}_$::eco_split_count"]
-                set source_net [odb::dbNet_create $block "keepout_near_net_${::eco_round}_$::eco_split_count"]
-                [$near findITerm A] connect $net
-                [$near findITerm Y] connect $source_net
-                $near setLocation $nx $ny
-                $near setPlacementStatus PLACED
-                set near_note [format " through a buffer at (%.1f, %.1f) um" [ord::dbu_to_microns $nx] [ord::dbu_to_microns $ny]]
-            }
             set buffer [odb::dbInst_create $block $master "keepout_buf_${::eco_round}_$::eco_split_count"]
             set far_net [odb::dbNet_create $block "keepout_net_${::eco_round}_$::eco_split_count"]
             foreach load $loads {
@@ -523,8 +496,8 @@ proc eco_keepout_split {nets label {mode split}} {
             foreach held [list $net $source_net $far_net] {
                 dict set ::eco_held [$held getName] 1
             }
-            utl::info FLW 917 [format "%s: %d loads on the keep-out's %s side, away from the driver, go to a buffer at (%.1f, %.1f) um%s." \
-                $name [llength $loads] $far [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by] $near_note]
+            utl::info FLW 917 [format "%s: %d loads on the keep-out's %s side, away from the driver, go to a buffer at (%.1f, %.1f) um." \
+                $name [llength $loads] $far [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]]
             incr count
             incr ::eco_split_count
             break
@@ -576,6 +549,253 @@ proc eco_movable {inst net far} {
     return 0
 }
 
+# Long routed nets
+#
+# A net that the router took far round the keep-out is much longer than its
+# Steiner estimate, so repair_design judges it too short to need a buffer. In
+# run release-7 five nets of 73 to 83 um between driver and load were routed
+# in 223 to 260 um and came out at up to 0.539 ns of slew at SS, and the strips
+# between the keep-out and the feature-row SRAMs are full enough that the
+# router takes such detours again. For each slew violator whose routed path
+# from the driver to its farthest load is longer than eco_route_length, buffers
+# go at even steps along that routed path, and each load goes to the last
+# buffer that its own routed path passes. Routed again, each piece takes the
+# same corridor and is a fraction of the length.
+set eco_route_length 120.0
+set eco_route_step 100.0
+
+# Routed wire of a net as a graph: node "x,y" -> {neighbour length ...}. Wire
+# points at the same place on different layers are one node, as a via joins
+# them.
+proc eco_wire_graph {net} {
+    set graph [dict create]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set last ""
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            lassign [$decoder getPoint] x y
+            set node "$x,$y"
+            if {![dict exists $graph $node]} {
+                dict set graph $node {}
+            }
+            if {$last ne "" && $last ne $node} {
+                lassign [split $last ,] lx ly
+                set length [expr {abs($x - $lx) + abs($y - $ly)}]
+                dict lappend graph $node $last $length
+                dict lappend graph $last $node $length
+            }
+            set last $node
+        } elseif {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set last ""
+        }
+    }
+    # A branch may start part way along a segment: such a segment is cut at
+    # the branch's first point. Cutting only shortens segments, so one pass
+    # over the points finds every cut.
+    foreach node [dict keys $graph] {
+        lassign [split $node ,] x y
+        set inside {}
+        dict for {from links} $graph {
+            lassign [split $from ,] fx fy
+            foreach {to length} $links {
+                if {$from > $to} {
+                    continue
+                }
+                lassign [split $to ,] tx ty
+                if {($fx == $tx && $x == $fx && $y > min($fy, $ty) && $y < max($fy, $ty))
+                    || ($fy == $ty && $y == $fy && $x > min($fx, $tx) && $x < max($fx, $tx))} {
+                    lappend inside [list $from $to]
+                }
+            }
+        }
+        foreach segment $inside {
+            lassign $segment from to
+            eco_unlink graph $from $to
+            eco_link graph $from $node
+            eco_link graph $node $to
+        }
+    }
+    return $graph
+}
+
+proc eco_link {graph_name a b} {
+    upvar $graph_name graph
+    lassign [split $a ,] ax ay
+    lassign [split $b ,] bx by
+    set length [expr {abs($ax - $bx) + abs($ay - $by)}]
+    dict lappend graph $a $b $length
+    dict lappend graph $b $a $length
+}
+
+proc eco_unlink {graph_name a b} {
+    upvar $graph_name graph
+    foreach {from to} [list $a $b $b $a] {
+        set kept {}
+        foreach {next length} [dict get $graph $from] {
+            if {$next ne $to} {
+                lappend kept $next $length
+            }
+        }
+        dict set graph $from $kept
+    }
+}
+
+proc eco_nearest_node {graph x y} {
+    set best ""
+    foreach node [dict keys $graph] {
+        lassign [split $node ,] nx ny
+        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $node
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Shortest routed distance from a node to every node, and each node's parent
+proc eco_wire_paths {graph source} {
+    set distance [dict create $source 0]
+    set parent [dict create $source ""]
+    set open [list [list 0 $source]]
+    set done [dict create]
+    while {[llength $open]} {
+        set open [lsort -integer -index 0 $open]
+        lassign [lindex $open 0] length node
+        set open [lrange $open 1 end]
+        if {[dict exists $done $node]} {
+            continue
+        }
+        dict set done $node 1
+        foreach {next step} [dict get $graph $node] {
+            set candidate [expr {$length + $step}]
+            if {![dict exists $distance $next] || $candidate < [dict get $distance $next]} {
+                dict set distance $next $candidate
+                dict set parent $next $node
+                lappend open [list $candidate $next]
+            }
+        }
+    }
+    return [list $distance $parent]
+}
+
+proc eco_route_split {nets} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+    set limit [ord::microns_to_dbu $::eco_route_length]
+    set step [ord::microns_to_dbu $::eco_route_step]
+    set count 0
+    foreach net $nets {
+        set name [$net getName]
+        if {[$net getSigType] in {CLOCK POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set graph [eco_wire_graph $net]
+        if {[dict size $graph] < 2} {
+            continue
+        }
+        lassign [eco_pin_xy $driver] dx dy
+        lassign [eco_wire_paths $graph [eco_nearest_node $graph $dx $dy]] distance parent
+        # each load's node and routed distance, and the farthest load
+        set loads {}
+        set far_node ""
+        set far_length 0
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver || [$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [eco_pin_xy $iterm] lx ly
+            set node [eco_nearest_node $graph $lx $ly]
+            if {![dict exists $distance $node]} {
+                utl::warn FLW 926 "$name: the routed wire, as read, does not join [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to the driver; the net is left to the other repairs."
+                set loads {}
+                break
+            }
+            lappend loads [list $iterm $node]
+            if {[dict get $distance $node] > $far_length} {
+                set far_node $node
+                set far_length [dict get $distance $node]
+            }
+        }
+        if {![llength $loads] || $far_length <= $limit} {
+            continue
+        }
+        # buffer points at even steps along the farthest load's path: the
+        # node at or just past each step, its place taken on the wire
+        set pieces [expr {int(ceil(double($far_length) / $step))}]
+        set path {}
+        for {set node $far_node} {$node ne ""} {set node [dict get $parent $node]} {
+            set path [linsert $path 0 $node]
+        }
+        set stops {}
+        set index 0
+        for {set piece 1} {$piece < $pieces} {incr piece} {
+            set target [expr {$far_length * $piece / $pieces}]
+            while {[dict get $distance [lindex $path $index]] < $target} {
+                incr index
+            }
+            set node [lindex $path $index]
+            lassign [split [lindex $path [expr {$index - 1}]] ,] px py
+            lassign [split $node ,] nx ny
+            set back [expr {[dict get $distance $node] - $target}]
+            set span [expr {abs($nx - $px) + abs($ny - $py)}]
+            set fraction [expr {$span > 0 ? double($back) / $span : 0.0}]
+            lappend stops [list $node [expr {round($nx + ($px - $nx) * $fraction)}] [expr {round($ny + ($py - $ny) * $fraction)}]]
+        }
+        # a chain of buffers at the stops
+        set source $net
+        set stop_nets [dict create]
+        set placed {}
+        foreach stop $stops {
+            lassign $stop node bx by
+            set buffer [odb::dbInst_create $block $master "route_buf_${::eco_round}_$::eco_split_count"]
+            set stop_net [odb::dbNet_create $block "route_net_${::eco_round}_$::eco_split_count"]
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm Y] connect $stop_net
+            $buffer setLocation $bx $by
+            $buffer setPlacementStatus PLACED
+            dict set stop_nets $node $stop_net
+            dict set ::eco_held [$stop_net getName] 1
+            lappend placed [format "(%.1f, %.1f)" [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]]
+            set source $stop_net
+            incr ::eco_split_count
+        }
+        # each load to the last stop on its own routed path
+        set moved 0
+        foreach load $loads {
+            lassign $load iterm node
+            set target ""
+            for {set up $node} {$up ne ""} {set up [dict get $parent $up]} {
+                if {[dict exists $stop_nets $up]} {
+                    set target [dict get $stop_nets $up]
+                    break
+                }
+            }
+            if {$target ne ""} {
+                $iterm disconnect
+                $iterm connect $target
+                incr moved
+            }
+        }
+        dict set ::eco_held $name 1
+        utl::info FLW 924 [format "%s: routed %.1f um to its farthest load; %d buffers along the route at %s take %d of %d loads." \
+            $name [ord::dbu_to_microns $far_length] [llength $stops] [join $placed ", "] $moved [llength $loads]]
+        incr count
+    }
+    global_connect
+    utl::info FLW 925 "$count of [llength $nets] nets with slew violations buffered along their routes."
+    return $count
+}
+
 # Legalize with the unchanged cells locked
 proc eco_legalize {} {
     set locked {}
@@ -601,7 +821,9 @@ proc eco_legalize {} {
 # estimated parasitics. Every hold buffer adds area to a frozen outline.
 set eco_hold_margin 5
 eco_gate_bypass
-eco_keepout_split [eco_violator_nets] "nets with slew violations"
+set eco_violators [eco_violator_nets]
+eco_route_split $eco_violators
+eco_keepout_split $eco_violators "nets with slew violations"
 eco_hold 1
 
 # Slew margin: in run route-4 the ECO repaired slew to the limit, and seven

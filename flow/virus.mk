@@ -24,8 +24,8 @@ ir-maps:
 		--bump-offset $(IR_BUMP_OFFSET) --sources signoff/raiatea_npu_common.toml \
 		$(IR_DIR)/VDD.voltage.csv $(IR_MAP_DIR)/ir_vdd.png $(IR_DIR)/VSS.voltage.csv $(IR_MAP_DIR)/ir_vss.png
 
-# Outline and pin tables of the integration notes
-PIN_DB ?= $(FINAL_DB)
+# Outline and pin tables of the integration notes, from release 1.4's database
+PIN_DB ?= $(ECO3_DB)
 
 pin-table:
 	@mkdir -p build/integration

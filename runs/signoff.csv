@@ -53,19 +53,19 @@ raiatea_npu_eco3,bench_even_g_unit_cycles_mean,1005
 raiatea_npu_eco3,bench_even_g_unit_cycles_worst,1005
 raiatea_npu_eco3,bench_lane_rate_pct,98.14
 raiatea_npu_eco3,bench_sparse_lane_rate_pct,92.25
-raiatea_npu_eco3,cell_area_um2,10067.4
+raiatea_npu_eco3,cell_area_um2,10069.4
 raiatea_npu_eco3,core_area_um2,40736.2
 raiatea_npu_eco3,die_area_um2,40958.4
 raiatea_npu_eco3,excepted_endpoints,268
 raiatea_npu_eco3,exceptions,17
-raiatea_npu_eco3,hold_slack_ns,0.003325
+raiatea_npu_eco3,hold_slack_ns,0.000495
 raiatea_npu_eco3,max_delays_ns,1.111
 raiatea_npu_eco3,period_ns,1.111
-raiatea_npu_eco3,power_mw,48.2451
-raiatea_npu_eco3,setup_slack_ns,0.005138
+raiatea_npu_eco3,power_mw,48.2752
+raiatea_npu_eco3,setup_slack_ns,0.007024
 raiatea_npu_eco3,synth_cells,76427
 raiatea_npu_eco3,timed_endpoints,52835
-raiatea_npu_eco3,wire_length_um,476886
+raiatea_npu_eco3,wire_length_um,476116
 raiatea_npu_spares,bench_cycles,19639
 raiatea_npu_spares,bench_lane_rate_pct,97.76
 raiatea_npu_spares,bench_sparse_lane_rate_pct,92.25

@@ -9,95 +9,33 @@ signal pins are on the west, south and east edges. What the ports do is in the
 Raiatea-NPU interface, and how the block works is in the Raiatea-NPU
 specification.
 
-Figures measured on a layout name the run that gave them, mostly closure-4:
-the whole sign-off run (SIGNOFF PASS, with the outline's aspect ratio listed
-as open) of the database that release 1.0.1 is built from. Its cells and
-their places equal those of release 1.0 (run release-2), and the wires of 50
-nets differ (see the table of runs). Release 1.0.1 itself is run
-release-3, a clean build of commit cfbac53: the figures recorded for
-closure-4 came out the same, its seven views equalled the committed ones,
-and the hand-off checks gave the same figures on its views. Figures without a run are fixed settings
-of the design.
+These notes describe release 1.4, which the flow lays out from ECO 2's RTL
+with ECO 3's change, with spare cells added to its routed database. Figures
+measured on the layout come from run release-8, a clean build of release 1.4,
+and name it. Figures without a run are fixed settings of the design. Whether
+the release is signed off, and which items stay open, is given in the
+Raiatea-NPU releases under "Release 1.4" and "Open items".
 
 
+Changes from release 1.3
+------------------------
 
-Release 1.4
------------
-
-Release 1.4 is a new layout of the block, built by the flow from ECO 2's RTL
-with ECO 3's change, with spare cells added as in release 1.2 (run
-release-7). It is not signed off: five pins miss the slew limit and two
-clock pins the clock slew limit at TT (see the release notes), and the
-figures below that name other runs are those of release 1.0.1's layout. The outline,
-pins, pin order, bump landings and abstract are those of earlier releases
-(the committed abstract equals the one built from the new database), so the
-die top's floorplan and power grid do not change. The netlist, parasitics,
-timing models, GDS, scan chain order and the spare cells' places are all
+The abstract built from release 1.4's database equals release 1.3's byte for
+byte (run release-8), so the outline, pins, pin order and bump landings are
+unchanged and the die top's floorplan and power grid stay as they are. The
+netlist, parasitics, timing models, GDS, scan chain order and spare cells are
 new, and the die top takes every view of the release again.
 
 Two things differ at the ports. ``mbist_mode`` may now change with the clocks
-running, once ``mbist_start`` has been low for two ``core_clk`` cycles,
-because the SRAMs go to the BIST only during a run; in release 1.3 and
-earlier it was changed only with the core idle and no descriptor read in
-progress, or with ``core_rst_n`` low. With ``G`` even, pixel words enter
-through two queues, one a bank, so a frame with 64-pixel rows takes fewer
-cycles and ``pix_ready`` is low in other cycles than before. ``CONFIG``
-still reads 0x13 and ``ID`` 0x52, as in release 1.3, so software cannot
-tell the two releases apart by their registers.
+running once ``mbist_start`` has been low for two ``core_clk`` cycles,
+because the SRAMs go to the BIST only during a run. In release 1.3 it could
+change only with the core idle and no descriptor read in progress, or with
+``core_rst_n`` low. With ``G`` even, pixel words enter through two queues,
+one for each bank, so a frame with 64-pixel rows takes fewer cycles and
+``pix_ready`` is low in other cycles than before. ``CONFIG`` still reads 0x13
+and ``ID`` 0x52, so software cannot tell the two releases apart by their
+registers.
 
-Release 1.3
------------
-
-Release 1.3 changes the register ring in metal alone (ECO 2: ``CNT_CLR``
-acts once, ``WDROP`` clears with the clear write, ``CONFIG[7:4]`` reads the
-metal revision 1, so ``CONFIG`` reads 0x13). Ports, pins, outline, bump
-landings, the clock tree, the scan chains and every cell of release 1.2 keep
-their places, and V7, M8, V8 and M9 are unchanged, as sign-off's ``frozen``
-check showed in run release-6. The abstract in ``views/`` is equal to release
-1.2's byte for byte. The timing models are rebuilt from ECO 2's database and
-moved by at most 0.22 ps (``ring_out_data[2]``'s clock-to-output at SS in
-mbist); ``make handoff-check`` and ``make handoff-sdc-check`` passed on
-them. So the die top takes a new GDS, netlist and models, and needs no change
-of its own. A host that reads ``CONFIG`` sees 0x13 from this release on, and
-one write of ``CNT_CLR`` now clears the counters (the old two writes still
-work).
-
-Release 1.2
------------
-
-Release 1.2 is release 1.1's routed block with 105 clusters of spare cells
-(1,365 cells) placed in its fill, for later metal-only fixes. Ports, pins,
-outline, bump landings, clock tree and every cell of release 1.1 keep their
-places, as sign-off's ``frozen`` check showed in run spares, and the abstract
-came out equal to release 1.1's byte for byte. The timing models are rebuilt
-from the new database and moved by less than a picosecond. The figures below
-that name an earlier run are still within a picosecond of this release's
-(``runs/spares.rst``).
-
-A metal-only fix inside the block changes only M1 to M7 and the vias V1 to
-V6. V7, M8, V8, M9, the bump landings and the abstract stay as they are, so
-the die top can take such a fix with new models and a new GDS, and no change
-of its own as long as the models still meet its budgets. The spare cells are
-not part of any scan chain, and their flip-flops have no clock until a fix
-connects one.
-
-
-Release 1.1
------------
-
-Release 1.1 (commit e5b5564, run release-4) is ECO 1 on release 1.0.1's
-routed block, and for the die top
-only the behaviour of ``STATUS.LOADED`` changes: a BIST run clears it, and the
-image must be loaded again after the run (Raiatea-NPU interface, "Memory
-BIST"). The ports, pins, outline, bump landings, clock tree and placement are
-release 1.0.1's, as sign-off's ``frozen`` check showed in run eco1, and the
-abstract came out equal to 1.0.1's byte for byte. Ten cells were added and 52
-nets routed again, so the timing models moved by a few picoseconds and are
-rebuilt from the ECO's database, with models of ``scan_shift`` and ``mbist``
-added (see "Models of the test modes"). The figures below that name closure-4
-or release-3 are release 1.0.1's, and run eco1 left them within the margins
-given in its record (``runs/eco1.rst``), for example setup +25.5 ps at SS and
-hold +4.48 ps at FF in every mode.
 
 Outline and pins
 ----------------
@@ -113,8 +51,8 @@ pixel and weight-load ports are on the west edge, the result port on the east,
 and the clocks, resets, ring and test ports on the south edge west of the
 keep-out.
 
-The tables below are generated from the final database by ``make pin-table``
-and were last made from closure-4's ``6_final.odb``.
+The tables below are generated from release 1.4's final database by ``make
+pin-table`` (run release-8).
 
 .. include:: integration_pins.rst
 
@@ -144,16 +82,17 @@ The keep-out is x 53.622 to 109.512 um and y 55.620 to 111.780 um (55.89 x
 width in from the west edge, rounded outward to the placement grid. The block
 has no cell, wire, via or strap inside it.
 
-The abstract (``raiatea_npu.lef``, built from closure-4's database) obstructs
-the whole die on M1 to M9, on Pad and on the six threshold-voltage implant
-layers, with the keep-out cut out of every one of them. Its ``OVERLAP`` shapes
-are the die less the keep-out (four rectangles), so a placer that reads them
-sees a rectilinear block with a square hole and can place the TSV field there.
-Note that the kit's tech LEF has its ``OVERLAP`` layer commented out. OpenROAD
-therefore warns once when it reads the abstract (ODB-0176, undefined layer
-``OVERLAP``) and takes the block as its full rectangle, although it reads every
-other obstruction and pin. With OpenROAD the TSV field has to be placed by
-hand and fixed in the hole. No die top has been built with this abstract.
+The abstract (``raiatea_npu.lef``, built from release 1.4's database in run
+release-8) obstructs the whole die on M1 to M9, on Pad and on the six
+threshold-voltage implant layers, with the keep-out cut out of every one of
+them. Its ``OVERLAP`` shapes are the die less the keep-out (four rectangles),
+so a placer that reads them sees a rectilinear block with a square hole and
+can place the TSV field there. Note that the kit's tech LEF has its
+``OVERLAP`` layer commented out. OpenROAD therefore warns once when it reads
+the abstract (ODB-0176, undefined layer ``OVERLAP``) and takes the block as
+its full rectangle, although it reads every other obstruction and pin. With
+OpenROAD the TSV field has to be placed by hand and fixed in the hole. No die
+top has been built with this abstract.
 
 The opening only tells the top's tools that the block has nothing there. To
 keep its own wires out, the die top must put a placement blockage and a
@@ -212,22 +151,23 @@ IR drop budget
 The specification allows a static drop of 3% of the 0.7 V supply (21 mV)
 per rail at 1.25 times the power-virus power. The die top and the package
 share this limit with the block, since their drops add. The block's own drop,
-from the landings to the cells, was measured at the virus power on closure-4,
-and static drop scales linearly with current.
+from the landings to the cells, was measured by sign-off at the virus power
+on run release-8, and static drop scales linearly with current.
 
 ====  ========================  =====================  =======================
 Rail  At virus power            At 1.25 x virus power  Left above the block
 ====  ========================  =====================  =======================
-VDD   13.2 mV (1.88%)           16.4 mV (2.35%)        4.6 mV (0.65%)
-VSS   12.1 mV (1.72%)           15.1 mV (2.16%)        5.9 mV (0.84%)
+VDD   12.9 mV (1.85%)            16.2 mV (2.31%)         4.8 mV (0.69%)
+VSS   11.0 mV (1.57%)            13.8 mV (1.97%)         7.2 mV (1.03%)
 ====  ========================  =====================  =======================
 
 The block's figure takes the feed points as ideal, so the bumps, the package
 and anything between them and the landings must fit in the last column. The
-virus power on closure-4 is 47.48 mW, which is 68 mA per rail at 0.7 V and 85 mA
-at 1.25 times, shared by seven bumps on each rail. ``make ir-maps`` draws the
-drop maps of both rails from sign-off's IR results and prints these figures,
-and ``make virus-activity`` writes the virus's activity on the final netlist.
+virus power on release-8 is 48.28 mW, which is 69 mA
+per rail at 0.7 V and 86 mA at 1.25 times, shared by
+seven bumps on each rail. ``make ir-maps`` draws the drop maps of both rails
+from sign-off's IR results and prints these figures, and ``make
+virus-activity`` writes the virus's activity on the final netlist.
 
 
 Clocks and port budgets
@@ -237,14 +177,14 @@ Clocks and port budgets
 asynchronous to each other and need no phase or frequency relation. Both trees
 are inside the block, and the SRAM clock pins are on the ``core_clk`` tree
 with the registers. The mean clock arrival at the block's registers, from the
-clock pin, was measured by sign-off on closure-4 with extracted parasitics:
+clock pin, was measured by sign-off on release-8 with extracted parasitics:
 
-============  ======  ======  ======
-Clock         SS      TT      FF
-============  ======  ======  ======
-``core_clk``  337 ps  259 ps  217 ps
-``ring_clk``  74 ps   56 ps   46 ps
-============  ======  ======  ======
+============  ====================  ====================  ====================
+Clock         SS                    TT                    FF
+============  ====================  ====================  ====================
+``core_clk``  335 ps                258 ps                216 ps
+``ring_clk``  75 ps                 56 ps                 46 ps
+============  ====================  ====================  ====================
 
 The port budgets are listed under "Integration notes" in the Raiatea-NPU
 interface. Each is counted from this mean arrival, not from the clock pin, and
@@ -259,11 +199,11 @@ arrival.
 
 For example, the pixel port's 445 ps run from the block registers' mean
 arrival to ``pix_data`` settling at the pin. If the image signal processor's
-output register is clocked 337 ps after the ``core_clk`` pin at SS, its clock
-to output and its wire to the pin must fit in those 445 ps.
+output register is clocked 335 ps after the ``core_clk`` pin at
+SS, its clock to output and its wire to the pin must fit in those 445 ps.
 
-The block's own port registers lie within 30.7 ps of the mean at every
-corner (closure-4), against a limit of 55.6 ps.
+The block's own port registers lie within 48.2 ps of the mean at
+every corner (release-8), against a limit of 55.6 ps.
 
 
 Timing models
@@ -311,16 +251,8 @@ driver must be timed flat or given the difference as margin.
 
 Port budgets count from the clock at the block's pin plus the block's
 reference arrival of that clock: the late arrival in setup analysis and the
-early arrival in hold analysis. The figures of closure-4, in the
-functional mode, are:
-
-============  ============================  ============================
-Corner        ``core_clk``, late / early    ``ring_clk``, late / early
-============  ============================  ============================
-SS            361.5 / 312.1 ps              80.6 / 67.9 ps
-TT            278.0 / 240.9 ps              60.4 / 51.2 ps
-FF            231.9 / 201.2 ps              49.4 / 42.0 ps
-============  ============================  ============================
+early arrival in hold analysis. The figures are the ``func`` and
+``ring_clk`` rows of the table under "Hand-off constraints" below.
 
 Read in this way, at every port with a budget the models give the block's own
 setup and hold slack or up to a tenth of this reference arrival less, so the
@@ -339,20 +271,17 @@ folder. Sign-off counts every budget from the clock arrival at one register,
 the one nearest the registers' mean, and it times one corner in each
 session, so it takes a different register at each corner. A budget moves one
 for one with that register's arrival, late for a maximum delay and early for
-a minimum delay. On run closure-4's database one register comes within
-0.36 ps of all three corners' choices in ``func`` and ``mbist``, but in
-``scan_shift`` none comes closer than 0.85 ps, more than the 0.5 ps that the
-hand-off check allows. The files therefore carry the reference arrival of
-each corner as figures (closure-4):
+a minimum delay. The files therefore carry the reference arrival of each
+corner as figures (run release-8):
 
-==============  ============  =================  =================  =================
-Mode            Clock         SS, late / early   TT, late / early   FF, late / early
-==============  ============  =================  =================  =================
-``func``        ``core_clk``  361.524 / 312.113  277.978 / 240.911  231.869 / 201.179
-``scan_shift``  ``core_clk``  360.538 / 312.925  278.096 / 240.666  231.955 / 201.015
-``mbist``       ``core_clk``  361.524 / 312.113  277.978 / 240.911  231.869 / 201.179
-every mode      ``ring_clk``  80.617 / 67.879    60.431 / 51.162    49.437 / 41.996
-==============  ============  =================  =================  =================
+==============  ============  =======================  =======================  =======================
+Mode            Clock         SS, late / early         TT, late / early         FF, late / early
+==============  ============  =======================  =======================  =======================
+``func``        ``core_clk``  357.926 / 311.499        278.108 / 238.100        231.181 / 200.231
+``scan_shift``  ``core_clk``  360.941 / 308.334        276.131 / 239.992        232.169 / 199.197
+``mbist``       ``core_clk``  357.926 / 311.499        278.108 / 238.100        231.181 / 200.231
+every mode      ``ring_clk``  81.469 / 68.627          61.050 / 51.630          49.837 / 42.350
+==============  ============  =======================  =======================  =======================
 
 The figures are in ps, from the clock pin, and each file names the register
 behind each figure in a comment. A file is read with the Tcl variable
@@ -364,9 +293,10 @@ when it is not set::
 
 Each budget then counts from the clock's edge at the block's pin plus the
 figure, which is added on inputs and taken off on outputs. In ``func`` at SS,
-for example, the pixel inputs get a maximum input delay of 806.524 ps
-(445 + 361.524) and a minimum of 312.113 ps, and the result outputs a maximum
-output delay of 248.476 ps (610 - 361.524) and a minimum of -312.113 ps.
+for example, the pixel inputs get a maximum input delay of 802.926 ps
+(445 ps plus the late figure) and a minimum of 311.499 ps (the early
+figure), and the result outputs a maximum output delay of 252.074 ps
+(610 ps less the late figure) and a minimum of -311.499 ps.
 
 The die top can use the files in two ways:
 
@@ -374,7 +304,7 @@ The die top can use the files in two ways:
   ``raiatea_npu_slow.spef`` (or the identical ``_fast`` file), one corner a
   session, with the clock-gate libraries described below. The port slacks
   then equal those of sign-off's own constraints on the same netlist and
-  parasitics within 0.5 ps (``make handoff-sdc-check``).
+  parasitics within 0.5 ps (``make handoff-sdc-check``, run release-8).
 * To budget the paths around the block when it is read through its timing
   models and abstract. The models have no registers, so a budget counts from
   the clock at the block's pin plus the figure above, and the ``func``
@@ -396,11 +326,13 @@ open), a falling one under ``when : "(!ENA * !SE)"`` (gate closed) and an
 unconditional one with both edges. Where case analysis holds ``ENA`` or
 ``SE`` at 1, OpenSTA takes the open-gate arc and drops the unconditional
 one, so no rising edge reaches the registers behind the gate and they are
-not timed. With the libraries as delivered, ``scan_in[2]`` to ``scan_in[6]``
-and ``scan_out[1]`` to ``scan_out[6]`` are untimed in ``scan_shift``, and
-``mbist_start``, ``mbist_done`` and ``mbist_fail`` in ``mbist``, and the
-reference arrivals move with the registers that drop out of the mean (by 3.4
-to 5.2 ps in ``scan_shift`` on release-2).
+not timed. With the libraries as delivered, ``scan_in[i]`` is untimed in
+``scan_shift`` when chain i begins at a register behind a clock gate, and
+``scan_out[i]`` when it ends at one, and ``mbist_start``, ``mbist_done`` and
+``mbist_fail`` are untimed in ``mbist``. The reference arrivals then move
+with the registers that drop out of the mean. Which scan ports are untimed
+in this way on release 1.4's chains, and by how much the reference arrivals
+move, was not measured.
 
 Sign-off times these registers, and so must the die top. It reads its own
 copies of the nine sequential libraries
@@ -416,7 +348,7 @@ The figures above and the hand-off check were made with such copies, which
 ``flow/icg_liberty.py`` writes into ``build/handoff_liberty`` and which
 equal the copies that sign-off reads, apart from white space and a first
 comment line. With them, the reference register of every mode and corner
-is the one named in sign-off's own records of closure-4.
+is the one named in sign-off's own records of run release-8.
 
 The copies do not time ``mbist_start``, ``mbist_done`` and ``mbist_fail``
 in ``scan_shift``, where the BIST is off. With ``mbist_mode`` at 0 the BIST
@@ -426,16 +358,16 @@ passes the clock in silicon. OpenSTA's constant propagation, however (its
 of an integrated clock gate whose output pin has no ``function`` (the kit's
 gates have a ``state_function``) the value 0 whenever the pin marked
 ``clock_gate_enable_pin`` is 0, and does not read the test enable, so the
-28 BIST registers behind the gate (on scan chain 3) get no clock in that
-mode. Sign-off's own records of closure-4 give these three ports no slack
-in ``scan_shift`` either, and they give them slack in ``func`` and
-``mbist``. A die top that reads the same copies will see these ports and
-registers untimed in ``scan_shift`` too. The project's ``make
-scan-shift-timing`` times them with the gate's ``ENA`` held at 1, which
-takes the same open-gate arc: on closure-4 the worst hold among them is
-+17.19 ps at FF. A die top with the same timer can do the same, with
-``set_case_analysis 1`` on ``u_mbist_gate.u_cell/ENA`` in its shift mode
-only.
+27 BIST registers behind the gate (on scan chains
+4 and 5) get no clock in that mode. Sign-off's own records of
+release-8 give these three ports no slack in ``scan_shift`` either, and they
+give them slack in ``func`` and ``mbist``. A die top that reads the same
+copies will see these ports and registers untimed in ``scan_shift`` too.
+The project's ``make scan-shift-timing`` times them with the gate's ``ENA``
+held at 1, which takes the same open-gate arc. On release-8 the worst hold among
+them is +15.77 ps at FF. A die top with the same timer can do
+the same, with ``set_case_analysis 1`` on ``u_mbist_gate.u_cell/ENA`` in its
+shift mode only.
 
 Models of the test modes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -484,9 +416,9 @@ untimed there, or time them flat with the gate's ``ENA`` held at 1, as
 its ports without arcs and the reason in comment lines after its first
 line, and ``make handoff-check`` fails where the block and the model
 disagree on them. In ``mbist`` the resets keep their one-period arcs, as in
-``func``, and every other arc equals the functional one. On release 1.0.1's
-database the check found every mode's models within 0.01 ps of the block at
-all three corners (run handoff-modes).
+``func``, and every other arc equals the functional one. On release 1.4's
+database the check found every mode's models within 0.05 ps
+of the block at all three corners (run release-8).
 
 
 Resets
@@ -545,24 +477,29 @@ every clock gate and drives every internal reset straight from its pin, so a
 low reset pin would clear the chains. Capture, with ``test_mode`` at 1 and
 ``scan_enable`` at 0, is not a signed-off mode.
 
-The chains of closure-4:
+The chains of run release-8:
 
-=======  ============  ===============================  ==========  ==============
-Chain    Clock         Ports                            Flops       ``scan_out``
-=======  ============  ===============================  ==========  ==============
-0 to 5   ``core_clk``  ``scan_in[i]``, ``scan_out[i]``  1,159 each  inverted
-6        ``core_clk``  ``scan_in[6]``, ``scan_out[6]``  1,160       true
-7        ``ring_clk``  ``scan_in[7]``, ``scan_out[7]``  100         true
-=======  ============  ===============================  ==========  ==============
+=======  ============  ===============================  ==================  ================
+Chain    Clock         Ports                            Flops               ``scan_out``
+=======  ============  ===============================  ==================  ================
+0        ``core_clk``  ``scan_in[0]``, ``scan_out[0]``  1,193               inverted
+1        ``core_clk``  ``scan_in[1]``, ``scan_out[1]``  1,194               true
+2        ``core_clk``  ``scan_in[2]``, ``scan_out[2]``  1,193               inverted
+3        ``core_clk``  ``scan_in[3]``, ``scan_out[3]``  1,194               true
+4        ``core_clk``  ``scan_in[4]``, ``scan_out[4]``  1,193               inverted
+5        ``core_clk``  ``scan_in[5]``, ``scan_out[5]``  1,194               true
+6        ``core_clk``  ``scan_in[6]``, ``scan_out[6]``  1,194               true
+7        ``ring_clk``  ``scan_in[7]``, ``scan_out[7]``  98                  true
+=======  ============  ===============================  ==================  ================
 
 Every scan flop has an inverting output, so a chain of odd length gives its
-data inverted at ``scan_out``. A full load takes 1,160 shift cycles (11.6 us).
-The eight reset-synchronizer flops have an asynchronous set and reset, have no
-scan version and are on no chain. The flow writes the order of the flops in
-each chain beside the database (``scan_chains_cts.txt``, written once the
-clock tree is built), and the order can change with every run.
-``make scan-shift`` passed through all eight chains on closure-4's final
-database.
+data inverted at ``scan_out``. A full load takes 1,194 shift
+cycles (11.94 us). The eight reset-synchronizer flops have an
+asynchronous set and reset, have no scan version and are on no chain. The
+flow writes the order of the flops in each chain into its results folder
+(``scan_chains_cts.txt``, written once the clock tree is built), and the
+order can change with every run. ``make scan-shift`` passed through all
+eight chains on the final database of run release-8.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -582,6 +519,20 @@ The run overwrites every SRAM, the weight store included, so the host must
 load the weight image again and set ``CTRL.RUN`` before the next frame.
 
 
+Spare cells and metal-only fixes
+--------------------------------
+
+The block holds 106 clusters of spare cells
+(1,378 cells), placed in the fill of its routed database for
+later metal-only fixes (run release-8). The spare cells are not part of any scan
+chain, and their flip-flops have no clock until a fix connects one.
+
+A metal-only fix inside the block changes only M1 to M7 and the vias V1 to
+V6. V7, M8, V8, M9, the bump landings and the abstract stay as they are, so
+the die top can take such a fix with new models and a new GDS, and no change
+of its own as long as the models still meet its budgets.
+
+
 Estimates
 ---------
 
@@ -594,5 +545,5 @@ figures rest on these views and are estimates:
 * the SRAMs' clock arrival, against which the tree balances the registers,
 * the SRAM power, which is the 4.0, 2.5 and 2.0 mW per macro that the
   specification gives for IR analysis rather than the model's own
-  (23.54 mW of closure-4's 47.48 mW), and with it the supply current and the IR
-  drop above.
+  (23.54 mW of the virus power on release-8), and with it the supply
+  current and the IR drop above.

@@ -10,9 +10,8 @@ the run that made it, and its figures are that run's.
 =======  =======  =========  ===================================================
 Release  Commit   Run        State
 =======  =======  =========  ===================================================
-1.4      --       release-7  not signed off: ``electrical`` (5 slew pins)
-                             and ``clocks`` (clock slew at TT) fail, listed
-                             in ``signoff/pending``
+1.4      4be8a62  release-8  signed off, with ``aspect`` and
+                             ``scan_shift_bist_clock`` in ``signoff/pending``
 1.3      b2b9f4b  release-6  signed off, with ``aspect`` and
                              ``scan_shift_bist_clock`` in ``signoff/pending``
 1.2      c4bea2a  release-5  signed off, with ``aspect`` and
@@ -29,14 +28,15 @@ Release  Commit   Run        State
 Release 1.4
 -----------
 
-Release 1.4 is a new layout, by run release-7 on a clean clone with an
-empty build folder (``runs/release-7.rst``), of ECO 2's RTL with ECO 3's
+Release 1.4 is a new layout, by run release-8 on a clean clone with an
+empty build folder (``runs/release-8.rst``), of ECO 2's RTL with ECO 3's
 change (``runs/eco3.rst``). It replaces the chain of ECOs on release 1.0.1's
-database. It is not signed off: ``signoff run --record`` passed every group
-but ``electrical`` (five pins over the 0.32 ns slew limit, worst 0.539 ns at
-SS, each the input of a buffer that the flow's ECO round placed at a corner
-of the keep-out) and ``clocks`` (68.5 ps of clock slew at TT at two clock
-pins, against 60 ps). Both are rows of ``signoff/pending``.
+database. At commit 4be8a62 ``make signoff`` and ``signoff run --release`` on
+the same build gave SIGNOFF PASS (31 groups), and the project's own scripts
+passed. The slew and clock-slew misses of the earlier layout (run release-7)
+are mended in the flow: leaf clock nets whose sinks face opposite sides of
+the keep-out are split after the tree, and the ECO round buffers long slew
+violators along their routed paths.
 
 ECO 3 mends two defects of release 1.3. Setting ``mbist_mode`` while the
 sequencer read the layer descriptors after a load (about 20 to 25 cycles
@@ -49,11 +49,13 @@ so a 3x3 layer with 64-pixel rows and 120 nonzeros ran at 93.5 to 94.7%.
 There are now two pixel queues, one for each bank, and that layer runs at
 95.5%.
 
-The outline, pins and abstract are release 1.3's. Timing, setup +5.1 ps at
-SS and hold +3.3 ps at FF, is below release 1.3's +25.6 and +5.37 ps. Power
-is 48.25 mW and the worst static drop 1.85% at virus power. The timing
-models are new and committed in ``views/``. ``CONFIG`` still reads 0x13, as
-in release 1.3.
+The outline, pins and abstract are release 1.3's. Setup is +7.0 ps at SS
+and hold +0.50 ps at FF, below release 1.3's +25.6 and +5.37 ps, and the
+port-register skew is 48.2 ps of the 55.6 ps allowed. Power is 48.28 mW and
+the worst static drop 1.85% at virus power. The timing models are new and
+committed in ``views/``, and ``make handoff-check`` and ``make
+handoff-sdc-check`` passed on them. ``CONFIG`` still reads 0x13, as in
+release 1.3, so software cannot tell the two releases apart.
 
 Release 1.3
 -----------
@@ -336,21 +338,24 @@ clock gate without a ``function`` (the kit's have a ``state_function``) the
 value 0 whenever its clock-gate enable pin is 0, and does not read the test
 enable. In that mode the gate's enable is 0 (``mbist_mode`` 0) and its test
 enable 1 (``scan_enable`` 1), so the gate passes the clock in silicon, but
-sign-off, like ``make handoff-sdc-check``, times none of the 28 BIST
-registers of chain 3, nor ``mbist_start``, ``mbist_done`` and
-``mbist_fail``, in ``scan_shift``. This is the row ``scan_shift_bist_clock``
-in ``signoff/pending``, a fault of the sign-off command's timer and not of
-the design. ``make scan-shift-timing``, one of the project's own scripts in
-``make signoff``, stands in. It reads the mode as sign-off does, opens each
-gate whose enable is 0 and test enable 1 by holding its enable at 1 (the
-same open-gate arc), and times those registers' shift paths at SS, TT and
-FF. On release-3's database, as on closure-4's, the worst hold among them is
-+17.19 ps at FF and setup +5.63 ns at SS, with no register left without a
-clock. ``make scan-shift-timing-test`` sees the check fail with the gate
-left shut and with 60 ps more hold uncertainty.
+sign-off, like ``make handoff-sdc-check``, times none of the BIST registers
+behind it (27 on chains 4 and 5 in release 1.4), nor ``mbist_start``,
+``mbist_done`` and ``mbist_fail``, in ``scan_shift``. This is the row
+``scan_shift_bist_clock`` in ``signoff/pending``, a fault of the sign-off
+command's timer and not of the design, and signoff 1.6d still shows it. ``make
+scan-shift-timing``, one of the project's own scripts in ``make signoff``,
+stands in. It reads the mode as sign-off does, opens each gate whose enable is
+0 and test enable 1 by holding its enable at 1 (the same open-gate arc), and
+times those registers' shift paths at SS, TT and FF. On release 1.4's database
+(run release-8) the worst hold among them is +15.77 ps at FF and setup
++5.64 ns at SS. ``make scan-shift-timing-test`` sees the check fail with the
+gate left shut and with 60 ps more hold uncertainty.
+
+Hold at FF (+0.50 ps in ``scan_shift``, +1.5 ps in ``func``) and the
+port-register skew (48.2 of 55.6 ps) of release 1.4 pass with little margin.
 
 Neither row matched a check of the sign-off command, so neither stopped or
-excused anything in release-3's runs.
+excused anything in run release-8.
 
 The kit's tech LEF has no ``OVERLAP`` layer, so OpenROAD warns on the
 abstract's outline (ODB-0176) and takes the block as a full rectangle. With

@@ -35,6 +35,7 @@ release-6       20f2a99     ECO 2, sign-off     +25.6     0           none      
 release-7       bab0423     spares, sign-off    +5.1      0           none         0         0     cells 10,067, die 40,958;
                                                                                                      sign-off fails on 5 slew
                                                                                                      pins and clock slew at TT
+release-8       4be8a62     spares, sign-off    +7.0      0           none         0         0     cells 10,069, die 40,958
 ==============  ==========  ==================  ========  ==========  ===========  ========  ====  ===========================
 
 The bench, coverage and mutant results on the RTL are in ``bench.rst``.
@@ -72,15 +73,13 @@ checkout of commit cfbac53 with an empty build folder (SIGNOFF PASS, the
 ECO round in one attempt), with ``signoff run --release`` on the same build
 beside it (SIGNOFF PASS); its sign-off figures equal closure-4's.
 
-The layout picture of runs closure-3, release-2 and closure-4, which have
-the same placement, is ``layout_units.png`` (``make layout-units``): the
-placed cells coloured by unit, the SRAMs and the
-keep-out outlined, and a tick for each pin on its edge. ``ir_vdd.png`` and
-``ir_vss.png`` are run spares' drop maps (``make ir-maps``), which show the
-same drops as eco1's, closure-4's, closure-3's and release-2's, red being the worst drop of either rail (13.2 mV), with each rail's landings and feed
-points in black. ``layout_route.png`` is route-4's routed layout and
-``layout_place.png`` the earlier floorplan of run place-lanes3, with the
-weight store turned.
+``layout_units.png`` is run release-8's placement (``make eco3-picture``):
+the placed cells coloured by unit, the SRAMs and the keep-out outlined, and a
+tick for each pin on its edge. ``ir_vdd.png`` and ``ir_vss.png`` are run
+release-8's drop maps (``make ir-maps``), red being the worst drop of either
+rail (12.9 mV), with each rail's landings and feed points in black.
+``layout_route.png`` is route-4's routed layout and ``layout_place.png`` the
+earlier floorplan of run place-lanes3, with the weight store turned.
 
 The hand-off views and their checks are recorded by the run whose database
 they come from. ``handoff-route-4.rst`` has the first views and the check of
@@ -137,3 +136,10 @@ slew at TT (``release-7.rst``). Its first ECO round, with the flow's single
 round, left setup at -20.5 ps and 12 slew pins; that database was replaced
 and its figures are in the record. ``layout_units.png`` is now release-7's
 placement (``make eco3-picture``).
+
+Run release-8 is release 1.4 laid out again on a clean clone, with leaf
+clock nets split at the keep-out after the tree and the ECO round's slew
+violators buffered along their routed paths (``release-8.rst``). Its first
+ECO stage, with a second buffer at the near corner of each keep-out split,
+was stopped after one round that left setup at -387 ps, and the record gives
+its figures. Its WNS is sign-off's setup at SS; hold at FF is +0.50 ps.
